@@ -88,7 +88,8 @@ bits        name      format
 
 Splats are blended in stream order. The first 256 splats of a bin are kept.
 Every later splat of the same bin is accepted (``splat_tready`` does not fall
-for it), discarded, and counted in the drop counter.
+for it), discarded, and counted in the drop counter. Culled splats count among
+the 256 kept, because culling happens after staging.
 
 Splat setup
 -----------
@@ -103,7 +104,8 @@ sixteenths of a pixel::
     DX0 = 256 * binx + 8 - CX
     DY0 = 256 * biny + 8 - CY
 
-A splat with DX0 or DY0 outside -1024 .. 1023 is culled: it contributes nothing
+Before culling, DX0 and DY0 range over -32759 .. 98056, so they need 18 bits
+signed. A splat with DX0 or DY0 outside -1024 .. 1023 is culled: it contributes nothing
 and is not sent to the tiles. This keeps every splat whose center lies within
 48 pixels of the bin.
 
@@ -229,7 +231,9 @@ bits          field       meaning
 ============  ==========  ==========================================================
 
 A node acts on a word addressed to it: it applies a write or puts the register
-value into the data field of a read, and sets done. A write to node 31 is
+value, zero-extended to 16 bits, into the data field of a read, and sets done.
+A write to a read-only register sets done, changes nothing and returns its data
+unchanged. A write to node 31 is
 applied by every tile. A read of node 31 is answered by tile 0, and the other
 tiles pass it on unchanged. A word for an unimplemented register address still
 sets done; its read returns 0 and its write changes nothing. A word for a node
