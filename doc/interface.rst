@@ -46,8 +46,10 @@ port                    dir   width  clock     budget and note
 ======================  ====  =====  ========  =================================
 
 ``clk`` and ``ring_clk`` are asynchronous to each other. Both resets may be
-asserted and released at any time; the block synchronizes each to its own
-clock. A reset must be held low for at least 4 cycles of its clock.
+asserted and released at any time. The block passes each through a two-register
+synchronizer on its own clock, so a reset takes effect, and ends, 2 to 3 cycles
+of its clock after the pin changes. A reset must be held low for at least 4
+cycles of its clock.
 
 Splat stream
 ------------
@@ -292,11 +294,14 @@ Core reset alone (``rst_n`` low):
   tile queues, the evaluators, every pixel state, both snapshot banks, the
   pixel staging pointers, the output stage and the top's counters
 - keeps every configuration register and every ring word in flight
-- holds ``splat_tready`` and ``pixel_tvalid`` low while in reset and for 4 clk
-  cycles after ``rst_n`` rises past the synchronizer, so that the tiles and the
-  hold synchronizers have left reset and refilled; ``splat_tready`` then rises
-  unless a hold request is pending, in which case the core grants the hold at
-  once and stays held
+- drives ``splat_tready`` and ``pixel_tvalid`` low from at most 3 cycles after
+  ``rst_n`` falls, while in reset and for 4 cycles after the reset has ended
+  past the synchronizer, so that the tiles and the hold synchronizers have left
+  reset and refilled; ``splat_tready`` then rises (6 or 7 cycles after
+  ``rst_n`` rises) unless a hold request is pending, in which case the core
+  grants the hold at once and stays held. A beat taken in the cycles between
+  ``rst_n`` falling and ``splat_tready`` falling is lost with the bin it
+  belongs to.
 - loses every bin in flight: its remaining beats are not sent
 
 Ring reset alone (``ring_rst_n`` low):
@@ -304,7 +309,8 @@ Ring reset alone (``ring_rst_n`` low):
 - returns every configuration register to its reset value and clears every ring
   word in flight
 - withdraws a hold request, so a held core takes bins again
-- holds ``ring_in_ready`` low while in reset; every tile node leaves reset no
+- drives ``ring_in_ready`` low from at most 3 ring cycles after ``ring_rst_n``
+  falls until after the reset has ended; every tile node leaves reset no
   later than the top node, so a word taken in the first cycle of
   ``ring_in_ready`` high is never lost in a node still in reset
 - for a bin in flight, keeps its framing and its 32 beats, but its pixel values
@@ -396,8 +402,9 @@ Tile protocol:
 - The top pulses ``drain_start`` only when every tile has a full bank that is not
   yet drained, at least 32 cycles after the previous pulse, and when the pixel
   memory slot of that bin has been read out. Each tile then drains its oldest
-  full bank: ``drain_valid`` is high for 32 consecutive cycles starting a fixed
-  number of cycles after the pulse, the same in every tile. In drain cycle
+  full bank: ``drain_valid`` is high for 32 consecutive cycles, starting 6
+  cycles after the pulse at the tile's pins (``DRAIN_LATENCY``), the same in
+  every tile. In drain cycle
   ``2*p`` ``drain_data`` is bits 15:0 of pixel ``p``, and in cycle ``2*p + 1``
   bits 31:16. The bank is free after its last drain cycle. A pulse exactly 32
   cycles after the previous one makes the two drains contiguous.

@@ -51,6 +51,7 @@ package ptr_pkg;
   localparam int STATE_WIDTH = 76;        // depth 16, weight 12, three sums of 16
   localparam int SNAPSHOT_WIDTH = 61;     // weight, sums and valid bit
   localparam int DRAIN_WIDTH = 16;
+  localparam int DRAIN_LATENCY = 6;       // drain_start pin to first drain_valid pin
   localparam int TILE_CHAINS = 5;
   localparam int TOP_CHAINS = 4;
   localparam int SCAN_CHAINS = TILES * TILE_CHAINS + TOP_CHAINS;
