@@ -1,0 +1,15 @@
+set clk_period 10000
+set ring_period 10000
+
+# CLOCKS
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+# MODE
+# Scan shift: every scan flop takes SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# The tester takes 40% of the shift period on each side of the scan ports.
+set scan_share 0.4
+
+source [file join [file dirname [info script]] ptr_top_ports.sdc]

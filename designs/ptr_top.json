@@ -1,0 +1,43 @@
+{
+  "top": "ptr_top",
+  "files": [
+    "rtl/ptr_pkg.sv",
+    "rtl/ptr_clock_gate.sv",
+    "rtl/ptr_sync.sv",
+    "rtl/ptr_reset_sync.sv",
+    "rtl/ptr_feedthrough.sv",
+    "rtl/ptr_tile_queue.sv",
+    "rtl/ptr_cover.sv",
+    "rtl/ptr_issue.sv",
+    "rtl/ptr_evaluator.sv",
+    "rtl/ptr_pixel_rf.sv",
+    "rtl/ptr_resolve.sv",
+    "rtl/ptr_ring_node.sv",
+    "rtl/ptr_tile.sv",
+    "rtl/ptr_sram_256x128.sv",
+    "rtl/ptr_sram_64x256.sv",
+    "rtl/ptr_splat_in.sv",
+    "rtl/ptr_setup.sv",
+    "rtl/ptr_broadcast.sv",
+    "rtl/ptr_collect.sv",
+    "rtl/ptr_pixel_out.sv",
+    "rtl/ptr_hold_control.sv",
+    "rtl/ptr_ring_top.sv",
+    "rtl/ptr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": "model/ptr_model.py",
+  "macros": ["ptr_tile", "fakeram_256x128", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ptr_top/config.mk", "sdc": ["constraints/ptr_top_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,47 @@
+TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = ptr_tile
+export DESIGN_NICKNAME = ptr_tile
+export SYNTH_NETLIST_FILES = $(TILE_BUILD)/synth/ptr_tile.v
+export SDC_FILE = $(TILE_FLOW)/../../constraints/ptr_tile_func.sdc
+export TILE_SDC = $(SDC_FILE)
+# The layout is optimised with scan_en free, so that shift paths get hold repair as well.
+export SDC_SCAN_EN_FREE = 1
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# FLOORPLAN
+include $(TILE_BUILD)/floorplan/floorplan.mk
+export FOOTPRINT_TCL = $(TILE_BUILD)/floorplan/pins.tcl
+export TILE_FENCE_TCL = $(TILE_BUILD)/floorplan/fence.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW)/post_floorplan.tcl
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# SCAN
+export SCAN_SCRIPTS = $(TILE_FLOW)/../scan
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_CHAIN_CLOCKS = clk clk clk clk ring_clk
+export SCAN_MAX_LENGTH = 2000
+export SCAN_ORDER_FILE = $(TILE_BUILD)/scan/chains.json
+export SCAN_PLACE_DENSITY = 0.6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_SCRIPTS)/stitch_chains.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl

@@ -1,0 +1,58 @@
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
+TOP_BUILD ?= $(TOP_ROOT)/build/ptr_top
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = ptr_top
+export DESIGN_NICKNAME = ptr_top
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/ptr_top.v
+export SDC_FILE = $(TOP_ROOT)/constraints/ptr_top_func.sdc
+export TOP_SDC = $(SDC_FILE)
+# The layout is optimised with scan_en free, so that shift paths get hold repair as well.
+export SDC_SCAN_EN_FREE = 1
+
+# MACROS
+TILE_VIEWS ?= $(TOP_ROOT)/build/ptr_tile/views
+export TILE_LEF ?= $(TILE_VIEWS)/ptr_tile.lef
+export TILE_GDS ?= $(TOP_ROOT)/build/ptr_tile/6_final.gds
+export TILE_SLOW_LIB ?= $(TILE_VIEWS)/ptr_tile_SS.lib
+export TILE_FAST_LIB ?= $(TILE_VIEWS)/ptr_tile_FF.lib
+MEMORIES = fakeram_256x128 fakeram7_64x256
+export ADDITIONAL_LEFS = $(TILE_LEF) $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_GDS = $(TILE_GDS)
+MEMORY_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(MEMORY_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(MEMORY_LIBS)
+export ADDITIONAL_LIBS = $(TILE_SLOW_LIB) $(MEMORY_LIBS)
+
+# FLOORPLAN
+-include $(TOP_BUILD)/floorplan/floorplan.mk
+export FOOTPRINT_TCL = $(TOP_BUILD)/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_BUILD)/floorplan/macros.tcl
+export PDN_TCL = $(TOP_BUILD)/floorplan/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+export TOP_CLOCK_PLAN = $(TOP_BUILD)/floorplan/clock.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+
+# SCAN
+export SCAN_SCRIPTS = $(TOP_ROOT)/flow/scan
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_MEMORIES = $(MEMORIES)
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl

@@ -1,0 +1,98 @@
+# TOP
+# Expects from the including Makefile: FORCE, input_hash, SYNTH, PNR, FLOW_MAKE, CELL_DONT_USE and SYNTH_DONT_USE.
+TOP_DESIGN ?= designs/ptr_top.json
+TOP_BUILD ?= build/ptr_top
+TOP := $(abspath $(TOP_BUILD))
+top_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_DESIGN)'))['files']))")
+TOP_SDC := constraints/ptr_top_func.sdc constraints/ptr_top_shift.sdc constraints/ptr_top_ports.sdc
+TOP_RESULTS = $(TOP)/orfs/results/asap7/ptr_top/base
+TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+# Views of the hardened tile, from its own flow, and of the kit's memories.
+TOP_TILE_VIEWS ?= $(abspath build/ptr_tile/views)
+TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/ptr_tile.lef
+TOP_TILE_SLOW_LIB ?= $(TOP_TILE_VIEWS)/ptr_tile_SS.lib
+TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/ptr_tile_FF.lib
+TOP_MEMORY_LEFS = $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(TOP_PLATFORM)/lef/fakeram7_64x256.lef
+TOP_CELL_LEFS = $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+TOP_MEMORY_LIBS = $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(TOP_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
+TOP_VIEWS = $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
+
+# The platform sets its own wire values and DONT_USE_CELLS over the design's, so ours go on the command line.
+TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/ptr_top/config.mk WORK_HOME=$(TOP)/orfs TOP_BUILD=$(TOP) \
+	TILE_LEF=$(TOP_TILE_LEF) TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
+	SET_RC_TCL=$(CURDIR)/flow/ptr_top/set_rc.tcl DONT_USE_CELLS='$(CELL_DONT_USE)' \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_FLOORPLAN = openroad -python -exit flow/floorplan_top.py --tech-lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	--lef $(TOP_TILE_LEF) $(foreach lef,$(TOP_MEMORY_LEFS),--lef $(lef))
+TOP_STAGE = TOP_LIBS='$(TOP_TILE_SLOW_LIB) $(TOP_MEMORY_LIBS)'
+
+.PHONY: synth-top floorplan-top place-top early-top clean-top
+
+# SYNTHESIS
+# The tile is a macro here: its RTL is read as a black box and its timing comes from its view.
+synth-top: $(TOP)/synth/ptr_top.v
+
+$(TOP)/synth/inputs.sha: FORCE
+	$(call input_hash,$(TOP_DESIGN) $(top_files) $(TOP_SDC) $(TOP_TILE_SLOW_LIB) tools/synth.tcl,$(SYNTH) $(SYNTH_DONT_USE))
+
+$(TOP)/synth/ptr_top.v: $(TOP)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	$(SYNTH) -top ptr_top -files "$(top_files)" -sdc constraints/ptr_top_func.sdc -blackbox ptr_tile \
+		-libs "$(TOP_TILE_SLOW_LIB) $(TOP_MEMORY_LIBS)" -lefs "$(TOP_TILE_LEF) $(TOP_MEMORY_LEFS)" \
+		-dont_use "$(SYNTH_DONT_USE)" -out $(@D) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	grep -h "FLOW-040" $(@D)/synth.log
+	touch $@
+
+# FLOORPLAN
+floorplan-top: $(TOP)/2_floorplan.def
+
+$(TOP)/floorplan/inputs.sha: $(TOP)/synth/ptr_top.v FORCE
+	$(call input_hash,$(TOP)/synth/ptr_top.v $(TOP_SDC) $(TOP_VIEWS) signoff/ptr_top.limits.toml flow/floorplan_top.py \
+		flow/ptr_top/config.mk flow/ptr_top/set_rc.tcl flow/ptr_top/post_floorplan.tcl flow/ptr_top/tapcell.tcl \
+		flow/ptr_top/write_def.tcl flow/scan/swap_flops.tcl,$(TOP_FLOW) $(TOP_FLOORPLAN))
+
+$(TOP)/2_floorplan.def: $(TOP)/floorplan/inputs.sha
+	$(TOP_FLOORPLAN) plan --limits signoff/ptr_top.limits.toml --tile-lib $(TOP_TILE_SLOW_LIB) --out $(TOP)/floorplan > $(TOP)/floorplan/plan.log 2>&1 \
+		|| (tail -20 $(TOP)/floorplan/plan.log; false)
+	rm -rf $(TOP)/orfs
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP)/synth/ptr_top.v $(TOP_RESULTS)/1_2_yosys.v
+	echo "source $(abspath constraints/ptr_top_func.sdc)" > $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) floorplan > $(TOP)/floorplan/flow.log 2>&1 || (tail -30 $(TOP)/floorplan/flow.log; false)
+	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP)/2_floorplan.sdc
+	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP)/2_floorplan.odb
+	STAGE_DB=$(TOP)/2_floorplan.odb STAGE_DEF=$@.new $(TOP_STAGE) $(PNR) flow/ptr_top/write_def.tcl \
+		> $(TOP)/floorplan/def.log 2>&1 || (tail -20 $(TOP)/floorplan/def.log; false)
+	$(TOP_FLOORPLAN) $(foreach lef,$(TOP_CELL_LEFS),--lef $(lef)) sources --def $@.new \
+		--out $(TOP)/floorplan/power_sources.toml > $(TOP)/floorplan/sources.log 2>&1 || (tail -20 $(TOP)/floorplan/sources.log; false)
+	mv $@.new $@
+
+# PLACEMENT
+# Global and detailed placement; the timing reports are taken after each at the slow corner.
+place-top: $(TOP)/3_place.def
+
+$(TOP)/place/inputs.sha: $(TOP)/2_floorplan.def FORCE
+	$(call input_hash,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_VIEWS) flow/ptr_top/config.mk flow/ptr_top/set_rc.tcl \
+		flow/ptr_top/report_timing.tcl flow/ptr_top/write_def.tcl,$(TOP_FLOW))
+
+$(TOP)/3_place.def: $(TOP)/place/inputs.sha
+	rm -f $(TOP_RESULTS)/3_* $(TOP)/3_*
+	$(TOP_FLOW) place > $(TOP)/place/flow.log 2>&1 || (tail -30 $(TOP)/place/flow.log; false)
+	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP)/3_3_place_gp.odb
+	cp $(TOP_RESULTS)/3_place.odb $(TOP)/3_place.odb
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP)/3_place.sdc
+	STAGE_DB=$(TOP)/3_3_place_gp.odb STAGE_SDC=constraints/ptr_top_func.sdc STAGE_CLOCK_PLAN=$(TOP)/floorplan/clock.tcl STAGE_REPORT=$(TOP)/place/timing_gp.rpt \
+		$(TOP_STAGE) $(PNR) flow/ptr_top/report_timing.tcl > $(TOP)/place/timing_gp.log 2>&1
+	STAGE_DB=$(TOP)/3_place.odb STAGE_SDC=constraints/ptr_top_func.sdc STAGE_CLOCK_PLAN=$(TOP)/floorplan/clock.tcl STAGE_REPORT=$(TOP)/place/timing_dp.rpt \
+		$(TOP_STAGE) $(PNR) flow/ptr_top/report_timing.tcl > $(TOP)/place/timing_dp.log 2>&1
+	STAGE_DB=$(TOP)/3_place.odb STAGE_DEF=$@.new $(TOP_STAGE) $(PNR) flow/ptr_top/write_def.tcl \
+		> $(TOP)/place/def.log 2>&1 || (tail -20 $(TOP)/place/def.log; false)
+	head -3 $(TOP)/place/timing_gp.rpt $(TOP)/place/timing_dp.rpt
+	mv $@.new $@
+
+early-top: place-top
+	signoff run signoff/ptr_top.toml --early $(TOP)/3_place.def -D tile_views=$(TOP_TILE_VIEWS) --out build/signoff-early-top
+
+clean-top:
+	rm -rf $(TOP_BUILD) build/signoff-early-top

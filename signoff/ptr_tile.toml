@@ -1,0 +1,40 @@
+include = "signoff/ptr_tile.limits.toml"
+design = "designs/ptr_tile.json"
+
+[files]
+synth = "build/ptr_tile/synth/ptr_tile.v"
+def = "build/ptr_tile/6_final.def"
+gds = "build/ptr_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ptr_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptr_tile_shift.sdc"]
+
+# Every registered port: inputs arrive at 60% of their clock's period, outputs leave by 30%.
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+against = "mean"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring_node.curve*", "u_ring_node.depth_window*"]
+reason = "configuration registers, written by the ring only while the core is held idle"
+
+[[crossing]]
+scheme = "static"
+from = ["tile_row", "tile_col"]
+reason = "position straps, tied at the top"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement"
