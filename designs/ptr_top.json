@@ -27,17 +27,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ptr_top_tb",
+    "files": [
+      "tb/ptr_tb_pkg.sv",
+      "tb/ptr_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=overflow",
+      "+test=backpressure",
+      "+test=saturation",
+      "+test=sparse",
+      "+test=cull",
+      "+test=empty",
+      "+test=ring",
+      "+test=hold",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=bus"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/ptr_model.py",
-  "macros": ["ptr_tile", "fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "ptr_tile",
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ptr_top/config.mk", "sdc": ["constraints/ptr_top_func.sdc"]},
+  "flow": {
+    "config": "flow/ptr_top/config.mk",
+    "sdc": [
+      "constraints/ptr_top_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -111,7 +111,7 @@ module ptr_ring_top
   hold_state_t             state_next;
   logic [9:0]              timer;
   logic [1:0]              settle;
-  logic [6:0]              in_ring;                   // words sent to tile 0 and not yet returned
+  logic [5:0]              in_ring;                   // words sent to tile 0 and not yet returned, at most 34
   logic                    enter;
   logic                    refuse;
   logic                    rx_valid;                  // returned word from tile 15
@@ -140,7 +140,7 @@ module ptr_ring_top
       end
       HELD: begin
         enter = take;
-        if (~take & ((in_ring == '0) | ((in_ring == 7'd1) & rx_valid))) begin
+        if (~take & ((in_ring == '0) | ((in_ring == 6'd1) & rx_valid))) begin
           state_next = RELEASE;
         end
       end
@@ -199,7 +199,7 @@ module ptr_ring_top
     end else begin
       ring_tx_valid <= enter;
       rx_valid <= ring_rx_valid;
-      in_ring <= in_ring + {6'd0, enter} - {6'd0, rx_valid};
+      in_ring <= in_ring + {5'd0, enter} - {5'd0, rx_valid};
     end
     if (!port_rst_n) begin
       ring_out_valid <= 1'b0;

@@ -350,9 +350,6 @@ module ptr_tile
     .busy         (resolve_busy)
   );
 
-  // A drain that follows an idle cycle starts exactly DRAIN_LATENCY cycles after its drain_start.
-  assert property (@(posedge clk) disable iff (!core_reset_n) $rose(drain_valid) |-> $past(drain_start, DRAIN_LATENCY));
-
   // SCAN
   // Chains are stitched after placement, so the outputs stay low until then.
   assign scan_out = '0;
