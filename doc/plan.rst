@@ -1,0 +1,233 @@
+Jamunwood-PTR implementation plan
+=================================
+
+Jamunwood-PTR blends depth-sorted Gaussian splats into 16x16-pixel bins of
+RGBA8888 for the passthrough compositor of a mixed-reality headset. It is built
+in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) as two hardened
+levels:
+
+- ``ptr_tile``, a partition placed 16 times in a 4x4 array, each owning a 4x4
+  subtile of the bin
+- ``ptr_top``, which holds the stream interfaces, four SRAMs, the splat setup,
+  the broadcast to the tiles, the pixel collection and the register ring's top
+  node
+
+What is seen at the ports and registers, with the exact arithmetic, is in the
+interface specification (doc/interface.rst). This note derives the sizes,
+budgets and margins behind it, and gives the floorplan and clocking. Figures
+that come from a run name it; runs are listed in runs/.
+
+Data flow
+---------
+
+A bin arrives on the 128-bit splat stream as a header beat and one splat a beat.
+The top writes it into one of two 256x128 staging SRAMs, alternating by bin,
+and setup reads it back behind the write pointer, so a dense bin that follows a
+sparse one starts before it has fully arrived. Setup computes the terms of each
+splat at the bin origin and the broadcast unit sends them to all 16 tiles, with
+a bin-end marker after the last splat. A tile offsets the terms to its subtile,
+computes the 16 ellipse values and the coverage mask, and issues the covered
+pixels to its E evaluators, E a cycle. The evaluators update the pixel-state
+register file in a one-cycle loop. At the marker the tile copies its states
+into one of two snapshot banks, divides them into RGBA8888 and drains them to
+the top over 16 wires, half a pixel a cycle. The top assembles 8-pixel words,
+stages them in one of two 64x256 SRAMs and sends them on the 256-bit pixel
+stream.
+
+=======  ===================  ===================================================================
+level    unit                 content
+=======  ===================  ===================================================================
+top      ``ptr_splat_in``     stream input, header decode, staging writes, drop and bin counters
+top      ``ptr_setup``        staging reads, culling, origin terms (pipelined multipliers)
+top      ``ptr_broadcast``    broadcast registers, credit counters, snapshot counts, drain start
+top      ``ptr_collect``      drain assembly and pixel SRAM writes
+top      ``ptr_pixel_out``    pixel SRAM reads, output FIFO and stream
+top      ``ptr_ring_top``     top ring node: status registers, ring side of the write hold
+top      ``ptr_hold_control``  core side of the write hold, idle detection, reset settling
+tile     ``ptr_tile_queue``   6-entry input queue and credit return
+tile     ``ptr_cover``        subtile offset, 16 ellipse values, coverage mask, falloff index
+tile     ``ptr_issue``        issue of covered pixels to the evaluators, marker admission
+tile     ``ptr_evaluator``    weight, pixel depth, weighted colors (E copies)
+tile     ``ptr_pixel_rf``     16 pixel states, E read and E write ports, one-cycle update
+tile     ``ptr_resolve``      two snapshot banks, dividers, drain
+tile     ``ptr_feedthrough``  130 registered bus bits on the ungated clock
+tile     ``ptr_ring_node``    tile ring node: falloff curve, depth window, tile index
+both     wrappers             ``ptr_clock_gate``, ``ptr_sync``, ``ptr_reset_sync``, SRAM wrappers
+=======  ===================  ===================================================================
+
+Word widths
+-----------
+
+The splat beat is exactly 128 bits. The terms that the tiles need are wider,
+because the bin origin can be far from the splat center in sixteenths of a
+pixel. We cull a splat whose offset DX0 or DY0 falls outside -1024 .. 1023,
+which keeps every splat whose center lies within 48 pixels of the bin. Within
+that range:
+
+- ``A*DX0^2`` and ``C*DY0^2`` are below 2^32 and ``2*B*DX0*DY0`` lies within
+  +-2^32, so Q0 after the shift by 8 lies in -2^24 .. 2^26 and needs 27 bits
+- ``2*(A*DX0 + B*DY0)`` is below 2^24 in magnitude, so UX0 and UY0 after the
+  shift by 4 need 21 bits
+- ``DZDX*DX0 + DZDY*DY0`` is within +-2^20, so its share of Z0 is within
+  +-65536 and Z0 needs 18 bits signed; clamping it at the origin would be wrong
+  for a splat whose plane crosses zero inside the bin
+
+With the conic (36 bits), the slopes (20) and the color (24), the broadcast word
+is 167 bits. The per-pixel value ``q`` adds at most ``15*|UX0| + 15*|UY0|`` and
+the quadratic terms, so 28 bits signed hold it exactly.
+
+Cycle budget
+------------
+
+A splat costs ``ceil(k/E)`` cycles in a tile where it covers ``k`` pixels, and
+at least one; a marker costs one. Every stage works on the next bin while the
+current one drains, so the interval between bins is set by the slowest stage:
+the tiles at ``ceil(16/E)*N + 1`` cycles, or the drain and the output at 32.
+
+- A bin of 256 full-coverage splats takes 1,537 tile cycles against the
+  specification's 6 x 256 + 40 = 1,576.
+- Back-to-back empty bins are drain bound at 32 cycles. Each tile's second
+  snapshot bank fills while the first drains, and ``snap_done`` lets the top
+  schedule the next ``drain_start`` 32 cycles after the last, so the chain of
+  registered hops (marker to snapshot, ``snap_done`` out of the tile and into
+  the top, the count, ``drain_start`` out of the top and into the tile, bank
+  read, divider, drain register, collect, SRAM write) is paid only once, at the
+  first bin. The measured interval is in the workload run's
+  ``bin_overhead_cycles`` figure.
+- Bins of 256, 1 and 256 splats: the third bin is written into the staging SRAM
+  that the first one used only after setup has read the first one out, while
+  the tiles are still busy with it, so the tiles never wait.
+
+The pixel SRAMs alternate by bin, two bins each. A drain writes one word a cycle
+and cannot pause, so it has priority over the output's read, and a drain starts
+only once the slot of its bin has been read out. With ``pixel_tready`` high the
+output reads bin n from one SRAM while bin n+1 is written into the other, so
+neither waits.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` (1.0 GHz) drives everything but the ring. Each tile has one clock gate
+for its core logic and one for each evaluator. The 130 bus registers, the ring
+registers and every west-edge port register sit on ungated branches, and the
+tile gate's enable is built from those registers' valids, the queue, the
+pipelines, the snapshot banks and the reset, so no word or pulse reaches a
+stopped clock. Gates are the kit's ICG cell behind ``ptr_clock_gate``, with the
+test enable tied to ``scan_en``.
+
+``ring_clk`` (50 MHz) is asynchronous to ``clk``. It clocks the ring nodes and
+the configuration registers.
+
+============================  ============  ===============================================
+crossing                      scheme        reason
+============================  ============  ===============================================
+hold request, ring to core    synchronizer  two flops (``ptr_sync``)
+hold grant, core to ring      synchronizer  two flops (``ptr_sync``)
+``rst_n``, ``ring_rst_n``     reset         ``ptr_reset_sync`` at the top, then registered
+curve and depth window        static        written only while the core is held idle
+top counters to the ring      qualified     read only while the synchronized grant is high
+============================  ============  ===============================================
+
+Each reset is synchronized in the top and reaches every tile through one more
+register and the tile's pin register. The top ring node's reset has extra
+stages, so every tile node leaves ring reset before the top node, and no ring
+word can reach a node still in reset.
+
+Scan
+----
+
+Full scan with synchronous resets. Flops are mapped to the kit's DFFHQN and
+swapped for SDFH after the floorplan, and the chains are stitched by location
+after the first global placement. Each tile has four chains on ``clk`` and one
+on ``ring_clk``. The top has three chains of its own on ``clk`` and one on
+``ring_clk`` beside the 80 tile chains that it brings out. No chain exceeds
+2,000 flops or mixes clocks. In shift mode both clocks run at 100 MHz with
+``scan_en`` held high.
+
+Timing plan
+-----------
+
+The pixel-state loop is one cycle by architecture, because consecutive splats
+can update the same pixel back to back. The evaluators deliver a registered
+one-hot address and precompute ``z + DW`` and ``z - DW``, so the loop holds no
+decoder and no adder in the depth compare. Budget at SS: clock to Q 85 ps,
+16:1 AND-OR read mux 100 ps, depth compares in parallel with the saturating adds
+300 ps, action select and write mux 100 ps, setup, uncertainty and derate
+120 ps, about 700 to 750 ps of 1,000.
+
+The bus has one register a tile at mid-height of the feedthrough corridor, so
+each segment is half a tile plus a channel, and the latency is 4 cycles in
+every column against the specification's 5.
+
+Every tile port is registered next to its pin, so every path between the levels
+is flop to flop. The broadcast runs from the top's two broadcast registers (one
+for tile rows 0 and 1, one for rows 2 and 3) to 8 tile pins each, over up to
+about 450 um with repeaters in the channels. We split each such path as input
+delay 60% of the period at the tile (the top's share) and output delay 70% (the
+tile's clock to Q and pin wire within 30%). The bus ports use the same split.
+
+The multiplier chains in setup are pipelined so that placed slack at SS, with
+scan flops, clock gates, OCV and uncertainty in, is within 5% of the period. We
+map with LVT first and use SLVT only where slack needs it, within the
+specification's 32% of cells.
+
+Floorplan
+---------
+
+Tile. The tile is square at 52% starting utilization and routes on M1 to M6. The
+broadcast, drain, ring, scan, strap and reset pins are on the west edge, facing
+the top's spine. The queue, cover and issue logic sit along the west side, the
+evaluators and the register file in the middle and the resolve unit back by the
+west edge. The feedthrough corridor is a band on the east side with the bus
+pins on M5, about 20 um wide, away from the register file's read muxes, and its
+130 flops are fenced at mid-height. North and south bus pins share their x
+offsets. The side follows from the synthesized cell area (see the run table).
+
+Top. The 16 tiles are placed in a 4x4 array at a pitch of the tile side plus a
+10 um channel, with 10 um margins to the north and south die edges. West of the
+array is a column about 70 um wide: the two staging SRAMs in the north half by
+the splat pins, the two pixel SRAMs in the south half by the pixel pins, all
+mirrored so that their pin edge faces east toward the spine logic between them
+and the array. ``isp_bus_in`` pins sit on the north die edge directly above each
+column's tile pins and ``isp_bus_out`` directly below on the south edge.
+
+Over a tile the top has only M7, which is vertical, so every east-west top
+signal runs in the three channels between tile rows or in the two margins. A
+10 um channel holds 277 M2 tracks, 208 M4 tracks and 156 M6 tracks, about 640
+in all. The broadcast copies (167 bits and their valid and end) use the
+channels between rows 0 and 1 and between rows 2 and 3, and the drains (17
+wires a tile, with ``snap_done`` and ``bcast_credit``) use the margins for rows
+0 and 3 and the middle channel for rows 1 and 2.
+
+Power and clock distribution
+----------------------------
+
+- Tile grid: M1 and M2 rails, M5 vertical and M6 horizontal straps, power pins
+  on the M6 straps.
+- Top grid: the same in the spine, and M8 horizontal and M9 vertical straps
+  over the whole die, joined to the tiles' M6 pins and the SRAMs' M4 pins by
+  via stacks with the cut pitches that the ASAP7 rules need.
+- Static IR drop is within 3% per rail, shared as 1.0% inside a tile and 2.0%
+  in the top, because the drops of the two levels add. The top is fed at the
+  SoC's bumps, taken at a 50 um pitch for each rail with a 16 um pad, which the
+  sign-off configuration lists as sources. SRAMs count at 6 mW (256x128) and
+  7 mW (64x256).
+- The core clock is distributed by a tree from the ``clk`` pin to the 16 tile
+  clock pins and the spine, with the spine's registers and the SRAMs balanced
+  to the tiles' internal latency from their timing views. Skew across tiles and
+  top must stay within 100 ps.
+
+Verification
+------------
+
+- The interface specification and the Python reference model (model/) come
+  first, bit-exact for the arithmetic and the pixel order.
+- The top-level testbench (tb/) is self-checking against its own reference
+  functions and against vectors made by the model. It has 12 runs, listed in
+  tb/README.rst.
+- The workload run prints ``bin_overhead_cycles``, ``bus_latency_cycles`` and
+  ``bus_latency_spread_cycles``, which the sign-off goals judge.
+- Our own scripts cover the floorplan and scan targets, the scan shift through
+  every chain, the four-state reset check, flat timing across the hierarchy,
+  clock skew across levels, the register file's share of tile area and the Vt
+  mix.
