@@ -12,9 +12,13 @@ synth_summary = grep -h FLOW-040 $(1)
 PNR_EXE = /usr/local/bin/laypnr
 PNR = $(PNR_EXE) -threads $(THREADS) -exit
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+# The lines of a global route log with the overflow left and the tightest area.
+route_summary = grep -h -E "GRT-(9010|9011)" $(1) || true
 
 # SIMULATION
 SIM = poppy sim
+# $(call sim_run,file list,top,plusargs)
+sim_run = $(SIM) -f $(1) --top $(2) $(3)
 
 # EQUIVALENCE
 # The reference drops the scan outputs, and the job holds scan_en low, so the stitched netlist is
