@@ -77,22 +77,37 @@ def pin_boxes(db, master, prefix):
     return found
 
 
-def insertion_delays(path):
-    """{clock pin: ps} from the max_clock_tree_path arcs of the tile's slow view."""
+def insertion_delays(path, slew):
+    """{clock pin: ps} of the max_clock_tree_path arcs of the tile's slow view, at a clock slew in ps."""
     text = pathlib.Path(path).read_text()
     unit = re.search(r'time_unit\s*:\s*"1(ps|ns)"', text)
     scale = 1000.0 if unit and unit.group(1) == "ns" else 1.0
+    templates = {name: [float(v) for v in index.split(",")] for name, index in
+                 re.findall(r'lu_table_template\s*\(\s*(\w+)\s*\)\s*\{[^}]*?index_1\s*\(\s*"([^"]*)"', text)}
     found = {}
     for match in re.finditer(r"timing_type\s*:\s*max_clock_tree_path", text):
-        head = text.rfind("timing", 0, match.start())
-        pin = re.findall(r'related_pin\s*:\s*"(\w+)"', text[head:match.start()])
-        body = text[match.end():text.find("}", text.find("values", match.end()))]
-        values = [float(v) for v in re.findall(r"-?\d+\.?\d*", body.split("values", 1)[1])]
-        if pin and values:
-            found[pin[-1]] = max(found.get(pin[-1], 0.0), max(values) * scale)
+        pins = re.findall(r'\bpin\s*\(\s*"?(\w+)"?\s*\)', text[:match.start()])
+        table = re.search(r'cell_rise\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}', text[match.end():], re.S)
+        if not pins or not table:
+            continue
+        values = [float(v) for v in re.search(r'values\s*\(\s*"([^"]*)"', table.group(2)).group(1).split(",")]
+        own_index = re.search(r'index_1\s*\(\s*"([^"]*)"', table.group(2))
+        index = [float(v) for v in own_index.group(1).split(",")] if own_index else templates.get(table.group(1), [0.0])
+        delay = interpolate(index, values, slew / scale) * scale
+        found[pins[-1]] = max(found.get(pins[-1], 0.0), delay)
     if not found:
         sys.exit(f"{path}: no max_clock_tree_path arc, so the tiles' insertion delay is unknown")
     return found
+
+
+def interpolate(index, values, x):
+    if len(values) == 1:
+        return values[0]
+    x = min(max(x, index[0]), index[-1])
+    for low, high, low_value, high_value in zip(index, index[1:], values, values[1:]):
+        if x <= high:
+            return low_value + (high_value - low_value) * (x - low) / (high - low)
+    return values[-1]
 
 
 def layer_pitch(db, name):
@@ -110,7 +125,10 @@ def plan(args):
     supply_layers = [layer.getName() for layer in tech.getLayers()
                      if layer.getType() == "ROUTING" and supply_top_number - 1 <= layer.getRoutingLevel() <= supply_top_number]
 
-    delays = insertion_delays(args.tile_lib)
+    # The timer reads each tile's insertion delay from these arcs of its view and, while clocks are ideal,
+    # clocks the tile's pins that much early, which is where the balanced tree will put them. So no latency
+    # is set here. A view without the arcs would leave the tiles unbalanced, so it stops the plan.
+    delays = insertion_delays(args.tile_lib, args.clock_slew)
     tile, tile_width, tile_height = master_outline(db, TILE)
     if abs(tile_width - tile_height) > 1e-3:
         sys.exit(f"{TILE} is {tile_width} x {tile_height} um, not square")
@@ -170,12 +188,25 @@ def plan(args):
         box = tuple(round(v, 4) for v in (start, y, start + args.pin_band, y + height))
         partial.append((box, args.pin_band_density))
 
-    # BROADCAST REGION
-    # The broadcast unit's registers sit at the middle of the spine, beside the array and halfway between the
-    # two channels that carry the broadcast, so that the credit loop over all tiles stays short.
+    # Soft ones over the west ends of the channels between tile rows keep the spine's logic out of them:
+    # placed there, it crowds the channel mouths that every east-west wire passes. Repeaters may still go in.
+    soft = [tuple(round(v, 4) for v in (array_x - args.halo, tiles[tile_row + 1, 0][1] + side,
+                                        array_x + args.mouth, tiles[tile_row, 0][1]))
+            for tile_row in range(ROWS - 1)]
+
+    # BROADCAST REGIONS
+    # The credit, bank and drain-start registers sit at the middle of the spine, beside the array, so that
+    # the loops over all tiles stay short. The registers of a broadcast copy sit at the west end of the
+    # channel between the two tile rows that the copy feeds, where its wires enter the array.
     middle = die_height / 2
     region = (round(array_x - args.halo - args.region_side, 4), round(middle - args.region_side / 2, 4),
               round(array_x - args.halo, 4), round(middle + args.region_side / 2, 4))
+    copy_regions = {}
+    for upper in range(ROWS - 1):
+        centre = (tiles[upper + 1, 0][1] + side + tiles[upper, 0][1]) / 2
+        copy_regions[upper, upper + 1] = (
+            round(array_x - args.halo - args.copy_region_width, 4), round(centre - args.copy_region_height / 2, 4),
+            round(array_x - args.halo, 4), round(centre + args.copy_region_height / 2, 4))
 
     # WEST PINS
     # Splat ports face the staging memories, pixel ports the pixel memories, and the clocks sit at the
@@ -204,10 +235,9 @@ def plan(args):
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     write_make(out, die_width, die_height, core, signal_top, args)
-    write_macros(out, tiles, staging, pixel, hard, partial, region, args)
+    write_macros(out, tiles, staging, pixel, hard, partial, soft, region, copy_regions, args)
     write_pins(out, groups, west_step, bus_pins)
     write_grid(out, tiles, side, pitch, array_x, supply_layers, args)
-    write_clock_plan(out, delays)
     summary = {
         "tile_side_um": side, "tile_pitch_um": pitch, "channel_um": round(pitch - side, 4),
         "die_um": [die_width, die_height], "core_um": core, "macro_grid_um": macro_grid,
@@ -216,10 +246,12 @@ def plan(args):
         "tiles": {f"{r},{c}": xy for (r, c), xy in tiles.items()},
         "staging_sram": staging, "pixel_sram": pixel, "bus_width": bus_width,
         "signal_layers": [args.bottom_layer, signal_top], "supply_layers": supply_layers,
+        "tile_insertion_ps": {pin: round(delay, 1) for pin, delay in sorted(delays.items())},
     }
     (out / "floorplan.json").write_text(json.dumps(summary, indent=2) + "\n")
     print(f"die {die_width} x {die_height} um, tile {side} um at a pitch of {pitch} um, "
-          f"channel {pitch - side:.3f} um")
+          f"channel {pitch - side:.3f} um, tile insertion " +
+          ", ".join(f"{pin} {delay:.1f} ps" for pin, delay in sorted(delays.items())))
 
 
 def write_make(out, die_width, die_height, core, signal_top, args):
@@ -234,7 +266,7 @@ def write_make(out, die_width, die_height, core, signal_top, args):
     (out / "floorplan.mk").write_text("\n".join(text) + "\n")
 
 
-def write_macros(out, tiles, staging, pixel, hard, partial, region, args):
+def write_macros(out, tiles, staging, pixel, hard, partial, soft, region, copy_regions, args):
     text = ["# TILE PLACES BY STRAP", "set tile_place [dict create]"]
     for (tile_row, tile_col), (x, y) in sorted(tiles.items()):
         text.append(f"dict set tile_place {tile_row},{tile_col} {{{x} {y}}}")
@@ -308,23 +340,79 @@ def write_macros(out, tiles, staging, pixel, hard, partial, region, args):
     for (x1, y1, x2, y2), density in partial:
         text.append(f"[odb::dbBlockage_create $block [expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}] "
                     f"[expr {{round({x2} * $units)}}] [expr {{round({y2} * $units)}}]] setMaxDensity {density}")
+    for x1, y1, x2, y2 in soft:
+        text.append(f"[odb::dbBlockage_create $block [expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}] "
+                    f"[expr {{round({x2} * $units)}}] [expr {{round({y2} * $units)}}]] setSoft")
     x1, y1, x2, y2 = region
+    unit = args.broadcast_unit
     text += [
         "",
-        "# BROADCAST REGION",
-        "# Other cells may share the region, so the credit logic can join the registers there.",
-        f"set region [odb::dbRegion_create $block {args.broadcast_unit}]",
+        "# BROADCAST REGIONS",
+        "# Other cells may share the regions, so the credit logic and the broadcast buffers can join the",
+        "# registers there.",
+        f"set region [odb::dbRegion_create $block {unit}]",
         "$region setRegionType INCLUSIVE",
         f"odb::dbBox_create $region [expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}] "
         f"[expr {{round({x2} * $units)}}] [expr {{round({y2} * $units)}}]",
-        f"set group [odb::dbGroup_create $region {args.broadcast_unit}]",
-        "foreach inst [$block getInsts] {",
-        f"  if {{[string match {args.broadcast_unit}.* [$inst getName]] && [[$inst getMaster] isSequential]}} {{",
-        "    $group addInst $inst",
+        f"set group [odb::dbGroup_create $region {unit}]",
+        "",
+        "# A register of the unit that drives exactly two neighbouring tile rows, through inverters and",
+        "# buffers, belongs to a broadcast copy and goes to the channel between those rows.",
+        "proc driven_rows {inst row_of} {",
+        "  set rows {}",
+        "  set nets [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]",
+        "  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {",
+        "    set next {}",
+        "    foreach net $nets {",
+        "      if {$net eq \"NULL\"} continue",
+        "      foreach iterm [$net getITerms] {",
+        "        if {![$iterm isInputSignal]} continue",
+        "        set load [$iterm getInst]",
+        "        if {[dict exists $row_of [$load getName]]} {",
+        "          lappend rows [dict get $row_of [$load getName]]",
+        "        } elseif {[regexp {^(INV|BUF|HB)} [[$load getMaster] getName]]} {",
+        "          lappend next {*}[lmap out [$load getITerms] {expr {[$out isOutputSignal] ? [$out getNet] : [continue]}}]",
+        "        }",
+        "      }",
+        "    }",
+        "    set nets $next",
         "  }",
+        "  return [lsort -unique -integer $rows]",
         "}",
-        "if {![llength [$group getInsts]]} {",
-        f"  error \"no register of {args.broadcast_unit} for the broadcast region\"",
+        "",
+        "set row_of [dict create]",
+        "dict for {key name} $placed {",
+        "  dict set row_of $name [lindex [split $key ,] 0]",
+        "}",
+        "set copy_boxes [dict create]",
+    ]
+    for rows, corners in sorted(copy_regions.items()):
+        text.append(f"dict set copy_boxes {{{rows[0]} {rows[1]}}} {{{' '.join(str(v) for v in corners)}}}")
+    text += [
+        "set copy_groups [dict create]",
+        "foreach inst [$block getInsts] {",
+        f"  if {{![string match {unit}.* [$inst getName]] || ![[$inst getMaster] isSequential]}} continue",
+        "  set rows [driven_rows $inst $row_of]",
+        "  if {![dict exists $copy_boxes $rows]} {",
+        "    $group addInst $inst",
+        "    continue",
+        "  }",
+        "  if {![dict exists $copy_groups $rows]} {",
+        f"    set name {unit}_rows_[join $rows _]",
+        "    set copy_region [odb::dbRegion_create $block $name]",
+        "    $copy_region setRegionType INCLUSIVE",
+        "    lassign [dict get $copy_boxes $rows] x1 y1 x2 y2",
+        "    odb::dbBox_create $copy_region [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] \\",
+        "      [expr {round($x2 * $units)}] [expr {round($y2 * $units)}]",
+        "    dict set copy_groups $rows [odb::dbGroup_create $copy_region $name]",
+        "  }",
+        "  [dict get $copy_groups $rows] addInst $inst",
+        "}",
+        "if {![llength [$group getInsts]] || ![dict size $copy_groups]} {",
+        f"  error \"{unit}: [llength [$group getInsts]] registers for the middle region, [dict size $copy_groups] broadcast copies\"",
+        "}",
+        "dict for {rows copy_group} $copy_groups {",
+        f"  utl::info FLW 903 \"Broadcast copy to tile rows [join $rows {{ and }}]: [llength [$copy_group getInsts]] registers.\"",
         "}",
     ]
     (out / "macros.tcl").write_text("\n".join(text) + "\n")
@@ -354,19 +442,6 @@ def write_pins(out, groups, step, bus_pins):
     for name, layer, x, y in bus_pins:
         text.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x} {y}}} -force_to_die_boundary")
     (out / "pins.tcl").write_text("\n".join(text) + "\n")
-
-
-def write_clock_plan(out, delays):
-    text = [
-        "# CLOCK PLAN",
-        "# Until the tree is built, the tiles' clock pins are timed ahead of the spine registers by each tile's",
-        "# own insertion delay at the slow corner, which is where the balanced tree will clock them. Once the",
-        "# clocks are propagated these ideal latencies no longer count.",
-        f"set tiles [get_cells -filter \"ref_name == {TILE}\"]",
-    ]
-    for pin, delay in sorted(delays.items()):
-        text.append(f"set_clock_latency -{delay:.1f} [get_pins -of_objects $tiles -filter \"lib_pin_name == {pin}\"]")
-    (out / "clock.tcl").write_text("\n".join(text) + "\n")
 
 
 def write_grid(out, tiles, side, pitch, array_x, supply_layers, args):
@@ -500,16 +575,20 @@ def main():
     layout = commands.add_parser("plan", help="die, macros, pins and grid")
     layout.add_argument("--limits", required=True, help="the specification's limits")
     layout.add_argument("--tile-lib", required=True, help="slow timing view of the tile")
+    layout.add_argument("--clock-slew", type=float, default=40.0, help="clock slew at the tile pins, ps")
     layout.add_argument("--out", required=True, help="output folder")
     layout.add_argument("--spine", type=float, default=70.0, help="west column for memories and logic, um")
     layout.add_argument("--channel", type=float, default=10.0, help="largest channel between tiles, um")
     layout.add_argument("--margin", type=float, default=10.0, help="north, south and east margins, um")
     layout.add_argument("--core-inset", type=float, default=1.08, help="die edge to core, um")
     layout.add_argument("--halo", type=float, default=2.0, help="keep-out round every macro, um")
+    layout.add_argument("--mouth", type=float, default=30.0, help="soft keep-out at each channel's west end, um")
     layout.add_argument("--pin-band", type=float, default=6.0, help="band in front of memory pins, um")
     layout.add_argument("--pin-band-density", type=float, default=50.0, help="largest density there, %%")
     layout.add_argument("--broadcast-unit", default="u_broadcast", help="instance of the broadcast unit")
     layout.add_argument("--region-side", type=float, default=30.0, help="side of the broadcast region, um")
+    layout.add_argument("--copy-region-width", type=float, default=20.0, help="broadcast copy region, um")
+    layout.add_argument("--copy-region-height", type=float, default=24.0, help="broadcast copy region, um")
     layout.add_argument("--group-gap", type=float, default=20.0, help="clock group to ring and scan groups, um")
     layout.add_argument("--bottom-layer", default="M2")
     layout.add_argument("--row-height", type=float, default=0.27)

@@ -37,7 +37,6 @@ export FOOTPRINT_TCL = $(TOP_BUILD)/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_BUILD)/floorplan/macros.tcl
 export PDN_TCL = $(TOP_BUILD)/floorplan/pdn.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
-export TOP_CLOCK_PLAN = $(TOP_BUILD)/floorplan/clock.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 
 # SCAN
@@ -45,14 +44,25 @@ export SCAN_SCRIPTS = $(TOP_ROOT)/flow/scan
 export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
+# The top's own chains follow the tiles' 80 on the scan ports.
+export SCAN_FIRST_CHAIN = 80
+export SCAN_CHAIN_CLOCKS = clk clk clk ring_clk
+export SCAN_MAX_LENGTH = 2000
+export SCAN_ORDER_FILE = $(TOP_BUILD)/scan/chains.json
+export SCAN_PLACE_DENSITY = $(PLACE_DENSITY)
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_SCRIPTS)/stitch_chains.tcl
 
 # CLOCK TREE
+# The skew bound holds the tree builder to the specification's 100 ps across tiles and top, with room
+# for routing; unbounded, it spends skew on timing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
 export TOP_MEMORIES = $(MEMORIES)
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl

@@ -1,6 +1,8 @@
 # MEMORY CLOCKS
-# Each memory takes its clock from the nearest leaf buffer of the register tree, which is balanced with the
-# spine registers and so with the tiles' insertion delay.
+# Each memory gets a buffer of its own beside its clock pin, a copy of the nearest leaf buffer of the
+# register tree on that buffer's input net, so the memory is clocked with the spine registers and so with
+# the tiles' inner registers. Hung on the leaf net itself, the memory sat at the end of a long wire and
+# was clocked up to 134 ps after the registers on that net.
 set block [ord::get_db_block]
 set leaves {}
 foreach net [$block getNets] {
@@ -15,16 +17,35 @@ foreach net [$block getNets] {
     }
   }
   if {$registers && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-    lappend leaves [list $net {*}[$driver getLocation]]
+    lappend leaves [list $driver {*}[$driver getLocation]]
   }
 }
+set units [$block getDbUnitsPerMicron]
+set index 0
 foreach pin $::memory_clock_pins {
   lassign [$pin getAvgXY] found x y
   set ranked [lsort -real -index 1 [lmap leaf $leaves {
     list [lindex $leaf 0] [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
   }]]
-  $pin connect [lindex $ranked 0 0]
+  set leaf [lindex $ranked 0 0]
+  set source [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}] 0]
+
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_memory_$index]
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $source
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $pin connect $net
+  $buffer setLocation [expr {$x + round(3.0 * $units)}] $y
+  $buffer setPlacementStatus PLACED
+  incr index
 }
+global_connect
 
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival, which exists only once the tree is built,

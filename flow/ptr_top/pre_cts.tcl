@@ -1,10 +1,3 @@
-# CLOCK PLAN
-# The tiles' ideal clock latencies from the floorplan end here: the tree builder balances the tiles by the
-# insertion delay in their views, and would otherwise keep their clock pins ideal.
-set tiles [get_cells -filter "ref_name == ptr_tile"]
-unset_clock_latency [get_pins -of_objects $tiles -filter "lib_pin_name == clk"]
-unset_clock_latency [get_pins -of_objects $tiles -filter "lib_pin_name == ring_clk"]
-
 # MEMORY CLOCKS
 # The tree builder would put the memories on the macro tree with the tiles, ahead of the spine registers
 # that read and write them. Their clock pins leave the clock net for the build and join the register

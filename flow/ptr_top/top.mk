@@ -1,5 +1,6 @@
 # TOP
-# Expects from the including Makefile: FORCE, input_hash, SYNTH, PNR, FLOW_MAKE, CELL_DONT_USE and SYNTH_DONT_USE.
+# Expects from the including Makefile: FORCE, input_hash, SYNTH, PNR, FLOW_MAKE, route_summary, CELL_DONT_USE and
+# SYNTH_DONT_USE.
 TOP_DESIGN ?= designs/ptr_top.json
 TOP_BUILD ?= build/ptr_top
 TOP := $(abspath $(TOP_BUILD))
@@ -23,25 +24,31 @@ TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/ptr_top/config.mk WORK_HOME
 	TILE_LEF=$(TOP_TILE_LEF) TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
 	SET_RC_TCL=$(CURDIR)/flow/ptr_top/set_rc.tcl DONT_USE_CELLS='$(CELL_DONT_USE)' \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+# Options of the floorplan's plan step beyond its defaults, such as "--mouth 20", for trials.
+TOP_PLAN_OPTIONS ?=
 TOP_FLOORPLAN = openroad -python -exit flow/floorplan_top.py --tech-lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	--lef $(TOP_TILE_LEF) $(foreach lef,$(TOP_MEMORY_LEFS),--lef $(lef))
 TOP_STAGE = TOP_LIBS='$(TOP_TILE_SLOW_LIB) $(TOP_MEMORY_LIBS)'
 
-.PHONY: synth-top floorplan-top place-top early-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top image-top early-top early-top-synth clean-top
 
 # SYNTHESIS
-# The tile is a macro here: its RTL is read as a black box and its timing comes from its view.
+# The tile is a macro here: its RTL is read as a black box and its timing comes from its view. Where the
+# tile has no views yet, as in CI, which does not route it, the box has only its RTL's ports.
 synth-top: $(TOP)/synth/ptr_top.v
 
+top_synth_views = $(wildcard $(TOP_TILE_SLOW_LIB) $(TOP_TILE_LEF))
+
 $(TOP)/synth/inputs.sha: FORCE
-	$(call input_hash,$(TOP_DESIGN) $(top_files) $(TOP_SDC) $(TOP_TILE_SLOW_LIB) tools/synth.tcl,$(SYNTH) $(SYNTH_DONT_USE))
+	$(call input_hash,$(TOP_DESIGN) $(top_files) $(TOP_SDC) $(top_synth_views) tools/synth.tcl,$(SYNTH) \
+		$(SYNTH_DONT_USE) $(top_synth_views))
 
 $(TOP)/synth/ptr_top.v: $(TOP)/synth/inputs.sha
 	rm -rf $(@D)/stages
 	$(SYNTH) -top ptr_top -files "$(top_files)" -sdc constraints/ptr_top_func.sdc -blackbox ptr_tile \
-		-libs "$(TOP_TILE_SLOW_LIB) $(TOP_MEMORY_LIBS)" -lefs "$(TOP_TILE_LEF) $(TOP_MEMORY_LEFS)" \
+		-libs "$(wildcard $(TOP_TILE_SLOW_LIB)) $(TOP_MEMORY_LIBS)" -lefs "$(wildcard $(TOP_TILE_LEF)) $(TOP_MEMORY_LEFS)" \
 		-dont_use "$(SYNTH_DONT_USE)" -out $(@D) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
-	grep -h "FLOW-040" $(@D)/synth.log
+	$(call synth_summary,$(@D)/synth.log)
 	touch $@
 
 # FLOORPLAN
@@ -50,10 +57,11 @@ floorplan-top: $(TOP)/2_floorplan.def
 $(TOP)/floorplan/inputs.sha: $(TOP)/synth/ptr_top.v FORCE
 	$(call input_hash,$(TOP)/synth/ptr_top.v $(TOP_SDC) $(TOP_VIEWS) signoff/ptr_top.limits.toml flow/floorplan_top.py \
 		flow/ptr_top/config.mk flow/ptr_top/set_rc.tcl flow/ptr_top/post_floorplan.tcl flow/ptr_top/tapcell.tcl \
-		flow/ptr_top/write_def.tcl flow/scan/swap_flops.tcl,$(TOP_FLOW) $(TOP_FLOORPLAN))
+		flow/ptr_top/write_def.tcl flow/scan/swap_flops.tcl,$(TOP_FLOW) $(TOP_FLOORPLAN) $(TOP_PLAN_OPTIONS))
 
 $(TOP)/2_floorplan.def: $(TOP)/floorplan/inputs.sha
-	$(TOP_FLOORPLAN) plan --limits signoff/ptr_top.limits.toml --tile-lib $(TOP_TILE_SLOW_LIB) --out $(TOP)/floorplan > $(TOP)/floorplan/plan.log 2>&1 \
+	$(TOP_FLOORPLAN) plan --limits signoff/ptr_top.limits.toml --tile-lib $(TOP_TILE_SLOW_LIB) $(TOP_PLAN_OPTIONS) \
+		--out $(TOP)/floorplan > $(TOP)/floorplan/plan.log 2>&1 \
 		|| (tail -20 $(TOP)/floorplan/plan.log; false)
 	rm -rf $(TOP)/orfs
 	mkdir -p $(TOP_RESULTS)
@@ -69,30 +77,78 @@ $(TOP)/2_floorplan.def: $(TOP)/floorplan/inputs.sha
 	mv $@.new $@
 
 # PLACEMENT
-# Global and detailed placement; the timing reports are taken after each at the slow corner.
+# Global and detailed placement; the timing reports are taken after each at the slow corner, and a global
+# route on the floorplan's layers estimates the channels' congestion.
+top_layers = $(shell sed -n 's/^export M[AI][XN]_ROUTING_LAYER = //p' $(TOP)/floorplan/floorplan.mk)
 place-top: $(TOP)/3_place.def
 
 $(TOP)/place/inputs.sha: $(TOP)/2_floorplan.def FORCE
 	$(call input_hash,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_VIEWS) flow/ptr_top/config.mk flow/ptr_top/set_rc.tcl \
-		flow/ptr_top/report_timing.tcl flow/ptr_top/write_def.tcl,$(TOP_FLOW))
+		flow/scan/stitch_chains.tcl flow/ptr_top/report_timing.tcl flow/ptr_top/write_def.tcl \
+		flow/ptr_top/route_estimate.tcl,$(TOP_FLOW))
 
 $(TOP)/3_place.def: $(TOP)/place/inputs.sha
 	rm -f $(TOP_RESULTS)/3_* $(TOP)/3_*
+	mkdir -p $(TOP)/scan
 	$(TOP_FLOW) place > $(TOP)/place/flow.log 2>&1 || (tail -30 $(TOP)/place/flow.log; false)
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP)/3_3_place_gp.odb
 	cp $(TOP_RESULTS)/3_place.odb $(TOP)/3_place.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP)/3_place.sdc
-	STAGE_DB=$(TOP)/3_3_place_gp.odb STAGE_SDC=constraints/ptr_top_func.sdc STAGE_CLOCK_PLAN=$(TOP)/floorplan/clock.tcl STAGE_REPORT=$(TOP)/place/timing_gp.rpt \
+	STAGE_DB=$(TOP)/3_3_place_gp.odb STAGE_SDC=constraints/ptr_top_func.sdc STAGE_REPORT=$(TOP)/place/timing_gp.rpt \
 		$(TOP_STAGE) $(PNR) flow/ptr_top/report_timing.tcl > $(TOP)/place/timing_gp.log 2>&1
-	STAGE_DB=$(TOP)/3_place.odb STAGE_SDC=constraints/ptr_top_func.sdc STAGE_CLOCK_PLAN=$(TOP)/floorplan/clock.tcl STAGE_REPORT=$(TOP)/place/timing_dp.rpt \
+	STAGE_DB=$(TOP)/3_place.odb STAGE_SDC=constraints/ptr_top_func.sdc STAGE_REPORT=$(TOP)/place/timing_dp.rpt \
 		$(TOP_STAGE) $(PNR) flow/ptr_top/report_timing.tcl > $(TOP)/place/timing_dp.log 2>&1
 	STAGE_DB=$(TOP)/3_place.odb STAGE_DEF=$@.new $(TOP_STAGE) $(PNR) flow/ptr_top/write_def.tcl \
 		> $(TOP)/place/def.log 2>&1 || (tail -20 $(TOP)/place/def.log; false)
+	STAGE_DB=$(TOP)/3_place.odb STAGE_LAYERS="$(top_layers)" STAGE_GUIDES=$(TOP)/place/route.guide \
+		$(PNR) flow/ptr_top/route_estimate.tcl > $(TOP)/place/route_estimate.log 2>&1 || (tail -20 $(TOP)/place/route_estimate.log; false)
 	head -3 $(TOP)/place/timing_gp.rpt $(TOP)/place/timing_dp.rpt
+	$(call route_summary,$(TOP)/place/route_estimate.log)
 	mv $@.new $@
 
+# CLOCK TREE
+# The tree, then timing repair with the port budgets counted from the mean clock arrival. The reports are
+# taken with propagated clocks at the slow corner, the tiles' latencies with their inner trees.
+cts-top: $(TOP)/4_cts.def
+
+$(TOP)/cts/inputs.sha: $(TOP)/3_place.def FORCE
+	$(call input_hash,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEWS) flow/ptr_top/config.mk flow/ptr_top/set_rc.tcl \
+		flow/ptr_top/pre_cts.tcl flow/ptr_top/post_cts.tcl flow/ptr_top/report_timing.tcl \
+		flow/ptr_top/write_def.tcl,$(TOP_FLOW))
+
+$(TOP)/4_cts.def: $(TOP)/cts/inputs.sha
+	rm -f $(TOP_RESULTS)/4_* $(TOP)/4_*
+	$(TOP_FLOW) cts > $(TOP)/cts/flow.log 2>&1 || (tail -30 $(TOP)/cts/flow.log; false)
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP)/4_cts.odb
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP)/4_cts.sdc
+	STAGE_DB=$(TOP)/4_cts.odb STAGE_SDC=constraints/ptr_top_func.sdc STAGE_CLOCK_TREE=1 STAGE_REPORT=$(TOP)/cts/timing.rpt \
+		$(TOP_STAGE) $(PNR) flow/ptr_top/report_timing.tcl > $(TOP)/cts/timing.log 2>&1 || (tail -20 $(TOP)/cts/timing.log; false)
+	STAGE_DB=$(TOP)/4_cts.odb STAGE_DEF=$@.new $(TOP_STAGE) $(PNR) flow/ptr_top/write_def.tcl \
+		> $(TOP)/cts/def.log 2>&1 || (tail -20 $(TOP)/cts/def.log; false)
+	head -3 $(TOP)/cts/timing.rpt
+	grep -A8 "^Clock clk" $(TOP)/cts/timing.rpt | head -12
+	mv $@.new $@
+
+# PICTURE
+# The cells show only in a large picture, which is then scaled down for the documents.
+TOP_IMAGE = doc/images/ptr_top_layout.png
+
+image-top: $(TOP)/3_place.def
+	QT_QPA_PLATFORM=offscreen openroad -python -exit flow/layout_image.py --def $< --out $(TOP)/place/layout.png \
+		--width 2400 $(foreach lef,$(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) $(TOP_TILE_LEF) \
+		$(TOP_MEMORY_LEFS),--lef $(lef)) > $(TOP)/place/layout.log 2>&1 || (tail -20 $(TOP)/place/layout.log; false)
+	mkdir -p $(dir $(TOP_IMAGE))
+	convert $(TOP)/place/layout.png -resize 1000x -colors 64 $(TOP_IMAGE)
+
+# EARLY SIGN-OFF
+# CI places only the tile, so its early check of the top reads the synthesized netlist, with the tile's
+# views where they exist and as a bare black box where they don't.
 early-top: place-top
 	signoff run signoff/ptr_top.toml --early $(TOP)/3_place.def -D tile_views=$(TOP_TILE_VIEWS) --out build/signoff-early-top
 
+early-top-synth: synth-top
+	signoff run signoff/ptr_top.toml --early $(TOP)/synth/ptr_top.v -D tile_views=$(TOP_TILE_VIEWS) \
+		--out build/signoff-early-top-synth
+
 clean-top:
-	rm -rf $(TOP_BUILD) build/signoff-early-top
+	rm -rf $(TOP_BUILD) build/signoff-early-top build/signoff-early-top-synth

@@ -98,10 +98,12 @@ proc walk {insts count} {
   return $chains
 }
 
+# The chains take the scan ports from SCAN_FIRST_CHAIN on, in the order of SCAN_CHAIN_CLOCKS.
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 set chains {}
 set max_length $::env(SCAN_MAX_LENGTH)
 foreach clock [lsort -unique $chain_clocks] {
-  set indexes [lsearch -all -exact $chain_clocks $clock]
+  set indexes [lmap index [lsearch -all -exact $chain_clocks $clock] {expr {$first_chain + $index}}]
   if {![dict exists $flops $clock]} {
     error "no scan flop on $clock"
   }
