@@ -29,10 +29,11 @@ TILE_RESULTS = $(TILE)/orfs/results/asap7/ptr_tile/base
 # The flow's make redoes every stage unless the synthesized netlist and its constraints count as old,
 # and the platform overwrites the barred cells unless they come from the command line.
 TILE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/ptr_tile/config.mk WORK_HOME=$(TILE)/orfs \
-	TILE_BUILD=$(TILE) DONT_USE_CELLS='$(CELL_DONT_USE)' \
+	TILE_BUILD=$(TILE) DONT_USE_CELLS='$(CELL_DONT_USE)' SET_RC_TCL=$(CURDIR)/flow/ptr_tile/set_rc.tcl \
 	-o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth-tile floorplan-tile place-tile check-tile eq-tile early-tile clean-tile clean
+.PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile final-tile views-tile image-tile check-tile \
+	eq-tile early-tile clean-tile clean
 
 synth-tile: $(TILE)/synth/ptr_tile.v
 
@@ -66,7 +67,7 @@ place-tile: $(TILE)/3_place.def
 
 $(TILE)/place/inputs.sha: $(TILE)/2_floorplan.odb FORCE
 	$(call input_hash,$(TILE)/2_floorplan.odb $(TILE_SDC) flow/ptr_tile/config.mk flow/scan/stitch_chains.tcl \
-		flow/ptr_tile/report_timing.tcl,$(TILE_FLOW))
+		flow/ptr_tile/report_timing.tcl flow/ptr_tile/set_rc.tcl,$(TILE_FLOW))
 
 $(TILE)/3_place.def: $(TILE)/place/inputs.sha
 	rm -f $(TILE_RESULTS)/3_* $(TILE)/3_*
@@ -83,6 +84,116 @@ $(TILE)/3_place.def: $(TILE)/place/inputs.sha
 	head -3 $(TILE)/place/timing_gp.rpt $(TILE)/place/timing_dp.rpt
 	mv $@.new $@
 
+# CLOCK TREE
+# Each later stage starts from the saved database of the one before, put back into the flow's results.
+TILE_REPORT = STAGE_SDC=constraints/ptr_tile_func.sdc STAGE_TREE=1 $(PNR) flow/ptr_tile/report_timing.tcl
+
+cts-tile: $(TILE)/4_cts.odb
+
+$(TILE)/cts/inputs.sha: $(TILE)/3_place.def FORCE
+	$(call input_hash,$(TILE)/3_place.odb $(TILE)/3_place.sdc $(TILE_SDC) flow/ptr_tile/config.mk flow/ptr_tile/post_cts.tcl \
+		flow/ptr_tile/set_rc.tcl flow/ptr_tile/report_timing.tcl,$(TILE_FLOW))
+
+$(TILE)/4_cts.odb: $(TILE)/cts/inputs.sha
+	rm -f $(TILE_RESULTS)/[456]_* $(TILE)/[456]_*
+	cp $(TILE)/3_place.odb $(TILE)/3_place.sdc $(TILE_RESULTS)/
+	$(TILE_FLOW) do-cts > $(TILE)/cts/flow.log 2>&1 || (tail -30 $(TILE)/cts/flow.log; false)
+	cp $(TILE_RESULTS)/4_cts.sdc $(TILE)/4_cts.sdc
+	STAGE_DB=$(TILE_RESULTS)/4_cts.odb STAGE_REPORT=$(TILE)/cts/timing.rpt $(TILE_REPORT) > $(TILE)/cts/timing.log 2>&1 \
+		|| (tail -20 $(TILE)/cts/timing.log; false)
+	head -1 $(TILE)/cts/timing.rpt
+	cp $(TILE_RESULTS)/4_cts.odb $@
+
+# GLOBAL ROUTE
+# Detailed routing starts only from a global route without overflow, which the router refuses to end with.
+TILE_ROUTE_FLOW = $(TILE_FLOW) NUM_CORES=8
+
+grt-tile: $(TILE)/5_1_grt.odb
+
+$(TILE)/grt/inputs.sha: $(TILE)/4_cts.odb FORCE
+	$(call input_hash,$(TILE)/4_cts.odb $(TILE)/4_cts.sdc flow/ptr_tile/config.mk flow/ptr_tile/set_rc.tcl \
+		flow/ptr_tile/report_timing.tcl,$(TILE_ROUTE_FLOW))
+
+$(TILE)/5_1_grt.odb: $(TILE)/grt/inputs.sha
+	rm -f $(TILE_RESULTS)/[56]_* $(TILE)/[56]_* $(TILE_RESULTS)/route.guide
+	cp $(TILE)/4_cts.odb $(TILE)/4_cts.sdc $(TILE_RESULTS)/
+	$(TILE_ROUTE_FLOW) do-5_1_grt > $(TILE)/grt/flow.log 2>&1 || (tail -30 $(TILE)/grt/flow.log; false)
+	cp $(TILE_RESULTS)/5_1_grt.sdc $(TILE)/5_1_grt.sdc
+	cp $(TILE_RESULTS)/route.guide $(TILE)/route.guide
+	STAGE_DB=$(TILE_RESULTS)/5_1_grt.odb STAGE_PARASITICS=global_routing STAGE_REPORT=$(TILE)/grt/timing.rpt $(TILE_REPORT) \
+		> $(TILE)/grt/timing.log 2>&1 || (tail -20 $(TILE)/grt/timing.log; false)
+	head -1 $(TILE)/grt/timing.rpt
+	$(call route_summary,$(TILE)/grt/flow.log)
+	cp $(TILE_RESULTS)/5_1_grt.odb $@
+
+# DETAILED ROUTE
+# Antenna repair, filler cells and the final check of the route come with it.
+route-tile: $(TILE)/5_route.odb
+
+$(TILE)/route/inputs.sha: $(TILE)/5_1_grt.odb FORCE
+	$(call input_hash,$(TILE)/5_1_grt.odb $(TILE)/5_1_grt.sdc $(TILE)/route.guide flow/ptr_tile/config.mk,$(TILE_ROUTE_FLOW))
+
+$(TILE)/5_route.odb: $(TILE)/route/inputs.sha
+	rm -f $(TILE_RESULTS)/5_[23]* $(TILE_RESULTS)/5_route* $(TILE_RESULTS)/6_* $(TILE)/5_route* $(TILE)/6_*
+	cp $(TILE)/5_1_grt.odb $(TILE)/5_1_grt.sdc $(TILE_RESULTS)/
+	cp $(TILE)/route.guide $(TILE_RESULTS)/route.guide
+	$(TILE_ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TILE)/route/flow.log 2>&1 || (tail -30 $(TILE)/route/flow.log; false)
+	cp $(TILE_RESULTS)/5_route.sdc $(TILE)/5_route.sdc
+	cp $(TILE_RESULTS)/5_route.odb $@
+
+# FINAL
+# The final database, DEF, netlist and parasitics, and the GDS with the cells' layouts merged in.
+final-tile: $(TILE)/6_final.gds
+
+$(TILE)/final/inputs.sha: $(TILE)/5_route.odb FORCE
+	$(call input_hash,$(TILE)/5_route.odb $(TILE)/5_route.sdc flow/ptr_tile/config.mk flow/ptr_tile/report_timing.tcl,$(TILE_FLOW))
+
+$(TILE)/6_final.gds: $(TILE)/final/inputs.sha
+	rm -f $(TILE_RESULTS)/6_* $(TILE)/6_*
+	cp $(TILE)/5_route.odb $(TILE)/5_route.sdc $(TILE_RESULTS)/
+	$(TILE_FLOW) do-finish do-gds > $(TILE)/final/flow.log 2>&1 || (tail -30 $(TILE)/final/flow.log; false)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v \
+		$(TILE_RESULTS)/6_final.spef $(TILE)/
+	STAGE_DB=$(TILE)/6_final.odb STAGE_PARASITICS=$(TILE)/6_final.spef STAGE_REPORT=$(TILE)/final/timing.rpt $(TILE_REPORT) \
+		> $(TILE)/final/timing.log 2>&1 || (tail -20 $(TILE)/final/timing.log; false)
+	head -1 $(TILE)/final/timing.rpt
+	cp $(TILE_RESULTS)/6_final.gds $@
+
+# VIEWS
+# The abstract and the timing models at three corners, each corner in a session of its own.
+# TILE_VIEWS_SOURCE=4_cts gives the top a first set from the clock tree stage, on placement estimates.
+TILE_VIEWS_SOURCE ?= 6_final
+TILE_VIEWS = $(TILE)/views
+tile_views_input = $(if $(filter 6_final,$(TILE_VIEWS_SOURCE)),$(TILE)/6_final.gds,$(TILE)/$(TILE_VIEWS_SOURCE).odb)
+tile_views_spef = $(if $(filter 6_final,$(TILE_VIEWS_SOURCE)),STAGE_SPEF=$(TILE)/6_final.spef)
+
+views-tile: $(TILE_VIEWS)/ptr_tile.lef
+
+$(TILE_VIEWS)/inputs.sha: $(tile_views_input) FORCE
+	$(call input_hash,$(TILE)/$(TILE_VIEWS_SOURCE).odb $(if $(tile_views_spef),$(TILE)/6_final.spef) $(TILE_SDC) \
+		flow/ptr_tile/write_views.tcl flow/ptr_tile/set_rc.tcl,$(TILE_VIEWS_SOURCE) $(PNR))
+
+$(TILE_VIEWS)/ptr_tile.lef: $(TILE_VIEWS)/inputs.sha
+	rm -rf $(TILE_VIEWS)/new
+	mkdir -p $(TILE_VIEWS)/new
+	for corner in SS TT FF; do \
+		env SDC_DRIVERS=0 SDC_SCAN_EN_FREE=1 VIEW_CORNER=$$corner STAGE_DB=$(TILE)/$(TILE_VIEWS_SOURCE).odb $(tile_views_spef) \
+			STAGE_SDC=constraints/ptr_tile_func.sdc VIEW_LIB=$(TILE_VIEWS)/new/ptr_tile_$$corner.lib \
+			$$([ $$corner = SS ] && echo VIEW_LEF=$(TILE_VIEWS)/new/ptr_tile.lef) \
+			$(PNR) flow/ptr_tile/write_views.tcl > $(TILE_VIEWS)/new/$$corner.log 2>&1 \
+			|| { tail -20 $(TILE_VIEWS)/new/$$corner.log; exit 1; }; \
+	done
+	echo $(TILE_VIEWS_SOURCE) > $(TILE_VIEWS)/new/source
+	mv $(TILE_VIEWS)/new/* $(TILE_VIEWS)/
+	rmdir $(TILE_VIEWS)/new
+
+# PICTURE
+image-tile: doc/images/ptr_tile_layout.png
+
+doc/images/ptr_tile_layout.png: $(TILE)/6_final.gds flow/ptr_tile/save_image.tcl
+	env QT_QPA_PLATFORM=offscreen STAGE_DEF=$(TILE)/6_final.def STAGE_IMAGE=$@ STAGE_IMAGE_RESOLUTION=0.25 \
+		openroad -no_init -exit flow/ptr_tile/save_image.tcl > $(TILE)/final/image.log 2>&1 || (tail -20 $(TILE)/final/image.log; false)
+
 check-tile: place-tile
 	python3 scripts/check_floorplan.py --def $(TILE)/3_place.def --floorplan $(TILE)/floorplan/floorplan.json \
 		--config flow/ptr_tile/config.mk
@@ -91,12 +202,15 @@ early-tile: place-tile
 	signoff run signoff/ptr_tile.toml --early $(TILE)/3_place.def --out build/signoff-early-tile
 
 # The equivalence run works in the real build folder, not through the build link.
+# TILE_EQ_STAGE=6_final proves the routed netlist in place of the placed one.
 TILE_EQ = $(realpath $(TILE))/eq
+TILE_EQ_STAGE ?= 3_place
+tile_eq_input = $(if $(filter 6_final,$(TILE_EQ_STAGE)),$(TILE)/6_final.gds,$(TILE)/3_place.def)
 
 eq-tile: $(TILE)/eq/passed
 
-$(TILE)/eq/inputs.sha: $(TILE)/3_place.def FORCE
-	$(call input_hash,$(TILE)/3_place.odb $(tile_files) flow/scan/strip_scan_outputs.tcl tools/tools.mk,$(EQ))
+$(TILE)/eq/inputs.sha: $(tile_eq_input) FORCE
+	$(call input_hash,$(TILE)/$(TILE_EQ_STAGE).odb $(tile_files) flow/scan/strip_scan_outputs.tcl tools/tools.mk,$(EQ))
 
 $(TILE)/eq/passed: $(TILE)/eq/inputs.sha
 	$(file >$(TILE)/eq-job.yaml,$(call eq_job,ptr_tile,$(ASAP7_LIBS),clk ring_clk,scan_en))
@@ -105,7 +219,7 @@ $(TILE)/eq/passed: $(TILE)/eq/inputs.sha
 	mv $(TILE)/eq-job.yaml $(TILE_EQ)/job.yaml
 	$(call eq_reference,ptr_tile,$(ASAP7_LIBS),scan_out,$(TILE_EQ)/inputs/reference.v,$(tile_files)) \
 		> $(TILE_EQ)/reference.log 2>&1
-	STAGE_DB=$(TILE)/3_place.odb STAGE_NETLIST=$(TILE_EQ)/inputs/netlist.v SCAN_OUT=scan_out \
+	STAGE_DB=$(TILE)/$(TILE_EQ_STAGE).odb STAGE_NETLIST=$(TILE_EQ)/inputs/netlist.v SCAN_OUT=scan_out \
 		$(PNR) flow/scan/strip_scan_outputs.tcl > $(TILE_EQ)/netlist.log 2>&1
 	cp -r $(TILE)/synth/stages $(TILE_EQ)/inputs/stages
 	cd $(TILE_EQ) && $(EQ) job.yaml > run.log 2>&1 || (tail -20 run.log; false)
@@ -120,3 +234,5 @@ clean: clean-tile
 include flow/ptr_top/top.mk
 
 clean: clean-top
+
+include flow/checks/checks.mk

@@ -45,3 +45,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_SCRIPTS)/stitch_chains.tcl
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
+# Hold is repaired to 10 ps, because flat timing at the top reads the tile's inner hold a few ps worse,
+# and the estimates before extraction are a little optimistic at the fast corner.
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_CLK_ROUTING_LAYER = M4
+
+# REPORTS
+# Each stage's slack comes from report_timing.tcl, so the flow's own metrics are left out.
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,24 @@
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,pixel_rf_pct,slvt_pct,commit,record
+tile-place-1,ptr_tile,detailed placement (ideal clocks),16.1,0.0,-0.9,,,4919.8,25.2,11.2,a9326c4,
+tile-cts-bufx12,ptr_tile,clock tree (trial of CTS_BUF_LIST),25.2,0.0,2.0,,,5084.1,24.4,3.9,a9326c4+,tile-route-1.rst
+tile-route-1,ptr_tile,clock tree,35.6,0.0,9.8,,,5097.9,24.3,7.9,a9326c4+,tile-route-1.rst
+tile-route-1,ptr_tile,global route,22.4,0.0,10.0,0,,5132.3,24.1,7.8,a9326c4+,tile-route-1.rst
+tile-route-1,ptr_tile,detailed route,,,,0,0,5132.3,24.1,7.8,a9326c4+,tile-route-1.rst
+tile-route-1,ptr_tile,final (extracted),40.5,0.0,9.0,0,0,5132.3,24.1,7.8,a9326c4+,tile-route-1.rst
+signoff-tile-partial-1,ptr_tile,sign-off without function checks,48.4,0.0,8.2,,0,5132.3,24.1,7.8,a9326c4+,tile-signoff-1.rst
+tile-synth-e3,ptr_tile,synthesis E=3,,,,,,4236.7,26.4,,284f709,tile-synth-1.rst
+tile-synth-e4,ptr_tile,synthesis E=4,,,,,,4688.4,,,284f709,tile-synth-1.rst
+top-place-01,ptr_top,placement (ideal clocks),51.6,0.0,25.4,2926,,4512.5,,3.3,a9326c4+,top-place-02.rst
+top-place-02,ptr_top,placement (ideal clocks),-81.3,-159.5,18.6,184,,4598.9,,4.3,a9326c4+,top-place-02.rst
+top-place-03,ptr_top,placement (ideal clocks),74.6,0.0,25.2,302,,4595.7,,3.3,a9326c4+,top-place-03.rst
+top-place-04,ptr_top,placement (ideal clocks),-440.9,-8881.1,25.2,123,,5043.3,,6.5,a9326c4+,top-place-04.rst
+top-place-05,ptr_top,placement (ideal clocks),80.6,0.0,25.2,17,,4625.8,,3.5,a9326c4+,top-place-05.rst
+top-place-06,ptr_top,placement (ideal clocks),57.8,0.0,25.2,6,,4599.8,,3.2,a9326c4+,top-place-05.rst
+top-place-07,ptr_top,placement (ideal clocks),28.7,0.0,25.3,11,,4619.0,,3.2,a9326c4+,top-place-05.rst
+top-place-08,ptr_top,placement (ideal clocks),-230.1,-1052.7,-45.8,14,,4713.7,,7.7,a9326c4+,top-place-08.rst
+top-place-09,ptr_top,placement (ideal clocks),25.9,0.0,24.3,9,,4685.6,,4.6,a9326c4+,top-place-08.rst
+top-place-10,ptr_top,placement (ideal clocks),-41.3,-86.8,17.4,5,,4716.1,,5.1,a9326c4+,top-place-05.rst
+top-place-11,ptr_top,placement (ideal clocks),-3.2,-3.2,18.0,12,,4687.4,,4.3,a9326c4+,top-place-05.rst
+top-place-12,ptr_top,placement (ideal clocks),28.1,0.0,27.4,11,,4675.1,,5.2,a9326c4+,top-place-08.rst
+top-cts-01,ptr_top,clock tree,35.5,0.0,16.2,,,4989.5,,5.3,a9326c4+,top-cts-01.rst
+top-cts-02,ptr_top,clock tree,29.3,0.0,23.8,,,4890.4,,5.0,a9326c4+,top-cts-01.rst
