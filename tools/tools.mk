@@ -14,6 +14,10 @@ PNR = $(PNR_EXE) -threads $(THREADS) -exit
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 # The lines of a global route log with the overflow left and the tightest area.
 route_summary = grep -h -E "GRT-(9010|9011)" $(1) || true
+# Hook before the global route of a top level.
+PNR_GLOBAL_ROUTE_HOOK = $(CURDIR)/tools/global_route.tcl
+# The detailed router's last count of violations and the antenna check after it.
+drc_summary = grep -h -E "DRT-0199|ANT-000[12]" $(1) | tail -3 || true
 
 # SIMULATION
 SIM = poppy sim
@@ -52,3 +56,11 @@ budget_wall_s: $(EQ_WALL_S)
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
+
+# OWN CHECKS
+# Both benches start every register unknown, which is the simulator's default. The scan shift bench
+# runs a netlist with the cells' timing left out.
+# $(call check_sim,top,files)
+check_sim = $(SIM) --threads $(THREADS) --timescale 1ns/1ps --top $(1) $(2)
+# $(call netlist_sim,top,files)
+netlist_sim = $(call check_sim,$(1),-nospecify $(2))
