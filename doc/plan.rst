@@ -181,7 +181,10 @@ evaluators and the register file in the middle and the resolve unit back by the
 west edge. The feedthrough corridor is a band on the east side with the bus
 pins on M5, about 20 um wide, away from the register file's read muxes, and its
 130 flops are fenced at mid-height. North and south bus pins share their x
-offsets. The side follows from the synthesized cell area (see the run table).
+offsets. The side follows from the synthesized cell area: 4,236.7 um2 at 52%
+needs a core of 90.3 um, which rounds up to 90.72 um (an even number of rows),
+so the die is 92.88 um square and the floorplan starts at 51.5% (tile-synth-1,
+tile-place-1).
 
 Top. The 16 tiles are placed in a 4x4 array at a pitch of the tile side plus a
 10 um channel, with 10 um margins to the north and south die edges. West of the
@@ -198,6 +201,15 @@ in all. The broadcast copies (167 bits and their valid and end) use the
 channels between rows 0 and 1 and between rows 2 and 3, and the drains (17
 wires a tile, with ``snap_done`` and ``bcast_credit``) use the margins for rows
 0 and 3 and the middle channel for rows 1 and 2.
+
+With the 92.88 um tile the pitch is 103.1 um, the die 482.9 x 423.4 um and the
+spine column 70.1 um. Each broadcast copy's registers are placed in a region
+at the west end of its channel, and the first 30 um of every channel are kept
+free of spine logic, because the spine's cells packed into the channel mouths
+overflowed the channel between rows 2 and 3 (416 wires at 122%) in the first
+placements. After the fix that channel carries 341 wires with no overflow
+(top-place-05 and later runs). The floorplan sets no clock latency on the tile
+pins, since the timer already takes the tiles' insertion from their views.
 
 Power and clock distribution
 ----------------------------

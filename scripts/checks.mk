@@ -1,0 +1,171 @@
+# OWN SIGN-OFF CHECKS
+# Expects from the including Makefile: FORCE, TILE, TOP, PNR, ASAP7_LIBS, TOP_MEMORY_LIBS, TOP_TILE_LEF,
+# TOP_MEMORY_LEFS, TOP_CELL_LEFS, top_files, check_sim and netlist_sim.
+CHECKS = build/checks
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CHECK_TECH_LEF = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef
+CHECK_CELL_LEFS = $(foreach vt,L SL R,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: checks scan-shift-tile xcheck-top targets-tile targets-top flat-timing skew \
+	fault-scan-shift-tile fault-xcheck-top fault-targets-tile fault-targets-top
+
+checks: scan-shift-tile xcheck-top targets-tile targets-top flat-timing skew
+
+# SCAN SHIFT
+# The routed netlist once there is one, else the placed one. The cell models come from the Liberty
+# functions, because the kit's own models cover RVT only.
+SCAN_TILE_NETLIST ?= $(firstword $(wildcard $(TILE)/6_final.v $(TILE)/3_place.v))
+SCAN_TILE_CHAINS ?= $(TILE)/scan/chains.json
+SCAN_TILE_OUT = $(CHECKS)/scan-shift-tile
+# $(call scan_bench,netlist,chain record,folder)
+scan_bench = python3 scripts/liberty_models.py --netlist $(1) $(foreach lib,$(ASAP7_LIBS),--lib $(lib)) -o $(3)/cells.v \
+	&& python3 scripts/scan_shift_bench.py --netlist $(1) --chains $(2) --count 5 -o $(3)/scan_shift_tb.sv
+# $(call scan_run,netlist,folder)
+scan_run = $(call netlist_sim,scan_shift_tb,$(2)/cells.v $(1) $(2)/scan_shift_tb.sv) > $(2)/sim.log 2>&1
+
+scan-shift-tile:
+	@test -n "$(SCAN_TILE_NETLIST)" || { echo "FAIL  ptr_tile has no routed or placed netlist"; false; }
+	rm -rf $(SCAN_TILE_OUT)
+	mkdir -p $(SCAN_TILE_OUT)
+	$(call scan_bench,$(SCAN_TILE_NETLIST),$(SCAN_TILE_CHAINS),$(SCAN_TILE_OUT))
+	$(call scan_run,$(SCAN_TILE_NETLIST),$(SCAN_TILE_OUT)) || { grep -E "ERROR|FAIL|error" $(SCAN_TILE_OUT)/sim.log | head -20; false; }
+	grep -E "^chain " $(SCAN_TILE_OUT)/sim.log
+	grep "SCAN PASS" $(SCAN_TILE_OUT)/sim.log
+
+# Chain 0 with the scan inputs of its flops 100 and 700 exchanged, which cuts 600 flops out of it.
+FAULT_SCAN = $(CHECKS)/fault-scan-shift-tile
+
+fault-scan-shift-tile:
+	@test -n "$(SCAN_TILE_NETLIST)" || { echo "FAIL  ptr_tile has no routed or placed netlist"; false; }
+	rm -rf $(FAULT_SCAN)
+	mkdir -p $(FAULT_SCAN)
+	python3 scripts/swap_scan.py --netlist $(SCAN_TILE_NETLIST) --chains $(SCAN_TILE_CHAINS) -o $(FAULT_SCAN)/ptr_tile.v
+	$(call scan_bench,$(FAULT_SCAN)/ptr_tile.v,$(SCAN_TILE_CHAINS),$(FAULT_SCAN))
+	! $(call scan_run,$(FAULT_SCAN)/ptr_tile.v,$(FAULT_SCAN))
+	grep -m 6 -E "ERROR|FAIL" $(FAULT_SCAN)/sim.log
+	grep -q "SCAN FAIL" $(FAULT_SCAN)/sim.log
+
+# RESET STATE OF THE TOP
+XCHECK_OUT = $(CHECKS)/xcheck-top
+# $(call xcheck_run,RTL folder,folder)
+xcheck_run = $(call check_sim,xcheck_top_tb,$(patsubst rtl/%,$(1)/%,$(top_files)) tb/models/ICGx1_ASAP7_75t_L.sv \
+	tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv scripts/xcheck_top_tb.sv) > $(2)/sim.log 2>&1
+
+xcheck-top:
+	mkdir -p $(XCHECK_OUT)
+	$(call xcheck_run,rtl,$(XCHECK_OUT)) || { grep -E "ERROR|FAIL|error" $(XCHECK_OUT)/sim.log | head -20; false; }
+	tail -2 $(XCHECK_OUT)/sim.log
+	grep -q "XCHECK PASS" $(XCHECK_OUT)/sim.log
+
+# A copy of the RTL in which the count of the pixel output FIFO has no reset.
+FAULT_XCHECK = $(CHECKS)/fault-xcheck-top
+
+fault-xcheck-top:
+	rm -rf $(FAULT_XCHECK)
+	mkdir -p $(FAULT_XCHECK)
+	cp -r rtl $(FAULT_XCHECK)/rtl
+	sed -i "/fifo_count <= '0;/d" $(FAULT_XCHECK)/rtl/ptr_pixel_out.sv
+	! diff -q rtl/ptr_pixel_out.sv $(FAULT_XCHECK)/rtl/ptr_pixel_out.sv > /dev/null
+	! $(call xcheck_run,$(FAULT_XCHECK)/rtl,$(FAULT_XCHECK))
+	grep -m 4 -E "ERROR|FAIL" $(FAULT_XCHECK)/sim.log
+	tail -1 $(FAULT_XCHECK)/sim.log
+	grep -q "pixel_tvalid is x" $(FAULT_XCHECK)/sim.log
+
+# LAYOUT TARGETS
+# The flow's own files are read where they lie and never named as prerequisites, so that these checks
+# cannot start a stage of the flow.
+TARGETS_TILE_DEF ?= $(firstword $(wildcard $(TILE)/6_final.def $(TILE)/3_place.def))
+TARGETS_TILE_OUT = $(CHECKS)/targets-tile
+TARGETS_TOP_DEF ?= $(firstword $(wildcard $(TOP)/6_final.def $(TOP)/4_cts.def $(TOP)/3_place.def $(TOP)/2_floorplan.def))
+TARGETS_TOP_LEFS = $(CHECK_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_TILE_LEF) $(TOP_MEMORY_LEFS)
+# $(call targets_tile,DEF)
+targets_tile = python3 scripts/check_targets.py tile --def $(1) --floorplan-def $(TARGETS_TILE_OUT)/2_floorplan.def \
+	--lef $(CHECK_TECH_LEF) $(CHECK_CELL_LEFS)
+# $(call targets_top,DEF)
+targets_top = python3 scripts/check_targets.py top --def $(1) --lef $(TARGETS_TOP_LEFS)
+
+$(TARGETS_TILE_OUT)/floorplan: FORCE
+	@test -f $(TILE)/2_floorplan.odb || { echo "FAIL  ptr_tile has no floorplan database"; false; }
+	mkdir -p $(TARGETS_TILE_OUT)
+	STAGE_DB=$(TILE)/2_floorplan.odb STAGE_DEF=$(TARGETS_TILE_OUT)/2_floorplan.def $(PNR) scripts/write_stage.tcl \
+		> $(TARGETS_TILE_OUT)/floorplan_def.log 2>&1 || { tail -5 $(TARGETS_TILE_OUT)/floorplan_def.log; false; }
+
+targets-tile: $(TARGETS_TILE_OUT)/floorplan
+	@test -n "$(TARGETS_TILE_DEF)" || { echo "FAIL  ptr_tile has no routed or placed DEF"; false; }
+	$(call targets_tile,$(TARGETS_TILE_DEF))
+
+targets-top:
+	@test -n "$(TARGETS_TOP_DEF)" || { echo "FAIL  ptr_top has no DEF"; false; }
+	$(call targets_top,$(TARGETS_TOP_DEF))
+
+# Every cell of the tile turned SLVT, and one staging memory of the top turned with its pins to the west.
+FAULT_TARGETS = $(CHECKS)/fault-targets
+
+fault-targets-tile: $(TARGETS_TILE_OUT)/floorplan
+	mkdir -p $(FAULT_TARGETS)
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(TARGETS_TILE_DEF) > $(FAULT_TARGETS)/ptr_tile.def
+	! $(call targets_tile,$(FAULT_TARGETS)/ptr_tile.def) > $(FAULT_TARGETS)/tile.log
+	cat $(FAULT_TARGETS)/tile.log
+	grep -q "FAIL  SLVT share of cells" $(FAULT_TARGETS)/tile.log
+
+fault-targets-top:
+	mkdir -p $(FAULT_TARGETS)
+	sed '/g_staging\\\[0\\\].u_sram.u_macro fakeram_256x128/s/ ) FN / ) N /' $(TARGETS_TOP_DEF) > $(FAULT_TARGETS)/ptr_top.def
+	! $(call targets_top,$(FAULT_TARGETS)/ptr_top.def) > $(FAULT_TARGETS)/top.log
+	cat $(FAULT_TARGETS)/top.log
+	grep -q "FAIL  memory fakeram_256x128" $(FAULT_TARGETS)/top.log
+
+# FLAT TIMING AND SKEW
+# Each level's netlist and parasitics come from its sign-off run where that has written them, else from
+# the flow's final netlist, with parasitics extracted here. A sign-off run empties its folder when it
+# starts, so these sessions must not overlap one. FLAT_TOP_STAGE=4_cts times the top's clock tree
+# database without parasitics of its own, for a trial that is never judged as passed.
+FLAT_TOP_STAGE ?= 6_final
+FLAT = $(CHECKS)/flat-$(FLAT_TOP_STAGE)
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+FLAT_SIGNOFF ?= build/signoff
+flat_signoff = $(wildcard $(FLAT_SIGNOFF)/$(1)/layout/final.v)
+# $(call flat_netlist,level,build folder)
+flat_netlist = $(if $(call flat_signoff,$(1)),$(FLAT_SIGNOFF)/$(1)/layout/final.v,$(2)/6_final.v)
+# $(call flat_spef,level,corner)
+flat_spef = $(if $(call flat_signoff,$(1)),$(FLAT_SIGNOFF)/$(1)/parasitics/$(2).spef,$(FLAT)/$(1).spef)
+# $(call flat_extract,level,build folder)
+flat_extract = $(if $(call flat_signoff,$(1)),,STAGE_DB=$(2)/6_final.odb STAGE_SPEF=$(FLAT)/$(1).spef \
+	$(PNR) scripts/extract_parasitics.tcl > $(FLAT)/extract_$(1).log 2>&1 || { tail -5 $(FLAT)/extract_$(1).log; false; })
+flat_libs = $(sort $(foreach vt,LVT SLVT,$(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
+	$(TOP_MEMORY_LIBS)
+FLAT_FINAL_TOP = $(filter 6_final,$(FLAT_TOP_STAGE))
+FLAT_TILE_NETLIST = $(call flat_netlist,ptr_tile,$(TILE))
+FLAT_TOP_NETLIST = $(if $(FLAT_FINAL_TOP),$(call flat_netlist,ptr_top,$(TOP)),$(FLAT)/ptr_top.v)
+flat_top_spef = $(if $(FLAT_FINAL_TOP),$(call flat_spef,ptr_top,$(1)),none)
+
+# $(call flat_session,mode,corner)
+define flat_session
+	env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=ptr_top FLAT_TILE=ptr_tile FLAT_TILE_COUNT=16 \
+		FLAT_LIBS="$(call flat_libs,$(2))" FLAT_SDC=constraints/ptr_top_$(1).sdc \
+		FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_spef,ptr_tile,$(2)) \
+		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
+		FLAT_SKEW_CLOCK=$(if $(filter func,$(1)),clk) FLAT_REPORT=$(FLAT)/$(1)_$(2).txt \
+		$(PNR) scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1 || { tail -5 $(FLAT)/$(1)_$(2).log; false; }
+
+endef
+
+# One session for each mode and corner, one after another, to keep the memory low.
+$(FLAT)/sessions: FORCE
+	rm -rf $(FLAT)
+	mkdir -p $(FLAT)
+	@test -f $(FLAT_TILE_NETLIST) || { echo "FAIL  ptr_tile has no final netlist"; false; }
+	$(call flat_extract,ptr_tile,$(TILE))
+	$(if $(FLAT_FINAL_TOP),@test -f $(FLAT_TOP_NETLIST) || { echo "FAIL  ptr_top has no final netlist"; false; },\
+		STAGE_DB=$(TOP)/$(FLAT_TOP_STAGE).odb STAGE_NETLIST=$(FLAT_TOP_NETLIST) $(PNR) scripts/write_stage.tcl \
+		> $(FLAT)/netlist_top.log 2>&1 || { tail -5 $(FLAT)/netlist_top.log; false; })
+	$(if $(FLAT_FINAL_TOP),$(call flat_extract,ptr_top,$(TOP)))
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner))))
+	touch $@
+
+flat-timing: $(FLAT)/sessions
+	python3 scripts/flat_summary.py timing $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).txt))
+
+skew: $(FLAT)/sessions
+	python3 scripts/flat_summary.py skew --clock clk --limit-ps 100 $(foreach corner,$(FLAT_CORNERS),$(FLAT)/func_$(corner).txt)
