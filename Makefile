@@ -86,6 +86,7 @@ $(TILE)/3_place.def: $(TILE)/place/inputs.sha
 
 # CLOCK TREE
 # Each later stage starts from the saved database of the one before, put back into the flow's results.
+# A stage removes only its own results: a later stage whose inputs come out equal is not redone.
 TILE_REPORT = STAGE_SDC=constraints/ptr_tile_func.sdc STAGE_TREE=1 $(PNR) flow/ptr_tile/report_timing.tcl
 
 cts-tile: $(TILE)/4_cts.odb
@@ -95,7 +96,7 @@ $(TILE)/cts/inputs.sha: $(TILE)/3_place.def FORCE
 		flow/ptr_tile/set_rc.tcl flow/ptr_tile/report_timing.tcl,$(TILE_FLOW))
 
 $(TILE)/4_cts.odb: $(TILE)/cts/inputs.sha
-	rm -f $(TILE_RESULTS)/[456]_* $(TILE)/[456]_*
+	rm -f $(TILE_RESULTS)/[456]_* $(TILE)/4_*
 	cp $(TILE)/3_place.odb $(TILE)/3_place.sdc $(TILE_RESULTS)/
 	$(TILE_FLOW) do-cts > $(TILE)/cts/flow.log 2>&1 || (tail -30 $(TILE)/cts/flow.log; false)
 	cp $(TILE_RESULTS)/4_cts.sdc $(TILE)/4_cts.sdc
@@ -115,7 +116,7 @@ $(TILE)/grt/inputs.sha: $(TILE)/4_cts.odb FORCE
 		flow/ptr_tile/report_timing.tcl,$(TILE_ROUTE_FLOW))
 
 $(TILE)/5_1_grt.odb: $(TILE)/grt/inputs.sha
-	rm -f $(TILE_RESULTS)/[56]_* $(TILE)/[56]_* $(TILE_RESULTS)/route.guide
+	rm -f $(TILE_RESULTS)/[56]_* $(TILE_RESULTS)/route.guide $(TILE)/5_1_* $(TILE)/route.guide
 	cp $(TILE)/4_cts.odb $(TILE)/4_cts.sdc $(TILE_RESULTS)/
 	$(TILE_ROUTE_FLOW) do-5_1_grt > $(TILE)/grt/flow.log 2>&1 || (tail -30 $(TILE)/grt/flow.log; false)
 	cp $(TILE_RESULTS)/5_1_grt.sdc $(TILE)/5_1_grt.sdc
@@ -134,7 +135,7 @@ $(TILE)/route/inputs.sha: $(TILE)/5_1_grt.odb FORCE
 	$(call input_hash,$(TILE)/5_1_grt.odb $(TILE)/5_1_grt.sdc $(TILE)/route.guide flow/ptr_tile/config.mk,$(TILE_ROUTE_FLOW))
 
 $(TILE)/5_route.odb: $(TILE)/route/inputs.sha
-	rm -f $(TILE_RESULTS)/5_[23]* $(TILE_RESULTS)/5_route* $(TILE_RESULTS)/6_* $(TILE)/5_route* $(TILE)/6_*
+	rm -f $(TILE_RESULTS)/5_[23]* $(TILE_RESULTS)/5_route* $(TILE_RESULTS)/6_* $(TILE)/5_route*
 	cp $(TILE)/5_1_grt.odb $(TILE)/5_1_grt.sdc $(TILE_RESULTS)/
 	cp $(TILE)/route.guide $(TILE_RESULTS)/route.guide
 	$(TILE_ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TILE)/route/flow.log 2>&1 || (tail -30 $(TILE)/route/flow.log; false)
@@ -142,11 +143,13 @@ $(TILE)/5_route.odb: $(TILE)/route/inputs.sha
 	cp $(TILE_RESULTS)/5_route.odb $@
 
 # FINAL
-# The final database, DEF, netlist and parasitics, and the GDS with the cells' layouts merged in.
+# The final database, DEF, netlist and parasitics, and the GDS with the cells' layouts merged in. The GDS
+# loses its dates, so that a rebuild of the same layout gives the same file for the top and for sign-off.
 final-tile: $(TILE)/6_final.gds
 
 $(TILE)/final/inputs.sha: $(TILE)/5_route.odb FORCE
-	$(call input_hash,$(TILE)/5_route.odb $(TILE)/5_route.sdc flow/ptr_tile/config.mk flow/ptr_tile/report_timing.tcl,$(TILE_FLOW))
+	$(call input_hash,$(TILE)/5_route.odb $(TILE)/5_route.sdc flow/ptr_tile/config.mk flow/ptr_tile/report_timing.tcl \
+		flow/ptr_tile/clear_gds_dates.py,$(TILE_FLOW))
 
 $(TILE)/6_final.gds: $(TILE)/final/inputs.sha
 	rm -f $(TILE_RESULTS)/6_* $(TILE)/6_*
@@ -157,6 +160,7 @@ $(TILE)/6_final.gds: $(TILE)/final/inputs.sha
 	STAGE_DB=$(TILE)/6_final.odb STAGE_PARASITICS=$(TILE)/6_final.spef STAGE_REPORT=$(TILE)/final/timing.rpt $(TILE_REPORT) \
 		> $(TILE)/final/timing.log 2>&1 || (tail -20 $(TILE)/final/timing.log; false)
 	head -1 $(TILE)/final/timing.rpt
+	python3 flow/ptr_tile/clear_gds_dates.py $(TILE_RESULTS)/6_final.gds
 	cp $(TILE_RESULTS)/6_final.gds $@
 
 # VIEWS
@@ -245,13 +249,13 @@ check-model:
 	python3 model/gen_cases.py --check
 
 # FUNCTION
-# The testbench on the RTL, and its mutants, at each level.
+# The testbench on the RTL, its coverage and its mutants, at each level.
 SIGNOFF_CI = build/signoff-ci
 .PHONY: function-tile function-top
 function-tile:
-	signoff run signoff/ptr_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/ptr_tile
+	signoff run signoff/ptr_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ptr_tile
 function-top:
-	signoff run signoff/ptr_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/ptr_top
+	signoff run signoff/ptr_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ptr_top
 
 # CONTINUOUS INTEGRATION
 .PHONY: check-model ci

@@ -204,20 +204,23 @@ def plan(args):
     copy_regions = {}
     for upper in range(ROWS - 1):
         centre = (tiles[upper + 1, 0][1] + side + tiles[upper, 0][1]) / 2
+        east = array_x - args.halo - args.copy_region_gap
         copy_regions[upper, upper + 1] = (
-            round(array_x - args.halo - args.copy_region_width, 4), round(centre - args.copy_region_height / 2, 4),
-            round(array_x - args.halo, 4), round(centre + args.copy_region_height / 2, 4))
+            round(east - args.copy_region_width, 4), round(centre - args.copy_region_height / 2, 4),
+            round(east, 4), round(centre + args.copy_region_height / 2, 4))
 
     # WEST PINS
-    # Splat ports face the staging memories, pixel ports the pixel memories, and the clocks sit at the
-    # array's middle, where the tree starts. Ring and scan ports fill the band between.
+    # Splat ports face the staging memories, and the clocks sit at the array's middle, where the tree
+    # starts. Ring and scan ports fill the band between. The pixel ports sit just north of the pixel
+    # memories: in front of them, every pixel wire crossed a memory on M6 and met the memories' own pins
+    # at their edge.
     west_step = round(WEST_TRACKS * layer_pitch(db, WEST_LAYER), 4)
     groups = [
-        ("splat", SPLAT_PORTS, (staging[0][1] + staging[1][1] + staging_height) / 2),
-        ("pixel", PIXEL_PORTS, (pixel[0][1] + pixel[1][1] + pixel_height) / 2),
-        ("clock", CLOCK_PORTS, middle),
-        ("ring", RING_PORTS, middle + args.group_gap),
-        ("scan", SCAN_PORTS, middle - args.group_gap),
+        ("splat", SPLAT_PORTS, "centre", (staging[0][1] + staging[1][1] + staging_height) / 2),
+        ("pixel", PIXEL_PORTS, "bottom", pixel[1][1] + pixel_height + 2 * args.halo),
+        ("clock", CLOCK_PORTS, "centre", middle),
+        ("ring", RING_PORTS, "centre", middle + args.group_gap),
+        ("scan", SCAN_PORTS, "centre", middle - args.group_gap),
     ]
 
     # BUS PINS
@@ -435,9 +438,20 @@ def write_pins(out, groups, step, bus_pins):
         "}",
         "",
     ]
-    for name, patterns, centre in groups:
+    text += [
+        "proc place_west_group_above {patterns bottom step} {",
+        "  set count 0",
+        "  foreach pattern $patterns {",
+        "    incr count [llength [get_ports $pattern]]",
+        "  }",
+        "  place_west_group $patterns [expr {$bottom + $step * ($count - 1) / 2.0}] $step",
+        "}",
+        "",
+    ]
+    for name, patterns, anchor, y in groups:
+        command = "place_west_group_above" if anchor == "bottom" else "place_west_group"
         text.append(f"# {name.upper()}")
-        text.append(f"place_west_group {{{' '.join(patterns)}}} {round(centre, 4)} {step}")
+        text.append(f"{command} {{{' '.join(patterns)}}} {round(y, 4)} {step}")
     text += ["", "# PASS-THROUGH BUS"]
     for name, layer, x, y in bus_pins:
         text.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x} {y}}} -force_to_die_boundary")
@@ -589,6 +603,7 @@ def main():
     layout.add_argument("--region-side", type=float, default=30.0, help="side of the broadcast region, um")
     layout.add_argument("--copy-region-width", type=float, default=20.0, help="broadcast copy region, um")
     layout.add_argument("--copy-region-height", type=float, default=24.0, help="broadcast copy region, um")
+    layout.add_argument("--copy-region-gap", type=float, default=0.0, help="copy region to the array's halo, um")
     layout.add_argument("--group-gap", type=float, default=20.0, help="clock group to ring and scan groups, um")
     layout.add_argument("--bottom-layer", default="M2")
     layout.add_argument("--row-height", type=float, default=0.27)

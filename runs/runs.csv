@@ -22,3 +22,14 @@ top-place-11,ptr_top,placement (ideal clocks),-3.2,-3.2,18.0,12,,4687.4,,4.3,a93
 top-place-12,ptr_top,placement (ideal clocks),28.1,0.0,27.4,11,,4675.1,,5.2,a9326c4+,top-place-08.rst
 top-cts-01,ptr_top,clock tree,35.5,0.0,16.2,,,4989.5,,5.3,a9326c4+,top-cts-01.rst
 top-cts-02,ptr_top,clock tree,29.3,0.0,23.8,,,4890.4,,5.0,a9326c4+,top-cts-01.rst
+signoff-tile-rtl-1,ptr_tile,sign-off rtl check after the [[retimed]] entry,,,,,,,,,a9326c4+,tile-signoff-1.rst
+signoff-tile-whole-1,ptr_tile,whole sign-off (PASS),48.4,0.0,8.2,,0,5132.3,24.1,7.8,a9326c4+,tile-signoff-1.rst
+tile-rebuild-1,ptr_tile,final (equal to tile-route-1 but for the GDS dates),40.5,0.0,9.0,0,0,5132.3,24.1,7.8,a9326c4+,tile-signoff-1.rst
+signoff-tile-whole-2,ptr_tile,whole sign-off on the GDS without dates (PASS),48.4,0.0,8.2,,0,5132.3,24.1,7.8,a9326c4+,tile-signoff-1.rst
+tile-rebuild-2,ptr_tile,global route (stopped before final: route database removed),22.4,0.0,10.0,0,,5132.3,24.1,7.8,a9326c4+,tile-signoff-1.rst
+tile-rebuild-3,ptr_tile,final (byte-equal to the signed-off files),40.5,0.0,9.0,0,0,5132.3,24.1,7.8,a9326c4+,tile-signoff-1.rst
+top-grt-01,ptr_top,global route (crosstalk cures on),-39.7,-65.5,8.2,9320,,,,,0561d33+,top-route-01.rst
+top-grt-02,ptr_top,global route (crosstalk cures off),51.3,0.0,6.5,10,,,,,0561d33+,top-route-01.rst
+top-grt-G,ptr_top,global route (pixel ports moved),62.4,0.0,10.0,1,,4919.9,,7.3,0561d33+,top-route-01.rst
+top-route-01,ptr_top,detailed route,,,,1,0,4919.9,,7.3,0561d33+,top-route-01.rst
+top-route-01,ptr_top,final (extracted),78.7,0.0,9.4,1,0,4919.9,,7.3,0561d33+,top-route-01.rst

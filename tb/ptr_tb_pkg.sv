@@ -18,6 +18,7 @@ package ptr_tb_pkg;
   localparam int KIND_CULLED = 3;
   localparam int KIND_WILD = 4;             // any field values
   localparam int KIND_MIXED = 5;
+  localparam int KIND_FULL = 6;             // covers every pixel of the bin
 
   // RANDOM NUMBERS
   // A private xorshift generator keeps both simulators on one sequence for a given seed.
@@ -396,6 +397,12 @@ package ptr_tb_pkg;
           a = rng.range(6, 90);
           c = rng.range(6, 90);
         end
+        KIND_FULL: begin
+          dx0 = rng.range(-136, -104);
+          dy0 = rng.range(-136, -104);
+          a = rng.range(4, 16);
+          c = rng.range(4, 16);
+        end
         KIND_CULLED: begin
           dx0 = rng.chance(50) ? rng.range(1024, 2500) : rng.range(-2500, -1025);
           dy0 = rng.range(-2500, 2500);
@@ -422,6 +429,8 @@ package ptr_tb_pkg;
         dzdy = rng.range(-512, 511);
       end else begin
         limit = int'($sqrt(real'(a) * real'(c)) * 0.85);
+        // A small cross term keeps q below 4096 at the far corners of the bin
+        if (kind == KIND_FULL) limit = (a < c ? a : c) / 2;
         b = clamp(rng.range(-limit, limit), -2048, 2047);
         depth = clamp(depth_base + rng.range(depth_low, depth_high), 0, 65535);
         dzdx = rng.range(-40, 40);
@@ -472,6 +481,24 @@ package ptr_tb_pkg;
       depth_high = 300;
       depth_drift = 40;
       color_max = 255;
+      return bin;
+    endfunction
+
+    // Splats over the whole bin inside one depth window, so that every pixel of every tile ends with
+    // its own mix of weights and colors
+    function bin_stimulus full_bin(int count);
+      bin_stimulus bin;
+      int bin_x;
+      int bin_y;
+      bin_x = rng.range(0, 100);
+      bin_y = rng.range(0, 100);
+      depth_low = 0;
+      depth_high = 60;
+      depth_drift = 0;
+      bin = make_bin(bin_x, bin_y, count, KIND_FULL);
+      depth_low = -100;
+      depth_high = 300;
+      depth_drift = 40;
       return bin;
     endfunction
 

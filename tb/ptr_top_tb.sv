@@ -15,6 +15,8 @@ module ptr_top_tb;
   localparam int VECTOR_CFG_LINES = 4096;
   localparam int VECTOR_BIN_LINES = 4096;
   localparam int BUS_DEPTH = 16;
+  localparam int IDLE_CYCLES = 100;         // quiet stretch before the closing bin
+  localparam int CLOSING_SPLATS = 8;
 
   // PORTS
   logic                   clk = 1'b0;
@@ -1336,6 +1338,20 @@ module ptr_top_tb;
     wait_traffic(5000, "sparse, bin after a reset with a full bank");
   endtask
 
+  // CLOSING CHECK
+  // Every run ends with an idle stretch and then one bin that covers every pixel of every tile. A beat or a
+  // ring word in the idle stretch fails in the monitors, and a tile that acted on its own while idle, for
+  // instance by repeating its last word, shows in the closing bin.
+  task automatic closing_check();
+    wait_traffic(30000, "end of run");
+    pixel_block = 1'b0;
+    pixel_stall = 0;
+    repeat (IDLE_CYCLES) @(posedge clk);
+    if (splat_tready !== 1'b1 && hold_state == HOLD_FREE) fail("splat_tready low with the core idle and no hold pending");
+    splat_queue.push_back(stimulus.full_bin(CLOSING_SPLATS));
+    wait_traffic(5000, "closing bin");
+  endtask
+
   // ASSERTIONS
   a_splat_stable: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     splat_tvalid && !splat_tready |=> splat_tvalid && $stable(splat_tdata) && $stable(splat_tlast))
@@ -1414,6 +1430,8 @@ module ptr_top_tb;
     endcase
 
     // End of run
+    ring_drain();
+    closing_check();
     ring_drain();
     repeat (20) @(posedge clk);
     if (expected.size() != 0 || input_bin != null) fail($sformatf("%0d bins never left", expected.size()));

@@ -1,5 +1,5 @@
 # LIBRARIES AND DESIGN
-# The slow corner for setup and both corners for hold, with the functional constraints as sign-off reads them.
+# Both corners, with the functional constraints as sign-off reads them.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -54,7 +54,7 @@ foreach corner {slow fast} {
   dict set summary hold_tns_$corner [picoseconds [sta::total_negative_slack_scene_cmd $scene min]]
 }
 
-# Cells and area without taps and fillers; the register file share counts its own module's cells.
+# Taps, fillers and decaps are left out, and the register file's share counts the cells of its own module.
 set cells 0
 set slvt 0
 set area 0.0

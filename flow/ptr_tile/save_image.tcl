@@ -1,4 +1,4 @@
-# OpenROAD's viewer draws the routed DEF; laypnr has no picture of its own.
+# The picture is drawn from the routed DEF, since OpenROAD cannot read the router's database.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef

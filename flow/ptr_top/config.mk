@@ -66,3 +66,6 @@ export HOLD_SLACK_MARGIN = 10
 export TOP_MEMORIES = $(MEMORIES)
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl

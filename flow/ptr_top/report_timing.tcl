@@ -1,14 +1,18 @@
 # LIBRARIES
+# Each corner reads its own views of the tile. The memories have one view, which both corners share.
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach vt {LVT SLVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]] {
-    if {![string match *FAKE* $lib]} {
-      read_liberty $lib
+define_corners slow fast
+foreach {corner tag libs} [list slow SS $::env(TOP_LIBS) fast FF $::env(TOP_FAST_LIBS)] {
+  foreach vt {LVT SLVT} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*]] {
+      if {![string match *FAKE* $lib]} {
+        read_liberty -corner $corner $lib
+      }
     }
   }
-}
-foreach lib $::env(TOP_LIBS) {
-  read_liberty $lib
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # DESIGN
@@ -21,31 +25,51 @@ if {$::clock_tree_built} {
 }
 set ::env(PLATFORM_DIR) $platform
 source [file join [file dirname [info script]] set_rc.tcl]
-estimate_parasitics -placement
 
-# REPORTS
+# PARASITICS
+set parasitics [expr {[info exists ::env(STAGE_PARASITICS)] ? $::env(STAGE_PARASITICS) : "placement"}]
+if {$parasitics eq "placement"} {
+  estimate_parasitics -placement
+} elseif {$parasitics eq "global_routing"} {
+  estimate_parasitics -global_routing
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $parasitics
+  }
+}
+
+# SUMMARY
 set out $::env(STAGE_REPORT)
-report_worst_slack -max -digits 1 > $out
-report_tns -digits 1 >> $out
-report_worst_slack -min -digits 1 >> $out
-report_checks -path_delay max -group_path_count 10 -digits 1 -format end >> $out
-report_checks -path_delay max -group_path_count 3 -digits 1 -fields {fanout cap slew} >> $out
-report_checks -path_delay min -group_path_count 3 -digits 1 >> $out
+set report [open $out w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $report [format "%-5s setup %7.1f  tns %9.1f  hold %7.1f  hold tns %9.1f" $corner \
+    [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+    [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+}
+close $report
+
+# PATHS
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 -format end >> $out
+report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1 -fields {fanout cap slew} >> $out
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 -format end >> $out
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 >> $out
+report_checks -path_delay min -scenes slow -group_path_count 3 -digits 1 >> $out
 report_design_area >> $out
 if {$::clock_tree_built} {
-  report_clock_latency -include_internal_latency -digits 1 >> $out
-  report_clock_skew -include_internal_latency -digits 1 >> $out
+  report_clock_latency -scenes slow -include_internal_latency -digits 1 >> $out
+  report_clock_skew -scenes slow -include_internal_latency -digits 1 >> $out
 }
 
 # STANDARD CELLS
-# Macros and taps are left out of the count, the area and the Vt share.
+# Macros, taps and fillers are left out of the count, the area and the Vt share.
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set cells 0
 set slvt 0
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
   incr cells
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
   if {[string match *_SL [$master getName]]} {

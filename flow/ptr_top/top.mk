@@ -14,6 +14,7 @@ TOP_TILE_VIEWS ?= $(abspath build/ptr_tile/views)
 TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/ptr_tile.lef
 TOP_TILE_SLOW_LIB ?= $(TOP_TILE_VIEWS)/ptr_tile_SS.lib
 TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/ptr_tile_FF.lib
+TOP_TILE_GDS ?= $(abspath build/ptr_tile/6_final.gds)
 TOP_MEMORY_LEFS = $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(TOP_PLATFORM)/lef/fakeram7_64x256.lef
 TOP_CELL_LEFS = $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 TOP_MEMORY_LIBS = $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(TOP_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
@@ -21,16 +22,16 @@ TOP_VIEWS = $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
 
 # The platform sets its own wire values and DONT_USE_CELLS over the design's, so ours go on the command line.
 TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/ptr_top/config.mk WORK_HOME=$(TOP)/orfs TOP_BUILD=$(TOP) \
-	TILE_LEF=$(TOP_TILE_LEF) TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
+	TILE_LEF=$(TOP_TILE_LEF) TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TILE_GDS=$(TOP_TILE_GDS) \
 	SET_RC_TCL=$(CURDIR)/flow/ptr_top/set_rc.tcl DONT_USE_CELLS='$(CELL_DONT_USE)' \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 # Options of the floorplan's plan step beyond its defaults, such as "--mouth 20", for trials.
 TOP_PLAN_OPTIONS ?=
 TOP_FLOORPLAN = openroad -python -exit flow/floorplan_top.py --tech-lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	--lef $(TOP_TILE_LEF) $(foreach lef,$(TOP_MEMORY_LEFS),--lef $(lef))
-TOP_STAGE = TOP_LIBS='$(TOP_TILE_SLOW_LIB) $(TOP_MEMORY_LIBS)'
+TOP_STAGE = TOP_LIBS='$(TOP_TILE_SLOW_LIB) $(TOP_MEMORY_LIBS)' TOP_FAST_LIBS='$(TOP_TILE_FAST_LIB) $(TOP_MEMORY_LIBS)'
 
-.PHONY: synth-top floorplan-top place-top cts-top image-top early-top early-top-synth clean-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top image-top early-top early-top-synth clean-top
 
 # SYNTHESIS
 # The tile is a macro here: its RTL is read as a black box and its timing comes from its view. Where the
@@ -102,7 +103,7 @@ $(TOP)/3_place.def: $(TOP)/place/inputs.sha
 		> $(TOP)/place/def.log 2>&1 || (tail -20 $(TOP)/place/def.log; false)
 	STAGE_DB=$(TOP)/3_place.odb STAGE_LAYERS="$(top_layers)" STAGE_GUIDES=$(TOP)/place/route.guide \
 		$(PNR) flow/ptr_top/route_estimate.tcl > $(TOP)/place/route_estimate.log 2>&1 || (tail -20 $(TOP)/place/route_estimate.log; false)
-	head -3 $(TOP)/place/timing_gp.rpt $(TOP)/place/timing_dp.rpt
+	head -2 $(TOP)/place/timing_gp.rpt $(TOP)/place/timing_dp.rpt
 	$(call route_summary,$(TOP)/place/route_estimate.log)
 	mv $@.new $@
 
@@ -125,20 +126,84 @@ $(TOP)/4_cts.def: $(TOP)/cts/inputs.sha
 		$(TOP_STAGE) $(PNR) flow/ptr_top/report_timing.tcl > $(TOP)/cts/timing.log 2>&1 || (tail -20 $(TOP)/cts/timing.log; false)
 	STAGE_DB=$(TOP)/4_cts.odb STAGE_DEF=$@.new $(TOP_STAGE) $(PNR) flow/ptr_top/write_def.tcl \
 		> $(TOP)/cts/def.log 2>&1 || (tail -20 $(TOP)/cts/def.log; false)
-	head -3 $(TOP)/cts/timing.rpt
+	head -2 $(TOP)/cts/timing.rpt
 	grep -A8 "^Clock clk" $(TOP)/cts/timing.rpt | head -12
 	mv $@.new $@
+
+# GLOBAL ROUTE
+# Detailed routing starts only from a global route without overflow, which the router refuses to end with.
+# Timing is read on the global routes at both corners and in both modes.
+TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_FLOW = $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_THREADS) PRE_GLOBAL_ROUTE_TCL=$(PNR_GLOBAL_ROUTE_HOOK)
+# $(call top_report,database,parasitics,folder)
+top_report = for mode in func shift; do \
+		STAGE_DB=$(1) STAGE_PARASITICS=$(2) STAGE_SDC=constraints/ptr_top_$$mode.sdc STAGE_CLOCK_TREE=1 \
+			STAGE_REPORT=$(3)/timing_$$mode.rpt $(TOP_STAGE) $(PNR) flow/ptr_top/report_timing.tcl \
+			> $(3)/timing_$$mode.log 2>&1 || { tail -20 $(3)/timing_$$mode.log; exit 1; }; \
+		echo $$mode; head -2 $(3)/timing_$$mode.rpt; \
+	done
+
+grt-top: $(TOP)/5_1_grt.odb
+
+$(TOP)/grt/inputs.sha: $(TOP)/4_cts.def FORCE
+	$(call input_hash,$(TOP)/4_cts.odb $(TOP)/4_cts.sdc $(TOP_SDC) $(TOP_VIEWS) flow/ptr_top/config.mk flow/ptr_top/set_rc.tcl \
+		flow/ptr_top/report_timing.tcl $(PNR_GLOBAL_ROUTE_HOOK),$(TOP_ROUTE_FLOW))
+
+$(TOP)/5_1_grt.odb: $(TOP)/grt/inputs.sha
+	rm -f $(TOP_RESULTS)/[56]_* $(TOP)/[56]_* $(TOP_RESULTS)/route.guide $(TOP)/route.guide
+	cp $(TOP)/4_cts.odb $(TOP)/4_cts.sdc $(TOP_RESULTS)/
+	$(TOP_ROUTE_FLOW) do-5_1_grt > $(TOP)/grt/flow.log 2>&1 || (tail -30 $(TOP)/grt/flow.log; false)
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP)/5_1_grt.sdc
+	cp $(TOP_RESULTS)/route.guide $(TOP)/route.guide
+	$(call top_report,$(TOP_RESULTS)/5_1_grt.odb,global_routing,$(TOP)/grt)
+	$(call route_summary,$(TOP)/grt/flow.log)
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+# DETAILED ROUTE
+# Antenna repair and the filler cells come with it.
+route-top: $(TOP)/5_route.odb
+
+$(TOP)/route/inputs.sha: $(TOP)/5_1_grt.odb FORCE
+	$(call input_hash,$(TOP)/5_1_grt.odb $(TOP)/5_1_grt.sdc $(TOP)/route.guide flow/ptr_top/config.mk,$(TOP_ROUTE_FLOW))
+
+$(TOP)/5_route.odb: $(TOP)/route/inputs.sha
+	rm -f $(TOP_RESULTS)/5_[23]* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_* $(TOP)/5_route* $(TOP)/6_*
+	cp $(TOP)/5_1_grt.odb $(TOP)/5_1_grt.sdc $(TOP_RESULTS)/
+	cp $(TOP)/route.guide $(TOP_RESULTS)/route.guide
+	$(TOP_ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP)/route/flow.log 2>&1 \
+		|| (tail -30 $(TOP)/route/flow.log; false)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP)/5_route.sdc
+	$(call drc_summary,$(TOP)/route/flow.log)
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+# FINAL
+# The final database, DEF, netlist and parasitics, the GDS with the cells', the tile's and the memories'
+# layouts merged in, and the timing on the extracted parasitics at both corners and in both modes.
+final-top: $(TOP)/6_final.gds
+
+$(TOP)/final/inputs.sha: $(TOP)/5_route.odb FORCE
+	$(call input_hash,$(TOP)/5_route.odb $(TOP)/5_route.sdc $(TOP_SDC) $(TOP_VIEWS) $(TOP_TILE_GDS) flow/ptr_top/config.mk \
+		flow/ptr_top/set_rc.tcl flow/ptr_top/pre_final_report.tcl flow/ptr_top/report_timing.tcl,$(TOP_FLOW))
+
+$(TOP)/6_final.gds: $(TOP)/final/inputs.sha
+	rm -f $(TOP_RESULTS)/6_* $(TOP)/6_*
+	cp $(TOP)/5_route.odb $(TOP)/5_route.sdc $(TOP_RESULTS)/
+	$(TOP_FLOW) do-finish do-gds > $(TOP)/final/flow.log 2>&1 || (tail -30 $(TOP)/final/flow.log; false)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v \
+		$(TOP_RESULTS)/6_final.spef $(TOP)/
+	$(call top_report,$(TOP)/6_final.odb,$(TOP)/6_final.spef,$(TOP)/final)
+	cp $(TOP_RESULTS)/6_final.gds $@
 
 # PICTURE
 # The cells show only in a large picture, which is then scaled down for the documents.
 TOP_IMAGE = doc/images/ptr_top_layout.png
 
-image-top: $(TOP)/3_place.def
-	QT_QPA_PLATFORM=offscreen openroad -python -exit flow/layout_image.py --def $< --out $(TOP)/place/layout.png \
+image-top: $(TOP)/6_final.gds
+	QT_QPA_PLATFORM=offscreen openroad -python -exit flow/layout_image.py --def $(TOP)/6_final.def --out $(TOP)/final/layout.png \
 		--width 2400 $(foreach lef,$(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) $(TOP_TILE_LEF) \
-		$(TOP_MEMORY_LEFS),--lef $(lef)) > $(TOP)/place/layout.log 2>&1 || (tail -20 $(TOP)/place/layout.log; false)
+		$(TOP_MEMORY_LEFS),--lef $(lef)) > $(TOP)/final/layout.log 2>&1 || (tail -20 $(TOP)/final/layout.log; false)
 	mkdir -p $(dir $(TOP_IMAGE))
-	convert $(TOP)/place/layout.png -resize 1000x -colors 64 $(TOP_IMAGE)
+	convert $(TOP)/final/layout.png -resize 1000x -colors 64 $(TOP_IMAGE)
 
 # EARLY SIGN-OFF
 # CI places only the tile, so its early check of the top reads the synthesized netlist, with the tile's
