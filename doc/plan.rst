@@ -243,3 +243,11 @@ Verification
   every chain, the four-state reset check, flat timing across the hierarchy,
   clock skew across levels, the register file's share of tile area and the Vt
   mix.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5f43621, the state that the tile's whole sign-off
+run and the top's routed layout were built from, with line and branch coverage
+of 100% at both levels. A later RTL change needs a reason from a report, a
+review or a failing test.

@@ -11,23 +11,34 @@ stream interfaces, four SRAMs and the splat setup.
 
 ![placed tile](doc/images/ptr_tile_layout.png)
 
-**Status: not signed off.** The design is at its trial netlist: both levels are
-placed at 1.0 GHz. Routing, the whole sign-off run and RTL freeze are open (see
-Open items).
+**Status: not signed off.** `ptr_tile` passes a whole sign-off run (SIGNOFF
+PASS, run signoff-tile-whole-2 in runs/tile-signoff-1.rst). `ptr_top` is
+routed to a final database and GDS (runs/top-route-01.rst), but its whole
+sign-off run, the flat timing across the hierarchy and the hand-off views have
+not been run yet. The RTL is frozen at commit 5f43621; a later RTL change needs
+a reason from a report, a review or a failing test.
+
+![placed top](doc/images/ptr_top_layout.png)
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile WNS +16 ps after placement | see runs/ |
-| bin time, E = 3 | 6N + 40 cycles | overhead 32 cycles | bench `+test=workload` |
+| core clock at SS, 0.63 V, 100 C, tile | 1.0 GHz | setup +48.4 ps, hold +8.2 ps at FF | signoff-tile-whole-2 (sign-off) |
+| core clock at SS, top | 1.0 GHz | setup +78.7 ps, hold +9.4 ps at FF (flow report, not sign-off) | top-route-01 |
+| bin time, E = 3 | 6N + 40 cycles | overhead 32 cycles over ceil(16/E)N | bench `+test=workload` |
 | bus latency, pin to pin | at most 5, equal on every bit | 4, spread 0 | bench `+test=workload` |
-| tile cells | about 29,000 | 28,731 after synthesis | see runs/ |
-| register file share of tile cell area | under 50% | 26.4% after synthesis | see runs/ |
-| SLVT share of cells | at most 32% | 11.2% of tile cells after placement | see runs/ |
-| tile utilization at the floorplan | 52% | 51.5% | see runs/ |
-| static IR drop | 1.0% tile, 2.0% top | not run | |
-| skew across tiles and top | 100 ps | not run | |
+| tile cells | about 29,000 | 28,731 after synthesis (31,996 at E = 4) | tile-synth-1 |
+| register file share of tile cell area | under 50% | 24.1% | tile-route-1, `make targets-tile` |
+| SLVT share of cells | at most 32% | 7.8% (tile) | tile-route-1 |
+| tile starting utilization | 52% | 51.5% of the synthesized cells, 57.1% once scan flops are swapped in | tile-place-1 |
+| channels between tiles | at most 10 um | 9.84 um | `make targets-top` |
+| static IR drop, tile | 1.0% | 0.36% | signoff-tile-whole-2 |
+| static IR drop, top | 2.0% | not run | |
+| tile power on the workload | | 13.4 mW at TT | signoff-tile-whole-2 |
+| clock skew across tiles and top | 100 ps | 84 ps at SS on the clock-tree top without top parasitics (estimate) | `make skew`, not on the routed top |
+| coverage, lines and branches | 90% | 100% and 100% at both levels | signoff coverage runs |
+| mutants | 26 of 30, 14 of 20 | 90% and 90% (top), 90% and 95% (tile) | signoff mutant runs |
 
 ## Layout of the repository
 
@@ -64,9 +75,20 @@ on the RTL at both levels, the tile's flow through placement with the placed
 design checks, the equivalence proof of the placed tile netlist, the floorplan
 and scan target check, and the early sign-off of both levels.
 
-Other targets: `synth-tile`, `floorplan-tile`, `place-tile`, `synth-top`,
-`floorplan-top`, `place-top`, `eq-tile`, `early-tile`, `clean`.
+Other targets: the stages of each level (`synth-`, `floorplan-`, `place-`,
+`cts-`, `route-`, `final-tile` and `-top`, `views-tile`), `eq-tile`,
+`early-tile`, `early-top`, the own checks (`scan-shift-tile`, `xcheck-top`,
+`targets-tile`, `targets-top`, `flat-timing`, `skew`), `bench` and `clean`.
 
 ## Open items
 
-Open items stand in signoff/pending with their figures.
+- The whole sign-off run of `ptr_top`, and with it the top's IR drop, DRC and
+  LVS, has not been run.
+- Flat timing across the hierarchy and the skew script have not been run on
+  the routed top.
+- `make signoff` and the hand-off views (top GDS, LEF, Liberty at SS and FF,
+  netlist, SPEF, SDC) are not written yet.
+- The tile's sign-off run predates the last testbench change (more pixel
+  variety) and must be repeated.
+
+Open sign-off items stand in signoff/pending with their figures.
