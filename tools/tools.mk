@@ -11,7 +11,8 @@ synth_summary = grep -h FLOW-040 $(1)
 # PLACE AND ROUTE
 PNR_EXE = /usr/local/bin/laypnr
 PNR = $(PNR_EXE) -threads $(THREADS) -exit
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+# The flow's stage lists are not safe to run in parallel, so its make takes one job whatever the caller's -j.
+FLOW_MAKE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 # The lines of a global route log with the overflow left and the tightest area.
 route_summary = grep -h -E "GRT-(9010|9011)" $(1) || true
 # Hook before the global route of a top level.
