@@ -175,7 +175,7 @@ views-tile: $(TILE_VIEWS)/ptr_tile.lef
 
 $(TILE_VIEWS)/inputs.sha: $(tile_views_input) FORCE
 	$(call input_hash,$(TILE)/$(TILE_VIEWS_SOURCE).odb $(if $(tile_views_spef),$(TILE)/6_final.spef) $(TILE_SDC) \
-		flow/ptr_tile/write_views.tcl flow/ptr_tile/set_rc.tcl,$(TILE_VIEWS_SOURCE) $(PNR))
+		flow/write_views.tcl flow/ptr_tile/set_rc.tcl,$(TILE_VIEWS_SOURCE) $(PNR))
 
 $(TILE_VIEWS)/ptr_tile.lef: $(TILE_VIEWS)/inputs.sha
 	rm -rf $(TILE_VIEWS)/new
@@ -183,8 +183,8 @@ $(TILE_VIEWS)/ptr_tile.lef: $(TILE_VIEWS)/inputs.sha
 	for corner in SS TT FF; do \
 		env SDC_DRIVERS=0 SDC_SCAN_EN_FREE=1 VIEW_CORNER=$$corner STAGE_DB=$(TILE)/$(TILE_VIEWS_SOURCE).odb $(tile_views_spef) \
 			STAGE_SDC=constraints/ptr_tile_func.sdc VIEW_LIB=$(TILE_VIEWS)/new/ptr_tile_$$corner.lib \
-			$$([ $$corner = SS ] && echo VIEW_LEF=$(TILE_VIEWS)/new/ptr_tile.lef) \
-			$(PNR) flow/ptr_tile/write_views.tcl > $(TILE_VIEWS)/new/$$corner.log 2>&1 \
+			$$([ $$corner = SS ] && echo VIEW_LEF=$(TILE_VIEWS)/new/ptr_tile.lef) VIEW_SET_RC=flow/ptr_tile/set_rc.tcl \
+			$(PNR) flow/write_views.tcl > $(TILE_VIEWS)/new/$$corner.log 2>&1 \
 			|| { tail -20 $(TILE_VIEWS)/new/$$corner.log; exit 1; }; \
 	done
 	echo $(TILE_VIEWS_SOURCE) > $(TILE_VIEWS)/new/source
@@ -256,6 +256,17 @@ function-tile:
 	signoff run signoff/ptr_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ptr_tile
 function-top:
 	signoff run signoff/ptr_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ptr_top
+
+# SIGN-OFF
+# Every level to GDS and its hand-off views, the sign-off command at each level in turn, and then the
+# project's own checks. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff: final-tile views-tile final-top views-top
+	status=0; \
+	signoff run signoff/ptr_tile.toml --record || status=1; \
+	signoff run signoff/ptr_top.toml --record || status=1; \
+	$(MAKE) checks THREADS=$(THREADS) || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 .PHONY: check-model ci

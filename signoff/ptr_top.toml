@@ -98,12 +98,6 @@ modes = ["func"]
 reason = "asynchronous resets, each released by a two-flop synchronizer on its own clock"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer flops take their scan inputs, and the tester holds both resets inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_top.hold_request"]
 reason = "the ring's hold request enters the core through a two-flop synchronizer"

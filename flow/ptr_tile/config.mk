@@ -33,6 +33,7 @@ export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 export SCAN_CHAIN_CLOCKS = clk clk clk clk ring_clk
 export SCAN_MAX_LENGTH = 2000
+export SCAN_FIRST_STAGE_PATTERN = *first_stage*
 export SCAN_ORDER_FILE = $(TILE_BUILD)/scan/chains.json
 export SCAN_PLACE_DENSITY = 0.6
 

@@ -48,6 +48,7 @@ export SCAN_OUT = scan_out
 export SCAN_FIRST_CHAIN = 80
 export SCAN_CHAIN_CLOCKS = clk clk clk ring_clk
 export SCAN_MAX_LENGTH = 2000
+export SCAN_FIRST_STAGE_PATTERN = *first_stage*
 export SCAN_ORDER_FILE = $(TOP_BUILD)/scan/chains.json
 export SCAN_PLACE_DENSITY = $(PLACE_DENSITY)
 

@@ -31,7 +31,7 @@ TOP_FLOORPLAN = openroad -python -exit flow/floorplan_top.py --tech-lef $(TOP_PL
 	--lef $(TOP_TILE_LEF) $(foreach lef,$(TOP_MEMORY_LEFS),--lef $(lef))
 TOP_STAGE = TOP_LIBS='$(TOP_TILE_SLOW_LIB) $(TOP_MEMORY_LIBS)' TOP_FAST_LIBS='$(TOP_TILE_FAST_LIB) $(TOP_MEMORY_LIBS)'
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top image-top early-top early-top-synth clean-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top views-top image-top early-top early-top-synth clean-top
 
 # SYNTHESIS
 # The tile is a macro here: its RTL is read as a black box and its timing comes from its view. Where the
@@ -193,6 +193,33 @@ $(TOP)/6_final.gds: $(TOP)/final/inputs.sha
 		$(TOP_RESULTS)/6_final.spef $(TOP)/
 	$(call top_report,$(TOP)/6_final.odb,$(TOP)/6_final.spef,$(TOP)/final)
 	cp $(TOP_RESULTS)/6_final.gds $@
+
+# HAND-OFF VIEWS
+# The top's abstract and its timing models at SS and FF, each corner in a session of its own, with the
+# tile's view of that corner and the memories' only view.
+TOP_HANDOFF = $(TOP)/views
+
+views-top: $(TOP_HANDOFF)/ptr_top.lef
+
+$(TOP_HANDOFF)/inputs.sha: $(TOP)/6_final.gds FORCE
+	$(call input_hash,$(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP_SDC) $(TOP_VIEWS) flow/write_views.tcl \
+		flow/ptr_top/set_rc.tcl,$(PNR))
+
+$(TOP_HANDOFF)/ptr_top.lef: $(TOP_HANDOFF)/inputs.sha
+	rm -rf $(TOP_HANDOFF)/new
+	mkdir -p $(TOP_HANDOFF)/new
+	for corner in SS FF; do \
+		env SDC_DRIVERS=0 SDC_SCAN_EN_FREE=1 VIEW_CORNER=$$corner STAGE_DB=$(TOP)/6_final.odb STAGE_SPEF=$(TOP)/6_final.spef \
+			STAGE_SDC=constraints/ptr_top_func.sdc VIEW_LIB=$(TOP_HANDOFF)/new/ptr_top_$$corner.lib \
+			VIEW_MACRO_LEFS="$(TOP_TILE_LEF) $(TOP_MEMORY_LEFS)" \
+			VIEW_MACRO_LIBS="$(TOP_TILE_VIEWS)/ptr_tile_$$corner.lib $(TOP_MEMORY_LIBS)" \
+			$$([ $$corner = SS ] && echo VIEW_LEF=$(TOP_HANDOFF)/new/ptr_top.lef) VIEW_SET_RC=flow/ptr_top/set_rc.tcl \
+			$(PNR) flow/write_views.tcl > $(TOP_HANDOFF)/new/$$corner.log 2>&1 \
+			|| { tail -20 $(TOP_HANDOFF)/new/$$corner.log; exit 1; }; \
+	done
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc $(TOP_HANDOFF)/new/
+	mv $(TOP_HANDOFF)/new/* $(TOP_HANDOFF)/
+	rmdir $(TOP_HANDOFF)/new
 
 # PICTURE
 # The cells show only in a large picture, which is then scaled down for the documents.

@@ -55,10 +55,15 @@ foreach inst [$block getInsts] {
   set clock_of($inst) [lindex $root 1]
 }
 
-# A synchronizer's first stage takes its D from a flop of another clock. A chain must not end there,
-# or scan_out would carry the unsettled value into the other domain.
+# A synchronizer's first stage takes its D from a flop of another clock or from an asynchronous input
+# (the reset synchronizers), so it is found by the wrappers' register name as well. A chain must not
+# end there, or scan_out would carry the unsettled value out of the block.
 set first_stages {}
 foreach inst [concat {*}[dict values $flops]] {
+  if {[string match $::env(SCAN_FIRST_STAGE_PATTERN) [$inst getName]]} {
+    lappend first_stages $inst
+    continue
+  }
   set data [[$inst findITerm D] getNet]
   if {$data eq "NULL"} {
     continue

@@ -1,6 +1,7 @@
 # LIBRARIES AND DESIGN
 # One corner a session: with several loaded, every view would take the slow corner's clock-to-output.
 set platform $::env(FLOW_HOME)/platforms/asap7
+set ::env(PLATFORM_DIR) $platform
 set corner $::env(VIEW_CORNER)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -10,6 +11,16 @@ foreach vt {LVT SLVT} {
     if {![string match *FAKE* $lib]} {
       read_liberty $lib
     }
+  }
+}
+
+# Macros of a top level: the tile's view of this corner and the memories' only view.
+if {[info exists ::env(VIEW_MACRO_LEFS)]} {
+  foreach lef $::env(VIEW_MACRO_LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(VIEW_MACRO_LIBS) {
+    read_liberty $lib
   }
 }
 read_db $::env(STAGE_DB)
@@ -22,7 +33,7 @@ read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-source [file dirname [info script]]/set_rc.tcl
+source $::env(VIEW_SET_RC)
 if {[info exists ::env(STAGE_SPEF)]} {
   read_spef $::env(STAGE_SPEF)
 } else {
@@ -30,7 +41,8 @@ if {[info exists ::env(STAGE_SPEF)]} {
 }
 
 # VIEWS
-write_timing_model -library_name ptr_tile_$corner -cell_name ptr_tile $::env(VIEW_LIB)
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
