@@ -240,7 +240,9 @@ def plan(args):
     write_make(out, die_width, die_height, core, signal_top, args)
     write_macros(out, tiles, staging, pixel, hard, partial, soft, region, copy_regions, args)
     write_pins(out, groups, west_step, bus_pins)
-    write_grid(out, tiles, side, pitch, array_x, supply_layers, args)
+    bus_boxes = list(bus_in.values()) + list(bus_out.values())
+    corridor = (min(box[1] - box[3] / 2 for box in bus_boxes), max(box[1] + box[3] / 2 for box in bus_boxes))
+    write_grid(out, tiles, side, pitch, array_x, core, corridor, supply_layers, args)
     summary = {
         "tile_side_um": side, "tile_pitch_um": pitch, "channel_um": round(pitch - side, 4),
         "die_um": [die_width, die_height], "core_um": core, "macro_grid_um": macro_grid,
@@ -458,7 +460,7 @@ def write_pins(out, groups, step, bus_pins):
     (out / "pins.tcl").write_text("\n".join(text) + "\n")
 
 
-def write_grid(out, tiles, side, pitch, array_x, supply_layers, args):
+def write_grid(out, tiles, side, pitch, array_x, core, corridor, supply_layers, args):
     lower, upper = supply_layers
     band_pitch = args.strap_pitch
     spine_m5 = max(1, math.floor((array_x - args.halo - 1.0) / band_pitch))
@@ -505,6 +507,29 @@ def write_grid(out, tiles, side, pitch, array_x, supply_layers, args):
         f"-pitch {pitch} -offset [expr {{{round(m5_x, 4)} - $core_x}}] -number_of_straps {COLUMNS}",
         f"add_pdn_stripe -grid top -layer M7 -width {args.channel_m7_width} -spacing {args.channel_strap_spacing} "
         f"-pitch {pitch} -offset [expr {{{round(m7_x, 4)} - $core_x}}] -number_of_straps {COLUMNS}",
+    ]
+
+    # Bands: the north and south margins and the channels between tile rows. The bus buffers crowd the
+    # margins in front of each corridor, where M5 is full of bus wires, and there the rails alone carried
+    # their current from straps up to 80 um away. M5 straps beside each corridor and at the middle of each
+    # column are cut short by the tiles, so they stand only in the bands, and an M6 pair along each band
+    # joins them to the M7 straps of the channels and the spine.
+    south = tiles[ROWS - 1, 0][1]
+    bands = [(core[1], south - args.halo)]
+    bands += [(tiles[tile_row + 1, 0][1] + side + args.halo, tiles[tile_row, 0][1] - args.halo) for tile_row in range(ROWS - 1)]
+    bands.append((tiles[0, 0][1] + side + args.halo, core[3]))
+    stub_pair = 2 * 0.12 + 0.072
+    stubs = [side / 2, corridor[0] - args.band_stub_clearance - stub_pair,
+             (corridor[1] + args.band_stub_clearance + side - stub_pair) / 2]
+    text += ["", "# Bands between and beside the tile rows"]
+    for local_x in stubs:
+        text.append(f"add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch {pitch} "
+                    f"-offset [expr {{{round(array_x + local_x, 4)} - $core_x}}] -number_of_straps {COLUMNS}")
+    for low, high in bands:
+        middle = (low + high) / 2 - (2 * 0.288 + 0.096) / 2
+        text.append(f"add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch {band_pitch} "
+                    f"-offset [expr {{{round(middle, 4)} - $core_y}}] -number_of_straps 1")
+    text += [
         "",
         f"# Over the whole die: {lower} across and {upper} upright. The rails' bumps are offset by half their pitch,",
         f"# so a strap pitch of a fifth of it puts an {upper} strap of each rail under the centre of each of its bumps.",
@@ -613,6 +638,7 @@ def main():
     layout.add_argument("--channel-m7-width", type=float, default=0.544)
     layout.add_argument("--channel-strap-spacing", type=float, default=1.0)
     layout.add_argument("--top-strap-width", type=float, default=1.6)
+    layout.add_argument("--band-stub-clearance", type=float, default=0.6, help="bus corridor to band straps, um")
 
     feed = commands.add_parser("sources", help="feed points of the bumps for sign-off")
     feed.add_argument("--def", dest="def_file", required=True, help="floorplan with its grid")

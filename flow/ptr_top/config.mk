@@ -63,7 +63,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_SCRIPTS)/stitch_chains.tcl
 # for routing; unbounded, it spends skew on timing.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# Flat timing read the bus inputs of row 0 about 10 ps worse at FF than the tiles' views did (-1.3 ps
+# against +8.8 ps), so the margin is twice the 10 ps that the views alone needed.
+export HOLD_SLACK_MARGIN = 20
 export TOP_MEMORIES = $(MEMORIES)
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl

@@ -17,16 +17,23 @@ foreach net [$block getNets] {
     }
   }
   if {$registers && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-    lappend leaves [list $driver {*}[$driver getLocation]]
+    lappend leaves [list $driver {*}[$driver getLocation] [::clock_root $net]]
   }
 }
 set units [$block getDbUnitsPerMicron]
 set index 0
-foreach pin $::memory_clock_pins {
+# Only leaves of the memory's own clock qualify: the nearest leaf of any tree was once a ring_clk leaf,
+# which clocked the staging memories from the ring clock.
+foreach memory $::memory_clock_pins {
+  lassign $memory pin root
   lassign [$pin getAvgXY] found x y
   set ranked [lsort -real -index 1 [lmap leaf $leaves {
+    if {[lindex $leaf 3] ne $root} continue
     list [lindex $leaf 0] [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
   }]]
+  if {![llength $ranked]} {
+    error "no leaf buffer of clock $root for [[$pin getInst] getName]"
+  }
   set leaf [lindex $ranked 0 0]
   set source [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}] 0]
 
