@@ -19,6 +19,8 @@ package ptr_tb_pkg;
   localparam int KIND_WILD = 4;             // any field values
   localparam int KIND_MIXED = 5;
   localparam int KIND_FULL = 6;             // covers every pixel of the bin
+  localparam int KIND_FLAT = 7;             // every pixel of the bin at CURVE[0], almost no depth slope
+  localparam int BANDS = 32;                // band splats of bright_bin
 
   // RANDOM NUMBERS
   // A private xorshift generator keeps both simulators on one sequence for a given seed.
@@ -196,11 +198,14 @@ package ptr_tb_pkg;
     int dropped;
     int culled;
     bit undefined;                          // configuration changed under the bin
+    int high_ranks [BIN_PIXELS][3];         // per color, rank residues seen on a sum at or above 32768
+    int full_weight [BIN_PIXELS];           // accumulations that saturate W
     bit finished;
     realtime header_time;
     config_model settings;
     pixel_state_t state [BIN_PIXELS];
     logic [SPLAT_WIDTH-1:0] kept_splats [$];
+    longint pixel_q [BIN_PIXELS];           // ellipse values of the splat being blended
     logic [PIXEL_WIDTH-1:0] beats [BIN_BEATS];
 
     function new(logic [SPLAT_WIDTH-1:0] header, config_model settings_now);
@@ -217,6 +222,17 @@ package ptr_tb_pkg;
       end
       kept++;
       kept_splats.push_back(beat);
+    endfunction
+
+    // Covered pixels of the same tile ahead of this one in raster order. A tile that issues its pixels in
+    // that order, E a cycle, gives this pixel to evaluator rank % E.
+    function int rank_in_tile(int px, int py);
+      int rank;
+      rank = 0;
+      for (int n = 0; n < 4 * (py % 4) + px % 4; n++) begin
+        if (pixel_q[16 * (4 * (py / 4) + n / 4) + 4 * (px / 4) + n % 4] < 4096) rank++;
+      end
+      return rank;
     endfunction
 
     function void blend(logic [SPLAT_WIDTH-1:0] beat);
@@ -261,6 +277,11 @@ package ptr_tb_pkg;
       ux0 = (2 * (a * dx0 + b * dy0) + 8) >>> 4;
       uy0 = (2 * (b * dx0 + c * dy0) + 8) >>> 4;
       z0 = depth + ((dzdx * dx0 + dzdy * dy0 + 8) >>> 4);
+      for (int py = 0; py < 16; py++) begin
+        for (int px = 0; px < 16; px++) begin
+          pixel_q[16 * py + px] = q0 + px * ux0 + py * uy0 + px * px * a + 2 * px * py * b + py * py * c;
+        end
+      end
 
       // Pixels
       for (int py = 0; py < 16; py++) begin
@@ -276,8 +297,9 @@ package ptr_tb_pkg;
           int weighted_red;
           int weighted_green;
           int weighted_blue;
+          int rank;
 
-          q = q0 + px * ux0 + py * uy0 + px * px * a + 2 * px * py * b + py * py * c;
+          q = pixel_q[16 * py + px];
           if (q >= 4096) continue;
           k = (q < 0) ? 0 : int'(q >>> 8);
           tile = 4 * (py / 4) + px / 4;
@@ -300,6 +322,11 @@ package ptr_tb_pkg;
           end else if (z > state[index].depth + window) begin
             // rejected
           end else begin
+            rank = rank_in_tile(px, py) % EVALUATORS;
+            if (state[index].sum_red >= 32768) high_ranks[index][0] |= 1 << rank;
+            if (state[index].sum_green >= 32768) high_ranks[index][1] |= 1 << rank;
+            if (state[index].sum_blue >= 32768) high_ranks[index][2] |= 1 << rank;
+            if (state[index].weight + weight > 4095) full_weight[index]++;
             if (z < state[index].depth) state[index].depth = z;
             state[index].weight = clamp(state[index].weight + weight, 0, 4095);
             state[index].sum_red = clamp(state[index].sum_red + weighted_red, 0, 65535);
@@ -314,6 +341,8 @@ package ptr_tb_pkg;
     function void finish();
       foreach (state[i]) state[i] = '{default: 0};
       culled = 0;
+      high_ranks = '{default: '{default: 0}};
+      full_weight = '{default: 0};
       foreach (kept_splats[i]) blend(kept_splats[i]);
       for (int beat = 0; beat < BIN_BEATS; beat++) begin
         int p;
@@ -341,6 +370,7 @@ package ptr_tb_pkg;
     int depth_low = -100;                   // spread of splat depths around depth_base
     int depth_high = 300;
     int depth_drift = 40;                   // largest step of depth_base a splat
+    int color_min = 0;
     int color_max = 255;
 
     function new(int unsigned seed);
@@ -403,6 +433,12 @@ package ptr_tb_pkg;
           a = rng.range(4, 16);
           c = rng.range(4, 16);
         end
+        KIND_FLAT: begin
+          dx0 = rng.range(-128, -112);
+          dy0 = rng.range(-128, -112);
+          a = 1;
+          c = 1;
+        end
         KIND_CULLED: begin
           dx0 = rng.chance(50) ? rng.range(1024, 2500) : rng.range(-2500, -1025);
           dy0 = rng.range(-2500, 2500);
@@ -430,11 +466,16 @@ package ptr_tb_pkg;
       end else begin
         limit = int'($sqrt(real'(a) * real'(c)) * 0.85);
         // A small cross term keeps q below 4096 at the far corners of the bin
-        if (kind == KIND_FULL) limit = (a < c ? a : c) / 2;
+        if (kind == KIND_FULL || kind == KIND_FLAT) limit = (a < c ? a : c) / 2;
         b = clamp(rng.range(-limit, limit), -2048, 2047);
         depth = clamp(depth_base + rng.range(depth_low, depth_high), 0, 65535);
-        dzdx = rng.range(-40, 40);
-        dzdy = rng.range(-40, 40);
+        if (kind == KIND_FLAT) begin
+          dzdx = rng.range(-1, 1);
+          dzdy = rng.range(-1, 1);
+        end else begin
+          dzdx = rng.range(-40, 40);
+          dzdy = rng.range(-40, 40);
+        end
       end
 
       word[SPLAT_CX_LSB +: 16] = 16'(256 * bin_x + 8 - dx0);
@@ -445,9 +486,9 @@ package ptr_tb_pkg;
       word[SPLAT_CONIC_A_LSB +: 12] = 12'(a);
       word[SPLAT_CONIC_B_LSB +: 12] = 12'(b);
       word[SPLAT_CONIC_C_LSB +: 12] = 12'(c);
-      word[SPLAT_RED_LSB +: 8] = 8'(rng.range(0, color_max));
-      word[SPLAT_GREEN_LSB +: 8] = 8'(rng.range(0, color_max));
-      word[SPLAT_BLUE_LSB +: 8] = 8'(rng.range(0, color_max));
+      word[SPLAT_RED_LSB +: 8] = 8'(rng.range(color_min, color_max));
+      word[SPLAT_GREEN_LSB +: 8] = 8'(rng.range(color_min, color_max));
+      word[SPLAT_BLUE_LSB +: 8] = 8'(rng.range(color_min, color_max));
       return word;
     endfunction
 
@@ -499,6 +540,86 @@ package ptr_tb_pkg;
       depth_low = -100;
       depth_high = 300;
       depth_drift = 40;
+      return bin;
+    endfunction
+
+    // Band number n of bright_bin, with i = n / 8 and the rows and columns counted in the bin: whole rows
+    // from 4i+1, 4i+2 or 4i+3 on, whole columns from 4i+1, 4i+2 or 4i+3 on, columns 4i and 4i+1, or rows
+    // 4i and 4i+1. The edges lie half a pixel from the nearest pixel centers, away from rounding.
+    function logic [SPLAT_WIDTH-1:0] band(int bin_x, int bin_y, int number);
+      logic [SPLAT_WIDTH-1:0] word;
+      int start;
+      int conic;
+      int offset;
+      bit vertical;
+      case (number % 8)
+        0, 1, 2: begin
+          vertical = 1'b0;
+          start = 4 * (number / 8) + number % 8 + 1;
+        end
+        3, 4, 5: begin
+          vertical = 1'b1;
+          start = 4 * (number / 8) + number % 8 - 2;
+        end
+        6: begin
+          vertical = 1'b1;
+          start = 4 * (number / 8);
+        end
+        default: begin
+          vertical = 1'b0;
+          start = 4 * (number / 8);
+        end
+      endcase
+
+      // Rows or columns from start on: edge 16 pixels from the center, conic 16. Two of them: edge one
+      // pixel from the center, conic 4095.
+      if (number % 8 < 6) begin
+        conic = 16;
+        offset = -248 - 16 * start;
+      end else begin
+        conic = 4095;
+        offset = -8 - 16 * start;
+      end
+      word[SPLAT_CX_LSB +: 16] = 16'(256 * bin_x + 8 - (vertical ? offset : -120));
+      word[SPLAT_CY_LSB +: 16] = 16'(256 * bin_y + 8 - (vertical ? -120 : offset));
+      word[SPLAT_DEPTH_LSB +: 16] = 16'(clamp(depth_base + rng.range(depth_low, depth_high), 0, 65535));
+      word[SPLAT_DZDX_LSB +: 10] = '0;
+      word[SPLAT_DZDY_LSB +: 10] = '0;
+      word[SPLAT_CONIC_A_LSB +: 12] = vertical ? 12'(conic) : 12'd0;
+      word[SPLAT_CONIC_B_LSB +: 12] = '0;
+      word[SPLAT_CONIC_C_LSB +: 12] = vertical ? 12'd0 : 12'(conic);
+      word[SPLAT_RED_LSB +: 8] = 8'(rng.range(color_min, color_max));
+      word[SPLAT_GREEN_LSB +: 8] = 8'(rng.range(color_min, color_max));
+      word[SPLAT_BLUE_LSB +: 8] = 8'(rng.range(color_min, color_max));
+      return word;
+    endfunction
+
+    // Bright splats over the whole bin at CURVE[0], then bands from bright_bin's list. At any one pixel
+    // their depths lie within 60 units, so under a window of 100 or more every update after the first
+    // accumulates. The bands change which pixels of a tile are covered ahead of a given one.
+    function bin_stimulus bright_bin(int whole, int band_first, int band_count, int color_low, int color_high);
+      bin_stimulus bin;
+      logic [SPLAT_WIDTH-1:0] word;
+      int bin_x;
+      int bin_y;
+      bin_x = rng.range(0, 100);
+      bin_y = rng.range(0, 100);
+      depth_low = 0;
+      depth_high = 40;
+      depth_drift = 0;
+      color_min = color_low;
+      color_max = color_high;
+      bin = make_bin(bin_x, bin_y, whole, KIND_FLAT);
+      if (band_count > 0) bin.beats[bin.beats.size() - 1][SPLAT_WIDTH] = 1'b0;
+      for (int i = 0; i < band_count; i++) begin
+        word = band(bin_x, bin_y, band_first + i);
+        bin.beats.push_back({i == band_count - 1, word});
+      end
+      depth_low = -100;
+      depth_high = 300;
+      depth_drift = 40;
+      color_min = 0;
+      color_max = 255;
       return bin;
     endfunction
 

@@ -1338,6 +1338,65 @@ module ptr_top_tb;
     wait_traffic(5000, "sparse, bin after a reset with a full bank");
   endtask
 
+  // TEST: SATURATION
+  // The vectors saturate single pixels. The bench's own bins take every pixel of every tile past bit 15 of
+  // each color sum and to the limits of W and the sums. Whole-bin splats alone give a pixel one place in
+  // its tile's issue order. After eleven of them at CURVE[0] = 255, every color sum lies between 33308 and
+  // 40326, and bands over parts of the tiles then issue each pixel behind other numbers of covered pixels.
+  // The bins are worked through the bench reference first, to show that every pixel, color and place
+  // modulo E is reached.
+  task automatic test_saturation();
+    int whole [9] = '{9, 16, 24, 40, 11, 11, 11, 11, 11};
+    int band_count [9] = '{0, 0, 0, 0, 7, 7, 6, 6, 6};
+    int band_first;
+    bin_stimulus bin;
+    bin_reference preview;
+    int high_ranks [BIN_PIXELS][3];
+    int full_weight [BIN_PIXELS];
+    int missing;
+    int unsaturated;
+
+    test_vectors("saturation");
+    high_ranks = '{default: '{default: 0}};
+    full_weight = '{default: 0};
+    band_first = 0;
+    foreach (whole[i]) begin
+      if (band_count[i] == 0) bin = stimulus.bright_bin(whole[i], 0, 0, 150, 255);
+      else bin = stimulus.bright_bin(whole[i], band_first, band_count[i], 190, 230);
+      band_first += band_count[i];
+      preview = new(bin.beats[0][SPLAT_WIDTH-1:0], core_settings);
+      for (int beat = 1; beat < bin.beats.size(); beat++) preview.add(bin.beats[beat][SPLAT_WIDTH-1:0]);
+      preview.finish();
+      for (int n = 0; n < BIN_PIXELS; n++) begin
+        for (int color = 0; color < 3; color++) high_ranks[n][color] |= preview.high_ranks[n][color];
+        full_weight[n] += preview.full_weight[n];
+      end
+      splat_queue.push_back(bin);
+    end
+
+    // Pixel p of a tile can have 0 to min(p, E-1) covered pixels ahead of it, modulo E
+    missing = 0;
+    unsaturated = 0;
+    for (int n = 0; n < BIN_PIXELS; n++) begin
+      int place;
+      place = 4 * ((n / 16) % 4) + n % 4;
+      for (int color = 0; color < 3; color++) begin
+        for (int rank = 0; rank < EVALUATORS && rank <= place; rank++) begin
+          if (!high_ranks[n][color][rank]) missing++;
+        end
+      end
+      if (full_weight[n] == 0) unsaturated++;
+    end
+    $display("saturation: %0d bands; %0d pixel, color and issue places without a sum above bit 15, %0d pixels without a full W",
+             band_first, missing, unsaturated);
+    if (band_first != BANDS || missing > 0 || unsaturated > 0)
+      fail("saturation: the bright bins miss a band, a pixel, a color or an issue place");
+
+    splat_gap_percent = 0;
+    ready_percent = 100;
+    wait_traffic(20000, "bright bins");
+  endtask
+
   // CLOSING CHECK
   // Every run ends with an idle stretch and then one bin that covers every pixel of every tile. A beat or a
   // ring word in the idle stretch fails in the monitors, and a tile that acted on its own while idle, for
@@ -1417,7 +1476,7 @@ module ptr_top_tb;
       "workload": test_workload();
       "overflow": test_overflow();
       "backpressure": test_backpressure();
-      "saturation": test_vectors("saturation");
+      "saturation": test_saturation();
       "sparse": test_sparse();
       "cull": test_vectors("cull");
       "empty": test_empty();
