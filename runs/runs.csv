@@ -33,3 +33,7 @@ top-grt-02,ptr_top,global route (crosstalk cures off),51.3,0.0,6.5,10,,,,,0561d3
 top-grt-G,ptr_top,global route (pixel ports moved),62.4,0.0,10.0,1,,4919.9,,7.3,0561d33+,top-route-01.rst
 top-route-01,ptr_top,detailed route,,,,1,0,4919.9,,7.3,0561d33+,top-route-01.rst
 top-route-01,ptr_top,final (extracted),78.7,0.0,9.4,1,0,4919.9,,7.3,0561d33+,top-route-01.rst
+top-route-02,ptr_top,final (chains end off the reset synchronizers),47.7,0.0,9.4,,,,,,8472283,top-route-02.rst
+top-route-03,ptr_top,final (band straps; staging memories clocked by ring_clk),52.4,0.0,8.8,,,,,,7fe26b3-,top-route-02.rst
+top-route-04,ptr_top,final (memory leaves by clock; hold margin 20 ps),59.3,0.0,16.8,,,,,,7fe26b3,top-route-02.rst
+flat-04,ptr_top,flat timing across the hierarchy (SS setup; FF hold),40.5,0.0,6.5,,,,,,7fe26b3,top-route-02.rst

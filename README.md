@@ -11,12 +11,16 @@ stream interfaces, four SRAMs and the splat setup.
 
 ![placed tile](doc/images/ptr_tile_layout.png)
 
-**Status: not signed off.** `ptr_tile` passes a whole sign-off run (SIGNOFF
-PASS, run signoff-tile-whole-2 in runs/tile-signoff-1.rst). `ptr_top` is
-routed to a final database and GDS (runs/top-route-01.rst), but its whole
-sign-off run, the flat timing across the hierarchy and the hand-off views have
-not been run yet. The RTL is frozen at commit 5f43621; a later RTL change needs
-a reason from a report, a review or a failing test.
+**Status: not signed off.** `ptr_tile` passed a whole sign-off run
+(SIGNOFF PASS, run signoff-tile-whole-2 in runs/tile-signoff-1.rst) before
+the last testbench change and the rebuild, and has not been run whole since.
+`ptr_top` is routed to a final database and GDS with its hand-off views
+(runs/top-route-02.rst, commit 7fe26b3). Its last whole sign-off run
+(runs/top-signoff-01.rst) failed on crossings and IR drop. Crossings,
+equivalence and the gate-level bench now pass there, flat timing and skew
+pass, and the IR drop of the top is still over its 2.0% on both rails, as
+signoff/pending lists. The RTL is frozen at commit 5f43621; a later RTL change
+needs a reason from a report, a review or a failing test.
 
 ![placed top](doc/images/ptr_top_layout.png)
 
@@ -25,7 +29,8 @@ a reason from a report, a review or a failing test.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, tile | 1.0 GHz | setup +48.4 ps, hold +8.2 ps at FF | signoff-tile-whole-2 (sign-off) |
-| core clock at SS, top | 1.0 GHz | setup +78.7 ps, hold +9.4 ps at FF (flow report, not sign-off) | top-route-01 |
+| core clock at SS, top | 1.0 GHz | setup +59.3 ps, hold +16.8 ps at FF (flow report, not sign-off) | top-route-04 |
+| flat timing across the hierarchy | met at SS and FF | setup +40.5 ps at SS, hold +6.5 ps at FF, both modes | flat-04, `make flat-timing` |
 | bin time, E = 3 | 6N + 40 cycles | overhead 32 cycles over ceil(16/E)N | bench `+test=workload` |
 | bus latency, pin to pin | at most 5, equal on every bit | 4, spread 0 | bench `+test=workload` |
 | tile cells | about 29,000 | 28,731 after synthesis (31,996 at E = 4) | tile-synth-1 |
@@ -34,11 +39,11 @@ a reason from a report, a review or a failing test.
 | tile starting utilization | 52% | 51.5% of the synthesized cells, 57.1% once scan flops are swapped in | tile-place-1 |
 | channels between tiles | at most 10 um | 9.84 um | `make targets-top` |
 | static IR drop, tile | 1.0% | 0.36% | signoff-tile-whole-2 |
-| static IR drop, top | 2.0% | not run | |
+| static IR drop, top | 2.0% | 3.21% VDD, 4.07% VSS (open) | top-route-04, sign-off `--only ir` |
 | tile power on the workload | | 13.4 mW at TT | signoff-tile-whole-2 |
-| clock skew across tiles and top | 100 ps | 84 ps at SS on the clock-tree top without top parasitics (estimate) | `make skew`, not on the routed top |
+| clock skew across tiles and top | 100 ps | 76.1 ps at SS, 55.8 ps at FF | flat-04, `make skew` |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | signoff coverage runs |
-| mutants | 26 of 30, 14 of 20 | 90% and 90% (top), 90% and 95% (tile) | signoff mutant runs |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 (top), 28 of 30 and 19 of 20 (tile) | signoff mutant runs at commit 1fcc7c5 |
 
 ## Layout of the repository
 
@@ -76,19 +81,20 @@ design checks, the equivalence proof of the placed tile netlist, the floorplan
 and scan target check, and the early sign-off of both levels.
 
 Other targets: the stages of each level (`synth-`, `floorplan-`, `place-`,
-`cts-`, `route-`, `final-tile` and `-top`, `views-tile`), `eq-tile`,
+`cts-`, `route-`, `final-tile` and `-top`, `views-tile`, `views-top`), `eq-tile`,
 `early-tile`, `early-top`, the own checks (`scan-shift-tile`, `xcheck-top`,
 `targets-tile`, `targets-top`, `flat-timing`, `skew`), `bench` and `clean`.
+`make signoff` builds both levels to GDS with their views, runs the sign-off
+command at the tile and then at the top, and then the own checks.
 
 ## Open items
 
-- The whole sign-off run of `ptr_top`, and with it the top's IR drop, DRC and
-  LVS, has not been run.
-- Flat timing across the hierarchy and the skew script have not been run on
-  the routed top.
-- `make signoff` and the hand-off views (top GDS, LEF, Liberty at SS and FF,
-  netlist, SPEF, SDC) are not written yet.
-- The tile's sign-off run predates the last testbench change (more pixel
-  variety) and must be repeated.
+- The static IR drop of the top is 3.21% on VDD and 4.07% on VSS against its
+  2.0%: the bus buffers in the margins and the south-west pixel memory.
+- The whole sign-off runs of both levels, and with them the top's DRC and LVS
+  on the current database, were not repeated after the rebuild; `make signoff`
+  has not been run from a clean checkout.
+- Mutants that no port can show survive (clock gates stuck on, a bus bit
+  inverted in every tile of a column); tb/README.rst lists them.
 
 Open sign-off items stand in signoff/pending with their figures.
