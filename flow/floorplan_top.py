@@ -509,37 +509,76 @@ def write_grid(out, tiles, side, pitch, array_x, core, corridor, supply_layers, 
         f"-pitch {pitch} -offset [expr {{{round(m7_x, 4)} - $core_x}}] -number_of_straps {COLUMNS}",
     ]
 
-    # Bands: the north and south margins and the channels between tile rows. The bus buffers crowd the
-    # margins in front of each corridor, where M5 is full of bus wires, and there the rails alone carried
-    # their current from straps up to 80 um away. M5 straps beside each corridor and at the middle of each
-    # column are cut short by the tiles, so they stand only in the bands, and an M6 pair along each band
-    # joins them to the M7 straps of the channels and the spine.
+    # Bands: the north and south margins and the channels between tile rows. Clock buffers and repeaters
+    # sit in the channels and the bus buffers crowd the margins, and the rails, at about 30 ohm/um, carried
+    # their current up to 20 um to the nearest strap. M5 stubs at the spine's pitch now stand in every band
+    # outside the bus corridors. They are cut short by the tiles, so they stand only in the bands, and an M6
+    # pair along each band joins them to the M7 straps of the channels and the spine.
     south = tiles[ROWS - 1, 0][1]
     bands = [(core[1], south - args.halo)]
     bands += [(tiles[tile_row + 1, 0][1] + side + args.halo, tiles[tile_row, 0][1] - args.halo) for tile_row in range(ROWS - 1)]
     bands.append((tiles[0, 0][1] + side + args.halo, core[3]))
+    margins = [bands[0], bands[-1]]
     stub_pair = 2 * 0.12 + 0.072
-    stubs = [side / 2, corridor[0] - args.band_stub_clearance - stub_pair,
-             (corridor[1] + args.band_stub_clearance + side - stub_pair) / 2]
+    corridor_west = corridor[0] - args.band_stub_clearance - stub_pair
+    corridor_east = corridor[1] + args.band_stub_clearance
+    west_stubs = math.floor((corridor_west - band_pitch / 2) / band_pitch) + 1
     text += ["", "# Bands between and beside the tile rows"]
-    for local_x in stubs:
-        text.append(f"add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch {pitch} "
-                    f"-offset [expr {{{round(array_x + local_x, 4)} - $core_x}}] -number_of_straps {COLUMNS}")
+    for tile_col in range(COLUMNS):
+        west_x = array_x + tile_col * pitch + corridor_west - (west_stubs - 1) * band_pitch
+        text.append(f"add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch {band_pitch} "
+                    f"-offset [expr {{{round(west_x, 4)} - $core_x}}] -number_of_straps {west_stubs}")
+    east_x = array_x + (corridor_east + side - stub_pair) / 2
+    text.append(f"add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch {pitch} "
+                f"-offset [expr {{{round(east_x, 4)} - $core_x}}] -number_of_straps {COLUMNS}")
     for low, high in bands:
         middle = (low + high) / 2 - (2 * 0.288 + 0.096) / 2
         text.append(f"add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch {band_pitch} "
                     f"-offset [expr {{{round(middle, 4)} - $core_y}}] -number_of_straps 1")
+
+    # Bus corridors: M5 there is full of bus wires, so M3 stubs across each corridor take the rails up to
+    # an M4 pair along each margin, which meets the M5 stubs on either side. In the channels, where the
+    # broadcast and drain wires need M4, the grid generator adds a pair only across each corridor.
+    corridor_stubs = math.floor((corridor[1] - corridor[0]) / band_pitch) + 1
+    m3_pair = 2 * 0.162 + 0.054
+    text += ["", "# Bus corridors"]
+    for tile_col in range(COLUMNS):
+        corridor_x = array_x + tile_col * pitch + (corridor[0] + corridor[1]) / 2 - (corridor_stubs - 1) * band_pitch / 2
+        text.append(f"add_pdn_stripe -grid top -layer M3 -width 0.162 -spacing 0.054 -pitch {band_pitch} "
+                    f"-offset [expr {{{round(corridor_x - m3_pair / 2, 4)} - $core_x}}] "
+                    f"-number_of_straps {corridor_stubs}")
+    # Each M4 strap is centred on a rail of its own net, three rows from the other, so that no via of the
+    # other net's rails comes within the spacing of an M4 strap. Rows alternate from a VSS rail at the
+    # core's south edge, so the rails of odd rows are VDD.
+    m4_width = 0.216
+    m4_spacing = 3 * args.row_height - m4_width
+    for low, high in margins:
+        vdd_row = round(((low + high) / 2 - 1.5 * args.row_height - core[1]) / args.row_height)
+        vdd_row += 1 - vdd_row % 2
+        bottom = core[1] + vdd_row * args.row_height - m4_width / 2
+        text.append(f"add_pdn_stripe -grid top -layer M4 -width {m4_width} -spacing {round(m4_spacing, 4)} "
+                    f"-pitch {band_pitch} -offset [expr {{{round(bottom, 4)} - $core_y}}] -number_of_straps 1")
+
+    # The mesh covers the die from a strap pitch or less off its south and west edges, because one that
+    # began at the first bump left the south margin and the south-west memory without M8 and M9. Its straps
+    # are as wide and as close as the M8 and M9 rules allow, since these layers are no better than M5 here.
+    # An eighth of the bump pitch centres a VSS strap under each VSS bump, so each VSS pad lands on three
+    # straps and each VDD pad on two: VSS is the rail whose bumps lie farthest from the memories.
+    mesh_pitch = args.bump_pitch / 8
+    mesh_offset = (args.bump_offset + args.bump_pitch / 2 - mesh_pitch / 2) % mesh_pitch
     text += [
         "",
-        f"# Over the whole die: {lower} across and {upper} upright. The rails' bumps are offset by half their pitch,",
-        f"# so a strap pitch of a fifth of it puts an {upper} strap of each rail under the centre of each of its bumps.",
-        f"add_pdn_stripe -grid top -layer {lower} -width {args.top_strap_width} -pitch {args.bump_pitch / 5} "
-        f"-offset [expr {{{args.bump_offset} - $core_y}}] -starts_with POWER -extend_to_boundary",
-        f"add_pdn_stripe -grid top -layer {upper} -width {args.top_strap_width} -pitch {args.bump_pitch / 5} "
-        f"-offset [expr {{{args.bump_offset} - $core_x}}] -starts_with POWER -extend_to_boundary",
+        f"# Over the whole die: {lower} across and {upper} upright",
+        f"add_pdn_stripe -grid top -layer {lower} -width {args.top_strap_width} -pitch {mesh_pitch} "
+        f"-offset [expr {{{mesh_offset} - $core_y}}] -starts_with POWER -extend_to_boundary",
+        f"add_pdn_stripe -grid top -layer {upper} -width {args.top_strap_width} -pitch {mesh_pitch} "
+        f"-offset [expr {{{mesh_offset} - $core_x}}] -starts_with POWER -extend_to_boundary",
         "",
         "# Cut pitches keep the V6, V7 and V8 arrays within the spacing rules of the kit.",
         "add_pdn_connect -grid top -layers {M1 M2}",
+        "add_pdn_connect -grid top -layers {M2 M3}",
+        "add_pdn_connect -grid top -layers {M3 M4}",
+        "add_pdn_connect -grid top -layers {M4 M5}",
         "add_pdn_connect -grid top -layers {M2 M5}",
         "add_pdn_connect -grid top -layers {M5 M6}",
         "add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078",
@@ -602,6 +641,13 @@ def sources(args):
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
     print(", ".join(f"{net}: {len(points)} points" for net, points in found.items()))
 
+    # The sign-off configuration carries a copy, which must follow the grid.
+    if args.config:
+        with open(args.config, "rb") as config:
+            listed = tomllib.load(config).get("power", {}).get("sources", {})
+        if listed != found:
+            sys.exit(f"power.sources of {args.config} differ from this grid's: replace its [power] table with {args.out}")
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -637,7 +683,7 @@ def main():
     layout.add_argument("--channel-m5-width", type=float, default=0.504)
     layout.add_argument("--channel-m7-width", type=float, default=0.544)
     layout.add_argument("--channel-strap-spacing", type=float, default=1.0)
-    layout.add_argument("--top-strap-width", type=float, default=1.6)
+    layout.add_argument("--top-strap-width", type=float, default=1.9)
     layout.add_argument("--band-stub-clearance", type=float, default=0.6, help="bus corridor to band straps, um")
 
     feed = commands.add_parser("sources", help="feed points of the bumps for sign-off")
@@ -645,6 +691,7 @@ def main():
     feed.add_argument("--out", required=True, help="TOML fragment")
     feed.add_argument("--layer", default="M9")
     feed.add_argument("--pad", type=float, default=16.0, help="bump pad, um")
+    feed.add_argument("--config", help="sign-off configuration whose power.sources must match")
 
     args = parser.parse_args()
     if args.command == "plan":

@@ -11,7 +11,7 @@ ptr_tile,exceptions,6
 ptr_tile,hold_slack_ns,0.008232
 ptr_tile,max_delays_ns,11
 ptr_tile,period_ns,1
-ptr_tile,power_mw,13.3806
+ptr_tile,power_mw,13.2177
 ptr_tile,setup_slack_ns,0.048419
 ptr_tile,synth_cells,28731
 ptr_tile,timed_endpoints,25788

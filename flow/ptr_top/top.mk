@@ -73,7 +73,7 @@ $(TOP)/2_floorplan.def: $(TOP)/floorplan/inputs.sha
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP)/2_floorplan.odb
 	STAGE_DB=$(TOP)/2_floorplan.odb STAGE_DEF=$@.new $(TOP_STAGE) $(PNR) flow/ptr_top/write_def.tcl \
 		> $(TOP)/floorplan/def.log 2>&1 || (tail -20 $(TOP)/floorplan/def.log; false)
-	$(TOP_FLOORPLAN) $(foreach lef,$(TOP_CELL_LEFS),--lef $(lef)) sources --def $@.new \
+	$(TOP_FLOORPLAN) $(foreach lef,$(TOP_CELL_LEFS),--lef $(lef)) sources --def $@.new --config signoff/ptr_top.toml \
 		--out $(TOP)/floorplan/power_sources.toml > $(TOP)/floorplan/sources.log 2>&1 || (tail -20 $(TOP)/floorplan/sources.log; false)
 	mv $@.new $@
 
