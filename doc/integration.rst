@@ -51,8 +51,11 @@ Power
 -----
 
 - One supply pair (VDD, VSS) at 0.63 to 0.77 V. The block is fed from the SoC's
-  bumps through its M9 straps; the sign-off takes bumps at a 50 um pitch for
-  each rail with a 16 um pad as its sources.
+  bumps through its M9 straps. The sign-off takes bumps at a 50 um pitch for
+  each rail with a 16 um pad, VDD at (25 + 50i, 25 + 50j) um and VSS at
+  (50 + 50i, 50 + 50j) um from the die's origin. The block must be placed so
+  that the SoC's bumps fall on the same grid, or its drop must be analysed
+  again with the real bump map.
 - The static IR drop budget is 3% per rail in all, of which 1.0% is inside a
   tile and 2.0% in the top.
 
@@ -60,6 +63,9 @@ Hand-off views
 --------------
 
 The hand-off set is the top's GDS, LEF, Liberty at SS and FF, netlist, SPEF
-and SDC, and the tile's abstract, all from a full rebuild. It is not built yet:
-the trial layout of both levels exists, but the top is not routed. The README
-says what is closed and what is open.
+and SDC, and the tile's abstract, all from a full rebuild. ``make views-top``
+writes the top's set into build/ptr_top/views/, and ``make views-tile`` the
+tile's LEF and Liberty at SS, TT and FF into build/ptr_tile/views/. Each
+Liberty view is written in a session that has only its own corner loaded, from
+an SDC without driving cells. The tile's GDS is build/ptr_tile/6_final.gds. The
+README says what is closed and what is open.

@@ -219,11 +219,32 @@ Power and clock distribution
 - Top grid: the same in the spine, and M8 horizontal and M9 vertical straps
   over the whole die, joined to the tiles' M6 pins and the SRAMs' M4 pins by
   via stacks with the cut pitches that the ASAP7 rules need.
+- The sign-off's resistances give M7 to M9 about 0.4 ohm a square, no better
+  than M5, so the M8 and M9 mesh is as dense as their rules allow: 1.9 um
+  straps at 6.25 um (an eighth of the bump pitch), 1.2 um apart, which covers
+  30% of each layer for each rail. A VSS strap lies under the centre of every
+  VSS bump, so a VSS pad lands on three straps and a VDD pad on two. The mesh
+  starts a pitch from the south and west die edges.
+- Outside the tiles the cells sit in bands (the margins and the channels
+  between tile rows). Their rails, about 30 ohm/um for M1 and M2 together,
+  reach M5 stubs at the spine's 5.4 um pitch, which stop at the tiles, and an
+  M6 pair along each band joins the stubs to the channel and spine M7 straps.
+  In the bus corridors M5 is taken by the bus wires, so M3 stubs lead the
+  rails to an M4 pair, which crosses the corridor to the M5 stubs beside it.
+  Each M4 strap is centred on a rail of its own net, because a strap beside a
+  rail of the other net left its vias 70 nm from the strap, under the router's
+  72 nm spacing.
 - Static IR drop is within 3% per rail, shared as 1.0% inside a tile and 2.0%
   in the top, because the drops of the two levels add. The top is fed at the
-  SoC's bumps, taken at a 50 um pitch for each rail with a 16 um pad, which the
-  sign-off configuration lists as sources. SRAMs count at 6 mW (256x128) and
-  7 mW (64x256).
+  SoC's bumps, taken at a 50 um pitch for each rail with a 16 um pad, VDD at
+  (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um from the die's
+  origin. The sign-off configuration lists three points on each M9 strap under
+  a pad as sources. SRAMs count at 6 mW (256x128) and 7 mW (64x256) on top of
+  their own views' power, and each tile at its own sign-off run's power.
+- The drop is largest at the south-west pixel SRAM, the block's largest single
+  load (about 9.8 mW) and 41 um from the nearest VSS bump. In trials on the
+  routed database, ideal M8 and M9 took its drop from 24 mV to 5 mV, which is
+  why the mesh density counts most there.
 - The core clock is distributed by a tree from the ``clk`` pin to the 16 tile
   clock pins and the spine, with the spine's registers and the SRAMs balanced
   to the tiles' internal latency from their timing views. Skew across tiles and

@@ -37,3 +37,7 @@ top-route-02,ptr_top,final (chains end off the reset synchronizers),47.7,0.0,9.4
 top-route-03,ptr_top,final (band straps; staging memories clocked by ring_clk),52.4,0.0,8.8,,,,,,7fe26b3-,top-route-02.rst
 top-route-04,ptr_top,final (memory leaves by clock; hold margin 20 ps),59.3,0.0,16.8,,,,,,7fe26b3,top-route-02.rst
 flat-04,ptr_top,flat timing across the hierarchy (SS setup; FF hold),40.5,0.0,6.5,,,,,,7fe26b3,top-route-02.rst
+signoff-tile-whole-3,ptr_tile,sign-off (whole run; SIGNOFF PASS),48.4,0.0,8.2,,0,5132.3,,,7bc9dc2,tile-signoff-2.rst
+top-route-05,ptr_top,final (mesh from the die's edges),38.7,0.0,10.2,,0,,,,7bc9dc2+,top-route-03.rst
+top-route-06,ptr_top,final (dense mesh; band stubs; corridor M3 and M4),49.6,0.0,12.2,,67,,,,7bc9dc2+,top-route-03.rst
+top-route-07,ptr_top,final (M4 straps centred on their own rails),84.9,0.0,16.1,8,0,,,,765951a,top-route-03.rst
