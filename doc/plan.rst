@@ -34,26 +34,26 @@ the top over 16 wires, half a pixel a cycle. The top assembles 8-pixel words,
 stages them in one of two 64x256 SRAMs and sends them on the 256-bit pixel
 stream.
 
-=======  ===================  ===================================================================
-level    unit                 content
-=======  ===================  ===================================================================
-top      ``ptr_splat_in``     stream input, header decode, staging writes, drop and bin counters
-top      ``ptr_setup``        staging reads, culling, origin terms (pipelined multipliers)
-top      ``ptr_broadcast``    broadcast registers, credit counters, snapshot counts, drain start
-top      ``ptr_collect``      drain assembly and pixel SRAM writes
-top      ``ptr_pixel_out``    pixel SRAM reads, output FIFO and stream
-top      ``ptr_ring_top``     top ring node: status registers, ring side of the write hold
+=======  ====================  ===================================================================
+level    unit                  content
+=======  ====================  ===================================================================
+top      ``ptr_splat_in``      stream input, header decode, staging writes, drop and bin counters
+top      ``ptr_setup``         staging reads, culling, origin terms (pipelined multipliers)
+top      ``ptr_broadcast``     broadcast registers, credit counters, snapshot counts, drain start
+top      ``ptr_collect``       drain assembly and pixel SRAM writes
+top      ``ptr_pixel_out``     pixel SRAM reads, output FIFO and stream
+top      ``ptr_ring_top``      top ring node: status registers, ring side of the write hold
 top      ``ptr_hold_control``  core side of the write hold, idle detection, reset settling
-tile     ``ptr_tile_queue``   6-entry input queue and credit return
-tile     ``ptr_cover``        subtile offset, 16 ellipse values, coverage mask, falloff index
-tile     ``ptr_issue``        issue of covered pixels to the evaluators, marker admission
-tile     ``ptr_evaluator``    weight, pixel depth, weighted colors (E copies)
-tile     ``ptr_pixel_rf``     16 pixel states, E read and E write ports, one-cycle update
-tile     ``ptr_resolve``      two snapshot banks, dividers, drain
-tile     ``ptr_feedthrough``  130 registered bus bits on the ungated clock
-tile     ``ptr_ring_node``    tile ring node: falloff curve, depth window, tile index
-both     wrappers             ``ptr_clock_gate``, ``ptr_sync``, ``ptr_reset_sync``, SRAM wrappers
-=======  ===================  ===================================================================
+tile     ``ptr_tile_queue``    6-entry input queue and credit return
+tile     ``ptr_cover``         subtile offset, 16 ellipse values, coverage mask, falloff index
+tile     ``ptr_issue``         issue of covered pixels to the evaluators, marker admission
+tile     ``ptr_evaluator``     weight, pixel depth, weighted colors (E copies)
+tile     ``ptr_pixel_rf``      16 pixel states, E read and E write ports, one-cycle update
+tile     ``ptr_resolve``       two snapshot banks, dividers, drain
+tile     ``ptr_feedthrough``   130 registered bus bits on the ungated clock
+tile     ``ptr_ring_node``     tile ring node: falloff curve, depth window, tile index
+both     wrappers              ``ptr_clock_gate``, ``ptr_sync``, ``ptr_reset_sync``, SRAM wrappers
+=======  ====================  ===================================================================
 
 Word widths
 -----------
