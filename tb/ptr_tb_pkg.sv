@@ -395,17 +395,20 @@ package ptr_tb_pkg;
       return KIND_WILD;
     endfunction
 
+    // The splat's fields are class members, not locals: as locals, Verilator's default optimization
+    // lost several of them (they read as zero), which narrowed the random stimulus there.
+    int dx0;
+    int dy0;
+    int a;
+    int b;
+    int c;
+    int limit;
+    int depth;
+    int dzdx;
+    int dzdy;
+
     function logic [SPLAT_WIDTH-1:0] splat(int bin_x, int bin_y, int kind);
       logic [SPLAT_WIDTH-1:0] word;
-      int dx0;
-      int dy0;
-      int a;
-      int b;
-      int c;
-      int limit;
-      int depth;
-      int dzdx;
-      int dzdy;
 
       if (kind == KIND_MIXED) kind = pick_kind();
       case (kind)
