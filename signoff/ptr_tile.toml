@@ -45,6 +45,13 @@ reason = "the scan chains are stitched after the first global placement"
 registers = ["u_resolve.stage2_quotient*", "u_resolve.stage3_quotient*"]
 reason = "the bits of [8:4] and [8:1] vectors in arrays of lanes are numbered from 0 by the RTL reader; the equivalence run of eq-tile proves them"
 
+# The tile's own bench drives one tile at four positions, which cover every row and column strap value. It
+# shows what the top's pins cannot, such as one bus bit inverted alike in every tile.
+[[extra_bench]]
+top = "ptr_tile_tb"
+files = ["tb/ptr_tb_pkg.sv", "tb/ptr_tile_tb.sv"]
+plusargs = ["+tile=0 +seed=1", "+tile=6 +seed=7", "+tile=9 +seed=10", "+tile=15 +seed=16"]
+
 # The testbench is the top's, so the top's memories need their models here too.
 [[macro]]
 name = "fakeram_256x128"
