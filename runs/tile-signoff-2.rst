@@ -27,12 +27,16 @@ coverage                        412 of 412 lines and 127 of 127 branches
 mutants                         28 of 30 and 19 of 20 caught
 ==============================  ===============================================================
 
-Three mutants survive, as before. An evaluator clock gate's enable stuck at 1
+Three mutants survived, as before. An evaluator clock gate's enable stuck at 1
 changes no port. One bus bit inverted inside the tile is inverted in all four
 tiles of a column, so the inversions cancel at the top's pins. The third
 inverts ``drain_last`` as the condition of the snapshot bank's release in
-``ptr_resolve``, and no run of the top-level bench reaches a case where the
-released bank differs. The testbench is top-level only, so none of the three
-has a test yet.
+``ptr_resolve``; the copied bank number never changes in the cycle before
+``drain_last``, so the mutant is equivalent (tb/README.rst).
+
+A tile-level bench followed, run by the tile's configuration as an extra
+bench. With it, ``signoff run signoff/ptr_tile.toml --only bench,mutants``
+caught 29 of 30 and 19 of 20 mutants: the inverted bus bit is now caught, and
+the other two survive.
 
 The DRC deck ran on 36 of the die's 100 windows, as the command draws them.
