@@ -41,3 +41,6 @@ signoff-tile-whole-3,ptr_tile,sign-off (whole run; SIGNOFF PASS),48.4,0.0,8.2,,0
 top-route-05,ptr_top,final (mesh from the die's edges),38.7,0.0,10.2,,0,,,,7bc9dc2+,top-route-03.rst
 top-route-06,ptr_top,final (dense mesh; band stubs; corridor M3 and M4),49.6,0.0,12.2,,67,,,,7bc9dc2+,top-route-03.rst
 top-route-07,ptr_top,final (M4 straps centred on their own rails),84.9,0.0,16.1,8,0,,,,765951a,top-route-03.rst
+signoff-01 tile,ptr_tile,sign-off in make signoff from a clean clone (SIGNOFF PASS),48.4,0.0,8.2,,0,5132.3,24.1,7.8,765951a,signoff-01.rst
+signoff-01 top,ptr_top,sign-off in make signoff from a clean clone (SIGNOFF PASS),89.2,0.0,14.7,8,0,5194.8,,,765951a,signoff-01.rst
+flat-05,ptr_top,flat timing across the hierarchy (SS setup; FF hold),46.0,0.0,9.0,,,,,,765951a,signoff-01.rst

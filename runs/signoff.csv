@@ -20,16 +20,16 @@ ptr_top,bench_bin_overhead_cycles,32
 ptr_top,bench_bus_latency_cycles,4
 ptr_top,bench_bus_latency_spread_cycles,0
 ptr_top,bench_empty_bin_interval_cycles,32
-ptr_top,cell_area_um2,4919.92
+ptr_top,cell_area_um2,5194.77
 ptr_top,core_area_um2,201029
 ptr_top,die_area_um2,203100
 ptr_top,excepted_endpoints,80
 ptr_top,exceptions,10
-ptr_top,hold_slack_ns,0.008967
+ptr_top,hold_slack_ns,0.01467
 ptr_top,max_delays_ns,11
 ptr_top,period_ns,1
-ptr_top,power_mw,266.095
-ptr_top,setup_slack_ns,0.080978
+ptr_top,power_mw,263.528
+ptr_top,setup_slack_ns,0.089179
 ptr_top,synth_cells,20117
 ptr_top,timed_endpoints,34482
-ptr_top,wire_length_um,1.01753e+06
+ptr_top,wire_length_um,1.02387e+06

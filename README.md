@@ -9,41 +9,41 @@ register in each tile. It is built in ASAP7 for 1.0 GHz at the slow corner as
 two hardened levels: `ptr_tile`, placed 16 times, and `ptr_top`, which holds the
 stream interfaces, four SRAMs and the splat setup.
 
-![placed tile](doc/images/ptr_tile_layout.png)
-
-**Status: not signed off.** `ptr_tile` passed a whole sign-off run
-(SIGNOFF PASS, run signoff-tile-whole-2 in runs/tile-signoff-1.rst) before
-the last testbench change and the rebuild, and has not been run whole since.
-`ptr_top` is routed to a final database and GDS with its hand-off views
-(runs/top-route-02.rst, commit 7fe26b3). Its last whole sign-off run
-(runs/top-signoff-01.rst) failed on crossings and IR drop. Crossings,
-equivalence and the gate-level bench now pass there, flat timing and skew
-pass, and the IR drop of the top is still over its 2.0% on both rails, as
-signoff/pending lists. The RTL is frozen at commit 5f43621; a later RTL change
-needs a reason from a report, a review or a failing test.
-
 ![placed top](doc/images/ptr_top_layout.png)
+
+**Status: signed off.** A full rebuild from a clean clone (`make signoff`,
+commit 765951a, run signoff-01 in runs/signoff-01.rst) gave SIGNOFF PASS at
+`ptr_tile` and at `ptr_top`, and every own check passed. The testbench changed
+after that commit (a stimulus fix and a tile-level bench); its bench and
+mutant checks pass at both levels, and the design, constraints and flow are
+unchanged. The RTL is frozen at commit 5f43621. The tile's layout is in
+doc/images/ptr_tile_layout.png. Paths and power that touch the SRAMs rest on
+their typical-only black-box views and are estimates.
 
 ## Targets and results
 
+Figures are from signoff-01 unless the run column says otherwise.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, tile | 1.0 GHz | setup +48.4 ps, hold +8.2 ps at FF | signoff-tile-whole-2 (sign-off) |
-| core clock at SS, top | 1.0 GHz | setup +59.3 ps, hold +16.8 ps at FF (flow report, not sign-off) | top-route-04 |
-| flat timing across the hierarchy | met at SS and FF | setup +40.5 ps at SS, hold +6.5 ps at FF, both modes | flat-04, `make flat-timing` |
+| core clock at SS, 0.63 V, 100 C, tile | 1.0 GHz | setup +48.4 ps, hold +8.2 ps | signoff-01 |
+| core clock at SS, top | 1.0 GHz | setup +89.2 ps, hold +14.7 ps at FF | signoff-01 |
+| flat timing across the hierarchy | met at SS and FF | setup +46.0 ps at SS, hold +9.0 ps at FF, both modes | signoff-01, `make flat-timing` |
+| scan shift mode, 100 MHz | met | setup +1,151 ps flat, hold +9.0 ps | signoff-01 |
 | bin time, E = 3 | 6N + 40 cycles | overhead 32 cycles over ceil(16/E)N | bench `+test=workload` |
 | bus latency, pin to pin | at most 5, equal on every bit | 4, spread 0 | bench `+test=workload` |
 | tile cells | about 29,000 | 28,731 after synthesis (31,996 at E = 4) | tile-synth-1 |
-| register file share of tile cell area | under 50% | 24.1% | tile-route-1, `make targets-tile` |
-| SLVT share of cells | at most 32% | 7.8% (tile) | tile-route-1 |
-| tile starting utilization | 52% | 51.5% of the synthesized cells, 57.1% once scan flops are swapped in | tile-place-1 |
+| register file share of tile cell area | under 50% | 24.1% | signoff-01, `make targets-tile` |
+| SLVT share of cells | at most 32% | 7.8% (tile) | signoff-01 |
+| tile starting utilization | 52% | 51.5% of the synthesized cells, 57.1% once scan flops are swapped in | signoff-01 |
 | channels between tiles | at most 10 um | 9.84 um | `make targets-top` |
-| static IR drop, tile | 1.0% | 0.36% | signoff-tile-whole-2 |
-| static IR drop, top | 2.0% | 3.21% VDD, 4.07% VSS (open) | top-route-04, sign-off `--only ir` |
-| tile power on the workload | | 13.4 mW at TT | signoff-tile-whole-2 |
-| clock skew across tiles and top | 100 ps | 76.1 ps at SS, 55.8 ps at FF | flat-04, `make skew` |
-| coverage, lines and branches | 90% | 100% and 100% at both levels | signoff coverage runs |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 (top), 28 of 30 and 19 of 20 (tile) | signoff mutant runs at commit 1fcc7c5 |
+| static IR drop, tile | 1.0% | 0.36% | signoff-01 |
+| static IR drop, top | 2.0% | 0.99% VDD, 1.72% VSS | signoff-01 |
+| power on the workload, TT | | 13.22 mW a tile, 263.5 mW the block | signoff-01 |
+| clock skew across tiles and top | 100 ps | 88.1 ps at SS, 58.2 ps at FF | signoff-01, `make skew` |
+| scan chains | 5 a tile, at most 2,000 flops | 5, longest 1,536, every chain shifted | signoff-01, `make scan-shift-tile` |
+| coverage, lines and branches | 90% | 100% and 100% at both levels | signoff-01 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 (top), 29 of 30 and 19 of 20 (tile, with its own bench) | `--only bench,mutants` at 1b89fcf |
 
 ## Layout of the repository
 
@@ -89,12 +89,12 @@ command at the tile and then at the top, and then the own checks.
 
 ## Open items
 
-- The static IR drop of the top is 3.21% on VDD and 4.07% on VSS against its
-  2.0%: the bus buffers in the margins and the south-west pixel memory.
-- The whole sign-off runs of both levels, and with them the top's DRC and LVS
-  on the current database, were not repeated after the rebuild; `make signoff`
-  has not been run from a clean checkout.
-- Mutants that no port can show survive (clock gates stuck on, a bus bit
-  inverted in every tile of a column); tb/README.rst lists them.
+- signoff/pending is empty: no sign-off item is open.
+- `make signoff` last ran at commit 765951a, before the testbench changes of
+  1b89fcf; those were judged with `--only bench,mutants`.
+- The SRAM views are typical-only black boxes, so the top's paths into them,
+  their power and the IR drop near them are estimates.
+- The surviving mutants, each shown to be invisible at the ports, are listed in
+  tb/README.rst.
 
 Open sign-off items stand in signoff/pending with their figures.
