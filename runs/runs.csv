@@ -44,3 +44,5 @@ top-route-07,ptr_top,final (M4 straps centred on their own rails),84.9,0.0,16.1,
 signoff-01 tile,ptr_tile,sign-off in make signoff from a clean clone (SIGNOFF PASS),48.4,0.0,8.2,,0,5132.3,24.1,7.8,765951a,signoff-01.rst
 signoff-01 top,ptr_top,sign-off in make signoff from a clean clone (SIGNOFF PASS),89.2,0.0,14.7,8,0,5194.8,,,765951a,signoff-01.rst
 flat-05,ptr_top,flat timing across the hierarchy (SS setup; FF hold),46.0,0.0,9.0,,,,,,765951a,signoff-01.rst
+signoff-02 tile,ptr_tile,sign-off in make signoff from a clean clone (SIGNOFF PASS),48.4,0.0,8.2,,0,5132.3,24.1,7.8,7a5087e,signoff-01.rst
+signoff-02 top,ptr_top,sign-off in make signoff from a clean clone (SIGNOFF PASS),89.2,0.0,14.7,8,0,5194.8,,,7a5087e,signoff-01.rst

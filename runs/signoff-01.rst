@@ -68,11 +68,20 @@ shift   FF      +1,539.8    +9.0        met
 Skew of ``clk`` across the top's 4,893 and the tiles' 98,272 registers: 88.1 ps
 at SS and 58.2 ps at FF, against 100 ps.
 
-What came after
----------------
+Repeat at the final testbench (signoff-02)
+------------------------------------------
 
-The testbench changed after this commit: the traffic generator's fix, which
-widens the random stimulus in Verilator, and the tile bench run as an extra
-bench. Both were run with ``--only bench,mutants`` (top: 12 runs pass, 27 of 30
-and 18 of 20 mutants; tile: 29 of 30 and 19 of 20). The design, constraints and
-flow scripts are the same.
+The testbench changed after 765951a: the traffic generator's fix, which widens
+the random stimulus in Verilator, and the tile bench run as an extra bench.
+``make signoff THREADS=8`` ran again in a fresh clone of commit 7a5087e and
+ended with exit status 0 after 47 min 31 s:
+
+::
+
+   SIGNOFF PASS ptr_tile: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS ptr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The layout, timing, IR, flat timing and skew figures are the same as above.
+Tile mutants are 29 of 30 and 19 of 20 with the tile bench, the top's 27 of 30
+and 18 of 20. Power on the workload is 13.22 mW a tile and 263.6 mW for the
+block. Every own check passed.

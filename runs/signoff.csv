@@ -11,7 +11,7 @@ ptr_tile,exceptions,6
 ptr_tile,hold_slack_ns,0.008232
 ptr_tile,max_delays_ns,11
 ptr_tile,period_ns,1
-ptr_tile,power_mw,13.2177
+ptr_tile,power_mw,13.2193
 ptr_tile,setup_slack_ns,0.048419
 ptr_tile,synth_cells,28731
 ptr_tile,timed_endpoints,25788
@@ -28,7 +28,7 @@ ptr_top,exceptions,10
 ptr_top,hold_slack_ns,0.01467
 ptr_top,max_delays_ns,11
 ptr_top,period_ns,1
-ptr_top,power_mw,263.528
+ptr_top,power_mw,263.558
 ptr_top,setup_slack_ns,0.089179
 ptr_top,synth_cells,20117
 ptr_top,timed_endpoints,34482

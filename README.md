@@ -12,17 +12,17 @@ stream interfaces, four SRAMs and the splat setup.
 ![placed top](doc/images/ptr_top_layout.png)
 
 **Status: signed off.** A full rebuild from a clean clone (`make signoff`,
-commit 765951a, run signoff-01 in runs/signoff-01.rst) gave SIGNOFF PASS at
-`ptr_tile` and at `ptr_top`, and every own check passed. The testbench changed
-after that commit (a stimulus fix and a tile-level bench); its bench and
-mutant checks pass at both levels, and the design, constraints and flow are
-unchanged. The RTL is frozen at commit 5f43621. The tile's layout is in
+commit 7a5087e, run signoff-02 in runs/signoff-01.rst) gave SIGNOFF PASS at
+`ptr_tile` and at `ptr_top`, and every own check passed. The RTL is frozen at
+commit 5f43621. The tile's layout is in
 doc/images/ptr_tile_layout.png. Paths and power that touch the SRAMs rest on
 their typical-only black-box views and are estimates.
 
 ## Targets and results
 
-Figures are from signoff-01 unless the run column says otherwise.
+Figures are from signoff-01 (commit 765951a). signoff-02 (commit 7a5087e), with
+the final testbench, gave the same figures, and power within 0.03 mW, unless the
+run column says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,7 +43,7 @@ Figures are from signoff-01 unless the run column says otherwise.
 | clock skew across tiles and top | 100 ps | 88.1 ps at SS, 58.2 ps at FF | signoff-01, `make skew` |
 | scan chains | 5 a tile, at most 2,000 flops | 5, longest 1,536, every chain shifted | signoff-01, `make scan-shift-tile` |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | signoff-01 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 (top), 29 of 30 and 19 of 20 (tile, with its own bench) | `--only bench,mutants` at 1b89fcf |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 (top), 29 of 30 and 19 of 20 (tile, with its own bench) | signoff-02 |
 
 ## Layout of the repository
 
@@ -90,8 +90,6 @@ command at the tile and then at the top, and then the own checks.
 ## Open items
 
 - signoff/pending is empty: no sign-off item is open.
-- `make signoff` last ran at commit 765951a, before the testbench changes of
-  1b89fcf; those were judged with `--only bench,mutants`.
 - The SRAM views are typical-only black boxes, so the top's paths into them,
   their power and the IR drop near them are estimates.
 - The surviving mutants, each shown to be invisible at the ports, are listed in
