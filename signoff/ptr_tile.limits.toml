@@ -26,3 +26,9 @@ name = ["clk", "ring_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: square, 52% starting utilization of the synthesized cells.
+[[goal]]
+figure = "die_area_um2"
+min = 8540
+max = 8720

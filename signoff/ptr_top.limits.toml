@@ -77,3 +77,8 @@ max = 5
 [[goal]]
 figure = "bench_max_bus_latency_spread_cycles"
 max = 0
+
+# Outline at RTL freeze: the 4x4 tile array with channels of at most 10 um, and the west column.
+[[goal]]
+figure = "die_area_um2"
+max = 205000
