@@ -259,13 +259,22 @@ function-top:
 
 # SIGN-OFF
 # Every level to GDS and its hand-off views, the sign-off command at each level in turn, and then the
-# project's own checks. Every step runs, and the target fails if any of them failed.
-.PHONY: signoff
+# project's own checks. Every step runs, and the target fails if any of them failed. The run's figures
+# are judged against runs/signoff.csv.
+.PHONY: signoff record
 signoff: final-tile views-tile final-top views-top
+	status=0; \
+	signoff run signoff/ptr_tile.toml || status=1; \
+	signoff run signoff/ptr_top.toml || status=1; \
+	$(MAKE) checks THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+# After a change that moves the figures: the same sign-off runs, which then write their figures into
+# runs/signoff.csv for the next run to be judged against. The file is committed with the change.
+record: final-tile views-tile final-top views-top
 	status=0; \
 	signoff run signoff/ptr_tile.toml --record || status=1; \
 	signoff run signoff/ptr_top.toml --record || status=1; \
-	$(MAKE) checks THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
