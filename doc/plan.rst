@@ -181,10 +181,22 @@ evaluators and the register file in the middle and the resolve unit back by the
 west edge. The feedthrough corridor is a band on the east side with the bus
 pins on M5, about 20 um wide, away from the register file's read muxes, and its
 130 flops are fenced at mid-height. North and south bus pins share their x
-offsets. The side follows from the synthesized cell area: 4,236.7 um2 at 52%
-needs a core of 90.3 um, which rounds up to 90.72 um (an even number of rows),
-so the die is 92.88 um square and the floorplan starts at 51.5% (tile-synth-1,
-tile-place-1).
+offsets.
+
+The side follows from the synthesized cell area. The specification's 52% is a
+starting utilization, so we measure it on the netlist from which the floorplan
+is made, the synthesized one. Scan flops are swapped in only after the
+floorplan, and the clock tree, repair and hold buffers come later still. These
+grow the cells within the outline that the start fixed, which is the growth a
+starting figure leaves room for. Measured on the scan netlist instead, the same
+figure would give a larger tile (97.74 um) for logic that the synthesized
+netlist already describes. At 52%, 4,236.7 um2 of cells (tile-synth-1) needs a
+core of 8,147.5 um2, or 90.26 um square. This rounds up to 90.72 um, an even
+number of 0.27 um rows so that both core edges sit on a VSS rail, and the core
+inset of 1.08 um on each side makes the die 92.88 um square (8,626.7 um2). The
+floorplan therefore starts at 51.5% of the synthesized cells and at 57.1% once
+the scan flops are swapped in (tile-place-1). This is the outline fixed at RTL
+freeze, within the specification's 8,540 to 8,720 um2.
 
 Top. The 16 tiles are placed in a 4x4 array at a pitch of the tile side plus a
 10 um channel, with 10 um margins to the north and south die edges. West of the
@@ -202,10 +214,23 @@ channels between rows 0 and 1 and between rows 2 and 3, and the drains (17
 wires a tile, with ``snap_done`` and ``bcast_credit``) use the margins for rows
 0 and 3 and the middle channel for rows 1 and 2.
 
-With the 92.88 um tile the pitch is 103.1 um, the die 482.9 x 423.4 um and the
-spine column 70.1 um. Each broadcast copy's registers are placed in a region
-at the west end of its channel, and the first 30 um of every channel are kept
-free of spine logic, because the spine's cells packed into the channel mouths
+The macros sit on the common grid of the M4 to M7 tracks (0.192 um), and the
+die on the common grid of that and the M8 and M9 pitch. The tile pitch is
+the side plus the widest channel that the grid allows, 92.88 + 9.84 = 102.72
+um, so the array is 3 x 102.72 + 92.88 = 401.04 um on each side. The die is
+then
+
+- wide: the spine column of 70.08 um, the array and the east margin of 10 um,
+  rounded up to the die grid, 481.92 um;
+- high: the array with 10 um margins north and south, rounded up to the die
+  grid, 421.44 um, with the array centred (margins 10.18 and 10.22 um).
+
+That is 203,100 um2, the outline fixed at RTL freeze, within the
+specification's 205,000 um2.
+
+Each broadcast copy's registers are placed in a region at the west end of its
+channel, and the first 30 um of every channel are kept free of spine logic,
+because the spine's cells packed into the channel mouths
 overflowed the channel between rows 2 and 3 (416 wires at 122%) in the first
 placements. After the fix that channel carries 341 wires with no overflow
 (top-place-05 and later runs). The floorplan sets no clock latency on the tile

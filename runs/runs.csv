@@ -7,7 +7,8 @@ tile-route-1,ptr_tile,detailed route,,,,0,0,5132.3,24.1,7.8,a9326c4+,tile-route-
 tile-route-1,ptr_tile,final (extracted),40.5,0.0,9.0,0,0,5132.3,24.1,7.8,a9326c4+,tile-route-1.rst
 signoff-tile-partial-1,ptr_tile,sign-off without function checks,48.4,0.0,8.2,,0,5132.3,24.1,7.8,a9326c4+,tile-signoff-1.rst
 tile-synth-e3,ptr_tile,synthesis E=3,,,,,,4236.7,26.4,,284f709,tile-synth-1.rst
-tile-synth-e4,ptr_tile,synthesis E=4,,,,,,4688.4,,,284f709,tile-synth-1.rst
+tile-synth-e4,ptr_tile,synthesis E=4,,,,,,4688.4,29.7,,284f709,tile-synth-1.rst
+tile-synth-e4-2,ptr_tile,synthesis E=4 (repeat for the register file share),,,,,,4688.4,29.7,,dd4883d+,tile-synth-1.rst
 top-place-01,ptr_top,placement (ideal clocks),51.6,0.0,25.4,2926,,4512.5,,3.3,a9326c4+,top-place-02.rst
 top-place-02,ptr_top,placement (ideal clocks),-81.3,-159.5,18.6,184,,4598.9,,4.3,a9326c4+,top-place-02.rst
 top-place-03,ptr_top,placement (ideal clocks),74.6,0.0,25.2,302,,4595.7,,3.3,a9326c4+,top-place-03.rst
@@ -22,7 +23,7 @@ top-place-11,ptr_top,placement (ideal clocks),-3.2,-3.2,18.0,12,,4687.4,,4.3,a93
 top-place-12,ptr_top,placement (ideal clocks),28.1,0.0,27.4,11,,4675.1,,5.2,a9326c4+,top-place-08.rst
 top-cts-01,ptr_top,clock tree,35.5,0.0,16.2,,,4989.5,,5.3,a9326c4+,top-cts-01.rst
 top-cts-02,ptr_top,clock tree,29.3,0.0,23.8,,,4890.4,,5.0,a9326c4+,top-cts-01.rst
-signoff-tile-rtl-1,ptr_tile,sign-off rtl check after the [[retimed]] entry,,,,,,,,,a9326c4+,tile-signoff-1.rst
+signoff-tile-rtl-1,ptr_tile,sign-off rtl check after the [[retimed]] entry,,,,,,5132.3,24.1,7.8,a9326c4+,tile-signoff-1.rst
 signoff-tile-whole-1,ptr_tile,whole sign-off (PASS),48.4,0.0,8.2,,0,5132.3,24.1,7.8,a9326c4+,tile-signoff-1.rst
 tile-rebuild-1,ptr_tile,final (equal to tile-route-1 but for the GDS dates),40.5,0.0,9.0,0,0,5132.3,24.1,7.8,a9326c4+,tile-signoff-1.rst
 signoff-tile-whole-2,ptr_tile,whole sign-off on the GDS without dates (PASS),48.4,0.0,8.2,,0,5132.3,24.1,7.8,a9326c4+,tile-signoff-1.rst
@@ -37,7 +38,7 @@ top-route-02,ptr_top,final (chains end off the reset synchronizers),47.7,0.0,9.4
 top-route-03,ptr_top,final (band straps; staging memories clocked by ring_clk),52.4,0.0,8.8,,,,,,7fe26b3-,top-route-02.rst
 top-route-04,ptr_top,final (memory leaves by clock; hold margin 20 ps),59.3,0.0,16.8,,,,,,7fe26b3,top-route-02.rst
 flat-04,ptr_top,flat timing across the hierarchy (SS setup; FF hold),40.5,0.0,6.5,,,,,,7fe26b3,top-route-02.rst
-signoff-tile-whole-3,ptr_tile,sign-off (whole run; SIGNOFF PASS),48.4,0.0,8.2,,0,5132.3,,,7bc9dc2,tile-signoff-2.rst
+signoff-tile-whole-3,ptr_tile,sign-off (whole run; SIGNOFF PASS),48.4,0.0,8.2,,0,5132.3,24.1,7.8,7bc9dc2,tile-signoff-2.rst
 top-route-05,ptr_top,final (mesh from the die's edges),38.7,0.0,10.2,,0,,,,7bc9dc2+,top-route-03.rst
 top-route-06,ptr_top,final (dense mesh; band stubs; corridor M3 and M4),49.6,0.0,12.2,,67,,,,7bc9dc2+,top-route-03.rst
 top-route-07,ptr_top,final (M4 straps centred on their own rails),84.9,0.0,16.1,8,0,,,,765951a,top-route-03.rst

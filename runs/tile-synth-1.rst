@@ -14,7 +14,7 @@ on the RTL of commit 284f709.
 E           cells   registers  area (um2)   register file share of area  estimate at 1 GHz
 ==========  ======  =========  ===========  ===========================  ==================
 3           28,731  6,353      4,236.7      1,118.4 um2, 26.4%           met, 1 ps to spare
-4           31,996  6,613      4,688.4      not measured                 met, 0 ps to spare
+4           31,996  6,613      4,688.4      1,392.1 um2, 29.7%           met, 0 ps to spare
 ==========  ======  =========  ===========  ===========================  ==================
 
 Three evaluators are 269 cells from 29,000 and four are 2,996 above it, so
@@ -27,4 +27,10 @@ the issue logic into ``g_evaluator[2].u_evaluator.stage1_index[0]``, 82 ps short
 before placement. Placement and repair closed it (tile-place-1, +16.1 ps after
 detailed placement), so the RTL was left as it is.
 
-Not run: E = 2 (excluded by the bin time), and the register file share at E = 4.
+Not run: E = 2 (excluded by the bin time).
+
+The register file share at E = 4 was not measured in the first run. It was
+measured later (run tile-synth-e4-2) by the same synthesis of the RTL of commit
+dd4883d with ``EVALUATORS`` set to 4 in a copy of the package, which gave the
+same 31,996 cells and 4,688.4 um2 as the first run. At E = 3 the current RTL
+also synthesizes to the first run's 28,731 cells and 4,236.7 um2.
