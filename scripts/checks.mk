@@ -7,7 +7,8 @@ CHECK_TECH_LEF = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef
 CHECK_CELL_LEFS = $(foreach vt,L SL R,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: checks scan-shift-tile xcheck-top targets-tile targets-top flat-timing skew \
-	fault-scan-shift-tile fault-xcheck-top fault-targets-tile fault-targets-top
+	fault-scan-shift-tile fault-xcheck-top fault-targets-tile fault-targets-top fault-floorplan-tile \
+	fault-flat-timing fault-skew
 
 checks: scan-shift-tile xcheck-top targets-tile targets-top flat-timing skew
 
@@ -115,6 +116,21 @@ fault-targets-top:
 	cat $(FAULT_TARGETS)/top.log
 	grep -q "FAIL  memory fakeram_256x128" $(FAULT_TARGETS)/top.log
 
+# The placed tile with the south pin of bus bit 5 moved 72 nm east, half the bus pin pitch, off the x of
+# its north pin. The DEF is read where it lies, without the placement as a prerequisite.
+FAULT_FLOORPLAN = $(CHECKS)/fault-floorplan-tile
+
+fault-floorplan-tile:
+	@test -f $(TILE)/3_place.def || { echo "FAIL  ptr_tile has no placed DEF"; false; }
+	mkdir -p $(FAULT_FLOORPLAN)
+	awk '/- isp_bus_out\[5\] \+ NET/ {pin = 1} pin && /FIXED/ {$$4 += 72; pin = 0} {print}' $(TILE)/3_place.def \
+		> $(FAULT_FLOORPLAN)/3_place.def
+	! cmp -s $(TILE)/3_place.def $(FAULT_FLOORPLAN)/3_place.def
+	! python3 scripts/check_floorplan.py --def $(FAULT_FLOORPLAN)/3_place.def --floorplan $(TILE)/floorplan/floorplan.json \
+		--config flow/ptr_tile/config.mk > $(FAULT_FLOORPLAN)/check.log
+	cat $(FAULT_FLOORPLAN)/check.log
+	grep -q "FAIL  bus offsets .*unequal: \[5\]" $(FAULT_FLOORPLAN)/check.log
+
 # FLAT TIMING AND SKEW
 # Each level's netlist and parasitics come from its sign-off run where that has written them, else from
 # the flow's final netlist, with parasitics extracted here. A sign-off run empties its folder when it
@@ -140,10 +156,10 @@ FLAT_TILE_NETLIST = $(call flat_netlist,ptr_tile,$(TILE))
 FLAT_TOP_NETLIST = $(if $(FLAT_FINAL_TOP),$(call flat_netlist,ptr_top,$(TOP)),$(FLAT)/ptr_top.v)
 flat_top_spef = $(if $(FLAT_FINAL_TOP),$(call flat_spef,ptr_top,$(1)),none)
 
-# $(call flat_session,mode,corner)
+# $(call flat_session,mode,corner[,SDC])
 define flat_session
 	env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=ptr_top FLAT_TILE=ptr_tile FLAT_TILE_COUNT=16 \
-		FLAT_LIBS="$(call flat_libs,$(2))" FLAT_SDC=constraints/ptr_top_$(1).sdc \
+		FLAT_LIBS="$(call flat_libs,$(2))" FLAT_SDC=$(or $(3),constraints/ptr_top_$(1).sdc) \
 		FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_spef,ptr_tile,$(2)) \
 		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
 		FLAT_SKEW_CLOCK=$(if $(filter func,$(1)),clk) FLAT_REPORT=$(FLAT)/$(1)_$(2).txt \
@@ -169,3 +185,34 @@ flat-timing: $(FLAT)/sessions
 
 skew: $(FLAT)/sessions
 	python3 scripts/flat_summary.py skew --clock clk --limit-ps 100 $(foreach corner,$(FLAT_CORNERS),$(FLAT)/func_$(corner).txt)
+
+# The functional sessions at SS and FF with clk cut from 1,000 to 900 ps. Setup at SS must then miss, and
+# the skew of the same reports is judged against 50 ps. The shift sessions are left out, so the timing
+# summary also fails for them, and only the verdict of the SS line shows the miss.
+FAULT_FLAT = $(CHECKS)/fault-flat
+FAULT_FLAT_SDC = $(FAULT_FLAT)/constraints/ptr_top_func.sdc
+
+$(FAULT_FLAT)/sessions: FLAT = $(FAULT_FLAT)
+$(FAULT_FLAT)/sessions: FORCE
+	rm -rf $(FAULT_FLAT)
+	mkdir -p $(dir $(FAULT_FLAT_SDC))
+	sed 's/^set clk_period 1000$$/set clk_period 900/' constraints/ptr_top_func.sdc > $(FAULT_FLAT_SDC)
+	! cmp -s constraints/ptr_top_func.sdc $(FAULT_FLAT_SDC)
+	cp constraints/ptr_top_ports.sdc $(dir $(FAULT_FLAT_SDC))
+	@test -f $(FLAT_TILE_NETLIST) || { echo "FAIL  ptr_tile has no final netlist"; false; }
+	@test -f $(FLAT_TOP_NETLIST) || { echo "FAIL  ptr_top has no final netlist"; false; }
+	$(call flat_extract,ptr_tile,$(TILE))
+	$(call flat_extract,ptr_top,$(TOP))
+	$(foreach corner,SS FF,$(call flat_session,func,$(corner),$(FAULT_FLAT_SDC)))
+	touch $@
+
+fault-flat-timing: $(FAULT_FLAT)/sessions
+	! python3 scripts/flat_summary.py timing $(FAULT_FLAT)/func_SS.txt $(FAULT_FLAT)/func_FF.txt > $(FAULT_FLAT)/timing.log
+	cat $(FAULT_FLAT)/timing.log
+	grep -q -E "^func +SS +-[0-9.]+ .* missed$$" $(FAULT_FLAT)/timing.log
+
+fault-skew: $(FAULT_FLAT)/sessions
+	! python3 scripts/flat_summary.py skew --clock clk --limit-ps 50 $(FAULT_FLAT)/func_SS.txt $(FAULT_FLAT)/func_FF.txt \
+		> $(FAULT_FLAT)/skew.log
+	cat $(FAULT_FLAT)/skew.log
+	grep -q -E "^SS +clk skew .*; missed$$" $(FAULT_FLAT)/skew.log
