@@ -189,7 +189,7 @@ module ptr_resolve
   logic        stage1_pixel_valid;
   logic [11:0] stage1_weight;
   logic [19:0] stage1_remainder [LANES];
-  logic [8:7]  stage1_quotient [LANES];
+  logic [1:0]  stage1_quotient [LANES];   // quotient bits 8:7
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -228,7 +228,7 @@ module ptr_resolve
   logic        stage2_pixel_valid;
   logic [11:0] stage2_weight;
   logic [16:0] stage2_remainder [LANES];
-  logic [8:4]  stage2_quotient [LANES];
+  logic [4:0]  stage2_quotient [LANES];   // quotient bits 8:4
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -267,7 +267,7 @@ module ptr_resolve
   logic        stage3_pixel_valid;
   logic [11:0] stage3_weight;
   logic [13:0] stage3_remainder [LANES];
-  logic [8:1]  stage3_quotient [LANES];
+  logic [7:0]  stage3_quotient [LANES];   // quotient bits 8:1
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -297,7 +297,7 @@ module ptr_resolve
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       last_step[l] = divide_step(stage3_remainder[l], {stage3_weight, 1'b0});
-      color[l] = stage3_quotient[l][8] ? 8'hFF : {stage3_quotient[l][7:1], last_step[l][WINDOW]};
+      color[l] = stage3_quotient[l][7] ? 8'hFF : {stage3_quotient[l][6:0], last_step[l][WINDOW]};
     end
   end
 

@@ -47,3 +47,5 @@ signoff-01 top,ptr_top,sign-off in make signoff from a clean clone (SIGNOFF PASS
 flat-05,ptr_top,flat timing across the hierarchy (SS setup; FF hold),46.0,0.0,9.0,,,,,,765951a,signoff-01.rst
 signoff-02 tile,ptr_tile,sign-off in make signoff from a clean clone (SIGNOFF PASS),48.4,0.0,8.2,,0,5132.3,24.1,7.8,7a5087e,signoff-01.rst
 signoff-02 top,ptr_top,sign-off in make signoff from a clean clone (SIGNOFF PASS),89.2,0.0,14.7,8,0,5194.8,,,7a5087e,signoff-01.rst
+tile-rebuild-4,ptr_tile,final (quotient registers from bit 0),40.5,0.0,9.0,0,0,5132.3,24.1,7.8,829b98f+,tile-signoff-3.rst
+signoff-tile-rtl-2,ptr_tile,sign-off rtl and equiv checks without the [[retimed]] entry (pass),,,,,,5132.3,24.1,7.8,829b98f+,tile-signoff-3.rst

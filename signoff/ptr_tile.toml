@@ -39,12 +39,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the first global placement"
 
-# The RTL declares these quotients as [8:4] and [8:1] inside arrays of lanes. The reader of this check
-# numbers their bits from 0, so it pairs each register with the wrong bit of the netlist.
-[[retimed]]
-registers = ["u_resolve.stage2_quotient*", "u_resolve.stage3_quotient*"]
-reason = "the bits of [8:4] and [8:1] vectors in arrays of lanes are numbered from 0 by the RTL reader; the equivalence run of eq-tile proves them"
-
 # The tile's own bench drives one tile at four positions, which cover every row and column strap value. It
 # shows what the top's pins cannot, such as one bus bit inverted alike in every tile.
 [[extra_bench]]
