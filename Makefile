@@ -243,6 +243,8 @@ include flow/checks/placed.mk
 
 include scripts/checks.mk
 
+include flow/handoff.mk
+
 # REFERENCE MODEL
 check-model:
 	python3 -m unittest discover -s model
@@ -258,8 +260,8 @@ function-top:
 	signoff run signoff/ptr_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ptr_top
 
 # SIGN-OFF
-# Every level to GDS and its hand-off views, the sign-off command at each level in turn, and then the
-# project's own checks. Every step runs, and the target fails if any of them failed. The run's figures
+# Every level to GDS and its hand-off views, the sign-off command at each level in turn, the project's
+# own checks, and the hand-off folder with the integrator's check of it. Every step runs, and the target fails if any of them failed. The run's figures
 # are judged against runs/signoff.csv.
 .PHONY: signoff record
 signoff: final-tile views-tile final-top views-top
@@ -267,6 +269,7 @@ signoff: final-tile views-tile final-top views-top
 	signoff run signoff/ptr_tile.toml || status=1; \
 	signoff run signoff/ptr_top.toml || status=1; \
 	$(MAKE) checks THREADS=$(THREADS) || status=1; \
+	$(MAKE) handoff-files check-handoff THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # After a change that moves the figures: the same sign-off runs, which then write their figures into
