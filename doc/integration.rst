@@ -1,71 +1,281 @@
 Integration notes
 =================
 
-These notes are for the SoC team that places ``ptr_top`` in the passthrough
-path. The ports, formats and register map are in the interface specification;
-what follows is what the chip around the block must provide and what it gets.
+``ptr_top`` is a hard block for the SoC's passthrough path, and the SoC places
+two instances of it, one for each eye. It has no I/O cells, one supply pair and
+two clocks. Its ports, formats and register map are in the interface
+specification. These notes give what the chip around the block must provide and
+what it receives in release 1.0.
 
-Placement and pins
-------------------
+Every figure names the run that made it. The layout figures come from the
+signoff-02 databases (commit 7a5087e, SIGNOFF PASS at both levels), whose views
+were collected and checked in run handoff-dev-01. The figures sit in tables
+beside their runs, so that a rebuild replaces them table by table.
 
-- The block is about 483 x 423 um. The splat and pixel streams, the ring, the
-  clocks, the resets and the scan ports are on the west edge. The camera bus
-  enters on the north edge and leaves on the south edge, 130 bits above and
-  below each tile column, at the same x offsets, so the ISP and compositor
-  connections should run straight north and south of the block.
-- Signals route up to M7 inside the block. M8 and M9 carry the block's power
-  grid over the whole die and must not be used for signals over it.
-- The block has no I/O cells and expects its inputs driven by the equivalent of
-  ``BUFx4_ASAP7_75t_L`` and its outputs loaded by about 10 fF.
+Outline and pins
+----------------
 
-Clocks and resets
------------------
+The outline is 481.920 x 421.440 um (LEF of handoff-dev-01). Every signal pin
+is on the north, south or west edge, and the east edge has none.
 
-- ``clk`` is 1.0 GHz. Every port on ``clk`` is timed from the mean clock
-  arrival at its port registers, with the budgets of the interface
-  specification (splat stream 400 ps, pixel stream 500 ps, bus entry 550 ps,
-  bus exit 500 ps). The block's clock tree is balanced to within 100 ps across
-  the top and all tiles.
-- ``ring_clk`` is 50 MHz and asynchronous to ``clk``. The ring ports have 8 ns
-  each way.
-- ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and synchronized
-  inside, each on its own clock. Either can be asserted alone. A reset must be
-  held for at least 4 cycles of its clock.
-- In scan shift mode both clocks run at 100 MHz with ``scan_en`` high. There
-  are 84 chains (80 from the tiles, 4 of the top), each of at most 2,000
-  flops, none mixing clocks. Every scan flop inverts.
+======  =====  =====  ==========================  ==================================================
+edge    pins   layer  span along the edge (um)    ports
+======  =====  =====  ==========================  ==================================================
+north   520    M5     x 139.980 to 468.012        ``isp_bus_in``
+south   520    M5     x 139.980 to 468.012        ``isp_bus_out``
+west    630    M4     y 102.828 to 343.308        streams, ring, clocks, resets, scan
+======  =====  =====  ==========================  ==================================================
 
-Software rules
---------------
+The bus crosses the block in four columns, one above each column of tiles.
+``isp_bus_in[k]`` and ``isp_bus_out[k]`` share their x offset for every bit, so
+the ISP and compositor connections run straight north and south. Within a column
+the x offset rises with the bit index, at a pitch of 0.144 um with a few wider
+steps at the tile's straps. The offsets repeat those of the tile's LEF, 69.900
+to 89.772 um from the tile's west edge.
 
-- Configuration (falloff curve, depth window) is written over the ring only
-  under the write hold, which the block takes by itself. A write waits until
-  the block is idle at a bin boundary and is refused after 1,024 ring cycles,
-  so software must check the refused bit of every returned write and retry.
-- Reads of the top's counters take the hold too; reads of tile registers do
-  not.
-- A write to node 31 reaches all 16 tiles, which is the normal way to load the
-  curve.
+======  ===========================  ==================
+column  bits                         x (um)
+======  ===========================  ==================
+0       ``[0]`` to ``[129]``         139.980 to 159.852
+1       ``[130]`` to ``[259]``       242.700 to 262.572
+2       ``[260]`` to ``[389]``       345.420 to 365.292
+3       ``[390]`` to ``[519]``       448.140 to 468.012
+======  ===========================  ==================
+
+The west edge holds the ports in groups, north to south:
+
+====================================================  ==================
+ports                                                 y (um)
+====================================================  ==================
+``splat_*``                                           324.588 to 343.308
+``ring_in_*``, ``ring_out_*``                         225.948 to 235.452
+``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``      210.492 to 210.924
+``scan_en``, ``scan_in``, ``scan_out``                178.620 to 202.812
+``pixel_*``                                           102.828 to 139.980
+====================================================  ==================
+
+The block routes its signals on M1 to M7 and its supply grid on M8 and M9. The
+LEF obstructs M1 to M9 over the whole outline, so no SoC wire may cross the
+block. The block expects every input driven by the equivalent of
+``BUFx4_ASAP7_75t_L`` and every output loaded by about 10 fF, as the interface
+specification states in section Ports of ptr_top.
 
 Power
 -----
 
-- One supply pair (VDD, VSS) at 0.63 to 0.77 V. The block is fed from the SoC's
-  bumps through its M9 straps. The sign-off takes bumps at a 50 um pitch for
-  each rail with a 16 um pad, VDD at (25 + 50i, 25 + 50j) um and VSS at
-  (50 + 50i, 50 + 50j) um from the die's origin. The block must be placed so
-  that the SoC's bumps fall on the same grid, or its drop must be analysed
-  again with the real bump map.
-- The static IR drop budget is 3% per rail in all, of which 1.0% is inside a
-  tile and 2.0% in the top.
+- One supply pair, VDD and VSS, at 0.70 V nominal (0.63 V at SS and 0.77 V at
+  FF). The LEF's VDD and VSS pins are the M8 and M9 straps over the whole die.
+- The block is fed from the SoC's bumps, 50 um apart for each rail with a
+  16 um pad. Sign-off takes VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps
+  at (50 + 50i, 50 + 50j) um from the block's origin, with i from 0 to 8 and j
+  from 0 to 7, which gives 72 bumps for each rail. The block must be placed so
+  that the SoC's bumps fall on this grid, or its drop must be analysed again
+  with the real bump map.
+- The static IR drop budget is 3% for each rail, of which 1.0% is inside a tile
+  and 2.0% in the top. signoff-01 measured 0.36% in the tile and 0.99% (VDD)
+  and 1.72% (VSS) in the top.
 
-Hand-off views
---------------
+Power on the sustained workload at TT is 263.5 mW (signoff-01), which at the
+nominal 0.70 V is a supply current of 376 mA for each instance and 753 mA for
+the two. The 16 tiles count 13.22 mW each. The memories count their
+typical-only views' power plus the specification's 6 mW (256x128) and 7 mW
+(64x256), which makes the figure an estimate.
 
-The hand-off set is the top's GDS, LEF, Liberty at SS and FF, netlist, SPEF
-and SDC, and the tile's abstract, all from a full rebuild. ``make views-top``
-writes the top's set into build/ptr_top/views/, and ``make views-tile`` the
-tile's LEF and Liberty at SS, TT and FF into build/ptr_tile/views/. Each
-Liberty view is written in a session that has only its own corner loaded, from
-an SDC without driving cells. The tile's GDS is build/ptr_tile/6_final.gds. The
-README says what is closed and what is open.
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``ring_clk`` at 50 MHz, asynchronous to each other.
+The views model the block's own clock trees as an insertion delay from each
+clock pin to the registers, with an early and a late end. The SoC's tree must
+deliver each clock to the block's pin earlier than to its own registers by that
+insertion, because every port budget counts from the mean clock arrival at the
+block's port registers, which lies within the range below.
+
+========  ==============  =====================  =====================  ===================
+clock     pin load (SS)   insertion at SS (ps)   insertion at FF (ps)   run
+========  ==============  =====================  =====================  ===================
+clk       13.02 fF        371.9 to 472.9         225.3 to 287.4         handoff-dev-01
+ring_clk  12.13 fF        274.6 to 342.8         169.7 to 223.3         handoff-dev-01
+========  ==============  =====================  =====================  ===================
+
+The insertion is read from the Liberty views' clock tree arcs at the pin slew
+that a ``BUFx4_ASAP7_75t_L`` driver gives (45.6 ps at SS and 22.8 ps at FF on
+``clk``). A stronger driver lowers both ends a little. Inside the block the
+skew of ``clk`` across the top and all tiles is 88.1 ps at SS and 58.2 ps at FF
+(signoff-01, flat timing).
+
+Port timing
+-----------
+
+The budgets of every port are those of the interface specification, section
+Ports of ptr_top. ``make check-handoff`` times the views in a wrapper and judges
+each port group against its budget, taking the end of the insertion range that
+is worse for each check. The worst slack of each group:
+
+=====================  =========  ==========================  ============================
+ports                  direction  setup or latest output, SS  hold or earliest output, FF
+=====================  =========  ==========================  ============================
+``splat_*``            in         +165.8 ps                   +13.9 ps
+``splat_tready``       out        +260.9 ps                   +84.8 ps
+``pixel_tready``       in         +48.1 ps                    +28.9 ps
+``pixel_*``            out        +198.4 ps                   +7.7 ps
+``isp_bus_in``         in         +112.1 ps                   +21.7 ps
+``isp_bus_out``        out        +173.6 ps                   +36.5 ps
+``ring_in_*``          in         +11,126.2 ps                +12.5 ps
+``ring_*`` outputs     out        +11,717.3 ps                +29.5 ps
+=====================  =========  ==========================  ============================
+
+Hold at SS and setup at FF are met with more margin than these (handoff-dev-01).
+The reset and scan ports have no budget in the specification and are not
+judged. ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins, and the
+block's constraints give the path from each pin to its synchronizer one core
+period. ``scan_en`` is static in each mode.
+
+Resets and the ring hold
+------------------------
+
+- ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each
+  is synchronized inside on its own clock, takes effect 2 to 3 cycles after the
+  pin changes, and must be held low for at least 4 cycles of its clock. Either
+  can be asserted alone. While the core is in reset and for a few cycles after,
+  ``splat_tready`` and ``pixel_tvalid`` stay low, so no transfer is taken. The
+  exact cycles are in the interface specification, section Resets.
+- Configuration (falloff curve, depth window) is written over the ring only
+  under the write hold, which the block takes by itself at a bin boundary
+  while the core is idle. A write that waits more than 1,024 ring cycles is
+  refused, so software must check the refused bit of every returned write and
+  retry. Reads of the top's counters take the hold too, and reads of tile
+  registers do not. A write to node 31 reaches all 16 tiles, which is the normal
+  way to load the curve. The protocol is in the interface specification,
+  section Write hold.
+
+Scan
+----
+
+The block has 84 scan chains, each on one clock, none longer than 2,000 flops.
+Every scan flop is an ``SDFH`` cell with only an inverted output, so a value is
+inverted once at each flop, and a chain of odd length returns its input
+inverted. Chain ``5*t + c`` is chain ``c`` of tile ``t``.
+
+========================  =====================  ========  =============================
+chains                    scan ports             clock     flops
+========================  =====================  ========  =============================
+tile t, chains 0 to 3     ``5*t`` to ``5*t+3``   clk       1,535, 1,536, 1,535 and 1,536
+tile t, chain 4           ``5*t+4``              ring_clk  211
+top, chains 80 to 82      80 to 82               clk       1,629, 1,630 and 1,630
+top, chain 83             83                     ring_clk  161
+========================  =====================  ========  =============================
+
+The lengths and the order of the flops are in the chain records of the hand-off
+(signoff-02 databases). A tester drives the chains as follows:
+
+- ``scan_en`` high for the whole shift, which also opens every clock gate
+- both clocks at 100 MHz, with ``rst_n`` and ``ring_rst_n`` held high
+- 1,630 shift cycles of ``clk`` load the longest chain, and 211 cycles of
+  ``ring_clk`` load the ring chains
+- ``scan_in`` applied and ``scan_out`` sampled within the 4 ns that the block
+  leaves the tester on each side of the 10 ns shift period
+
+Every chain of the tile was shifted in simulation (signoff-01, ``make
+scan-shift-tile``). The top's four chains were stitched and timed in shift mode
+at both corners, but no shift simulation covers them, and no test patterns have
+been generated for release 1.0.
+
+Timing views
+------------
+
+============  ==========================  ===========================================
+level         corners                     views
+============  ==========================  ===========================================
+``ptr_top``   SS (0.63 V, 100 C)          ``ptr_top_SS.lib``
+\             FF (0.77 V, 0 C)            ``ptr_top_FF.lib``
+``ptr_tile``  SS, TT (0.70 V, 25 C), FF   ``ptr_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+============  ==========================  ===========================================
+
+Each view was written from the routed database in a session of its own corner,
+with the extracted parasitics, propagated clocks and the block's margins:
+uncertainty of 30 ps for setup and 8 ps for hold, 5% OCV (0.95 early and 1.05
+late on cell and net delays), and 10% on the memories' own delays, because
+their views are typical only. The setup and hold arcs of the views carry the
+5% derate, but the clock-to-output and clock tree arcs are plain delays, so the
+SoC's own derates apply to them as to any cell (handoff-dev-01). The SDC of
+each mode in the hand-off holds the same margins.
+
+Hand-off folder
+---------------
+
+``make handoff`` builds both levels to their views as ``make signoff`` does and
+collects the files into ``build/handoff/``. ``make check-handoff`` then reads
+the folder as an integrator does, and ``make fault-check-handoff`` shows that
+the check fails on a LEF with a renamed pin and on a view with a late setup
+arc.
+
+The release folder was collected in run handoff-dev-01. Its top views were
+written there from the signoff-02 database, and the other layout files are
+those of signoff-02.
+
+======================================  ===========================================  ==============  =============================================
+file                                    content                                      run             rests on
+======================================  ===========================================  ==============  =============================================
+``ptr_top/gds/ptr_top.gds``             layout, with the tile's layout merged into   signoff-02      top database, tile GDS, the kit's cells
+                                        its 16 instances and the memories empty
+``ptr_top/lef/ptr_top.lef``             abstract: outline, pins, supplies,           handoff-dev-01  top database
+                                        obstructions
+``ptr_top/lib/ptr_top_SS.lib``          timing view at SS                            handoff-dev-01  top database and its extraction, tile SS view,
+                                                                                                     memories' typical views
+``ptr_top/lib/ptr_top_FF.lib``          timing view at FF                            handoff-dev-01  as the SS view, with the tile FF view
+``ptr_top/netlist/ptr_top.v``           routed netlist, tiles and memories as        signoff-02      top database
+                                        instances
+``ptr_top/spef/ptr_top_SS.spef``        parasitics of the top's own nets             handoff-dev-01  top database, the kit's extraction rules
+``ptr_top/spef/ptr_top_FF.spef``        the same parasitics, named for FF            handoff-dev-01  as the SS file, which it equals
+``ptr_top/sdc/ptr_top_func.sdc``        constraints of the functional mode           handoff-dev-01  netlist, SS parasitics, the block's SDC
+``ptr_top/sdc/ptr_top_shift.sdc``       constraints of the scan shift mode           handoff-dev-01  netlist, SS parasitics, the block's SDC
+``ptr_top/scan/ptr_top_chains.json``    flop order of chains 80 to 83                signoff-02      top placement
+``ptr_tile/gds/ptr_tile.gds``           layout of the tile                           signoff-02      tile database, the kit's cells
+``ptr_tile/lef/ptr_tile.lef``           abstract of the tile                         signoff-02      tile database
+``ptr_tile/lib/ptr_tile_SS.lib``        timing view at SS                            signoff-02      tile database and its extraction
+``ptr_tile/lib/ptr_tile_TT.lib``        timing view at TT                            signoff-02      tile database and its extraction
+``ptr_tile/lib/ptr_tile_FF.lib``        timing view at FF                            signoff-02      tile database and its extraction
+``ptr_tile/scan/ptr_tile_chains.json``  flop order of the tile's five chains         signoff-02      tile placement
+``scripts/floorplan_tile.py``           floorplan generator of the tile              commit          synthesized netlist of the tile
+``scripts/floorplan_top.py``            floorplan generator of the top               commit          tile's views, memories' LEF, the limits
+``scripts/ptr_tile/fence.tcl``          fence of the feedthrough flops               signoff-02      tile generator
+``scripts/ptr_tile/floorplan.json``     outline, bus band, fence and pin positions   signoff-02      tile generator
+``scripts/ptr_tile/floorplan.mk``       die and core areas for the flow              signoff-02      tile generator
+``scripts/ptr_tile/pins.tcl``           pin placement                                signoff-02      tile generator
+``scripts/ptr_top/floorplan.json``      outline, tile array and memory positions     signoff-02      top generator
+``scripts/ptr_top/floorplan.mk``        die, core, routing layers and macro halos    signoff-02      top generator
+``scripts/ptr_top/macros.tcl``          placement of tiles and memories              signoff-02      top generator
+``scripts/ptr_top/pdn.tcl``             supply grid                                  signoff-02      top generator
+``scripts/ptr_top/pins.tcl``            pin placement                                signoff-02      top generator
+``scripts/ptr_top/power_sources.toml``  bump feed points for the IR analysis          signoff-02      top generator, grid
+``runs/``                               run table, sign-off record and run records   commit
+``logs/``                               the extraction and SDC sessions              handoff-dev-01
+``SOURCE``                              commit and build folders of the collection   handoff-dev-01
+``MANIFEST``                            size and sha256 of every other file          handoff-dev-01
+======================================  ===========================================  ==============  =============================================
+
+Files marked "commit" are taken from the commit named in ``SOURCE``, and the
+others from the build folders that it names.
+
+The SDC files are for timing the block's netlist alone with its parasitics and
+the tile's and memories' views. Read back that way they give the final
+layout's slacks, +84.9 ps setup at SS and +16.1 ps hold at FF in the
+functional mode (handoff-dev-01). At the SoC the block is timed by its own
+views.
+
+Limits of the views
+-------------------
+
+- The four SRAMs are the platform's fakeram macros. Their Liberty views are
+  typical only and black boxes, so every path, power and IR figure that touches
+  them is an estimate.
+- The GDS holds no layout for the SRAMs. Their cells are present and empty, so
+  the SoC's LVS must treat them as black boxes, as ours does, and the memories'
+  layouts must be merged in before tape-out.
+- The top has no TT view, and the SS and FF parasitics come from the same
+  extraction rules.
+- The views' clock-to-output and clock tree arcs carry no derate, as stated
+  under Timing views.
+- No test patterns exist for the scan chains, and the top's own chains have not
+  been shifted in simulation.
