@@ -84,7 +84,7 @@ proc place_of {inst} {
 # an even number of stripes, west to east and back, so that every chain starts and ends at the west
 # edge, where its ports are.
 proc walk {insts count} {
-  set sorted [lsort -decreasing -integer -index 1 [lmap inst $insts {list $inst {*}[place_of $inst]}]]
+  set sorted [lsort -decreasing -integer -index 2 [lmap inst $insts {list $inst {*}[place_of $inst]}]]
   set total [llength $sorted]
   set chains {}
   for {set band 0} {$band < $count} {incr band} {
