@@ -6,11 +6,11 @@ CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 CHECK_TECH_LEF = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef
 CHECK_CELL_LEFS = $(foreach vt,L SL R,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: checks scan-shift-tile xcheck-top targets-tile targets-top flat-timing skew \
-	fault-scan-shift-tile fault-xcheck-top fault-targets-tile fault-targets-top fault-floorplan-tile \
+.PHONY: checks scan-shift-tile scan-shift-top xcheck-top targets-tile targets-top flat-timing skew \
+	fault-scan-shift-tile fault-scan-shift-top fault-xcheck-top fault-targets-tile fault-targets-top fault-floorplan-tile \
 	fault-flat-timing fault-skew
 
-checks: scan-shift-tile xcheck-top targets-tile targets-top flat-timing skew
+checks: scan-shift-tile scan-shift-top xcheck-top targets-tile targets-top flat-timing skew
 
 # SCAN SHIFT
 # The routed netlist once there is one, else the placed one. The cell models come from the Liberty
@@ -45,6 +45,54 @@ fault-scan-shift-tile:
 	! $(call scan_run,$(FAULT_SCAN)/ptr_tile.v,$(FAULT_SCAN))
 	grep -m 6 -E "ERROR|FAIL" $(FAULT_SCAN)/sim.log
 	grep -q "SCAN FAIL" $(FAULT_SCAN)/sim.log
+
+# The top's own chains 80 to 83 are shifted through its netlist. Each tile is a stub whose chains are
+# registers of 1 to 5 stages, so that chains 0 to 79 show their path from the top's pins to the tile and
+# back. The memories are stubs that drive x.
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(TOP)/6_final.v $(TOP)/3_place.v))
+SCAN_TOP_CHAINS ?= $(TOP)/scan/chains.json
+SCAN_TOP_OUT = $(CHECKS)/scan-shift-top
+# $(call scan_top_bench,netlist,folder)
+scan_top_bench = python3 scripts/scan_shift_bench.py --netlist $(1) --chains $(SCAN_TOP_CHAINS) --top ptr_top \
+	--chains-from 80 --count 4 --tile ptr_tile --tile-netlist $(SCAN_TILE_NETLIST) --tile-chains $(SCAN_TILE_CHAINS) \
+	--box-lef $(TOP_MEMORY_LEFS) --stubs $(2)/stubs.v -o $(2)/scan_shift_tb.sv \
+	&& python3 scripts/liberty_models.py --netlist $(1) --netlist $(2)/stubs.v $(foreach lib,$(ASAP7_LIBS),--lib $(lib)) \
+	-o $(2)/cells.v
+# $(call scan_top_run,netlist,folder)
+scan_top_run = $(call netlist_sim,scan_shift_tb,$(2)/cells.v $(2)/stubs.v $(1) $(2)/scan_shift_tb.sv) > $(2)/sim.log 2>&1
+scan_top_netlists = @test -n "$(SCAN_TOP_NETLIST)" || { echo "FAIL  ptr_top has no routed or placed netlist"; false; }; \
+	test -n "$(SCAN_TILE_NETLIST)" || { echo "FAIL  ptr_tile has no routed or placed netlist"; false; }
+
+scan-shift-top:
+	$(scan_top_netlists)
+	rm -rf $(SCAN_TOP_OUT)
+	mkdir -p $(SCAN_TOP_OUT)
+	$(call scan_top_bench,$(SCAN_TOP_NETLIST),$(SCAN_TOP_OUT))
+	$(call scan_top_run,$(SCAN_TOP_NETLIST),$(SCAN_TOP_OUT)) || { grep -E "ERROR|FAIL|error" $(SCAN_TOP_OUT)/sim.log | head -20; false; }
+	grep -E "^chain " $(SCAN_TOP_OUT)/sim.log
+	grep -c -E "^tile chain .*, 0 mismatches" $(SCAN_TOP_OUT)/sim.log
+	grep "SCAN PASS" $(SCAN_TOP_OUT)/sim.log
+
+# Chain 81 with the scan inputs of its flops 100 and 700 exchanged, and chain 2 of tile 0 crossed with
+# chain 2 of tile 5 at both pins. The crossing returns every bit to its own scan_out, so only the stubs'
+# first stages can show it.
+FAULT_SCAN_TOP = $(CHECKS)/fault-scan-shift-top
+
+fault-scan-shift-top:
+	$(scan_top_netlists)
+	rm -rf $(FAULT_SCAN_TOP)
+	mkdir -p $(FAULT_SCAN_TOP)
+	python3 scripts/swap_scan.py --netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_CHAINS) --chain 81 -o $(FAULT_SCAN_TOP)/swapped.v
+	python3 scripts/cross_tile_scan.py --netlist $(FAULT_SCAN_TOP)/swapped.v --tile ptr_tile --bit 2 \
+		--instances 'g_row[0].g_col[0].u_tile' 'g_row[1].g_col[1].u_tile' -o $(FAULT_SCAN_TOP)/ptr_top.v
+	$(call scan_top_bench,$(FAULT_SCAN_TOP)/ptr_top.v,$(FAULT_SCAN_TOP))
+	! $(call scan_top_run,$(FAULT_SCAN_TOP)/ptr_top.v,$(FAULT_SCAN_TOP))
+	grep -m 4 -E "ERROR.* chain (2|27): " $(FAULT_SCAN_TOP)/sim.log
+	grep -m 4 -E "ERROR.* chain 81" $(FAULT_SCAN_TOP)/sim.log
+	grep -q "chain 81 position" $(FAULT_SCAN_TOP)/sim.log
+	grep -q "chain 2: g_row\[0\].g_col\[0\].u_tile scan_in\[2\] took" $(FAULT_SCAN_TOP)/sim.log
+	grep -q "chain 27: g_row\[1\].g_col\[1\].u_tile scan_in\[2\] took" $(FAULT_SCAN_TOP)/sim.log
+	grep -q "SCAN FAIL" $(FAULT_SCAN_TOP)/sim.log
 
 # RESET STATE OF THE TOP
 XCHECK_OUT = $(CHECKS)/xcheck-top

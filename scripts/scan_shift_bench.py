@@ -8,6 +8,7 @@ import sys
 EXTRA_BITS = 96
 SNAPSHOTS = 32
 SCAN_FLOP = re.compile(r"^\s*(SDFH\w+)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
+TILE_POSITION = re.compile(r"g_row\[(\d+)\]\.g_col\[(\d+)\]")
 
 
 def netlist_ports(text, top):
@@ -25,12 +26,51 @@ def reference(name):
     return f"\\{name} " if re.search(r"[^\w]", name) else name
 
 
+def instances(text, master):
+    return [name.lstrip("\\") for name in re.findall(rf"^\s*{master}\s+(\\\S+|[A-Za-z_]\w*)\s*\(", text, re.M)]
+
+
+def stage_length(chain):
+    return chain + 1
+
+
+def lef_ports(path):
+    """Signal pins of every macro of a LEF, as {macro: {name: (direction, width)}}."""
+    macros = {}
+    for macro, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\s*$", pathlib.Path(path).read_text(), re.S | re.M):
+        bits = {}
+        for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\S+\s*$", body, re.S | re.M):
+            if re.search(r"\bUSE\s+(POWER|GROUND)\b", pin_body):
+                continue
+            direction = re.search(r"\bDIRECTION\s+(\w+)", pin_body)
+            if not direction:
+                raise ValueError(f"{path}: pin {pin} of {macro} has no direction")
+            name, index = re.fullmatch(r"([^\[]+)(?:\[(\d+)\])?", pin).groups()
+            bits.setdefault(name, [direction.group(1).lower(), []])[1].append(int(index or 0))
+        macros[macro] = {name: (direction, f"[{max(indices)}:0]" if len(indices) > 1 else "")
+                         for name, (direction, indices) in bits.items()}
+    return macros
+
+
+def stub_module(name, ports, driven=()):
+    lines = [f"module {name} ({', '.join(ports)});"]
+    lines += [f"  {direction} {width + ' ' if width else ''}{port};" for port, (direction, width) in ports.items()]
+    lines += [f"  assign {port} = 'x;" for port, (direction, _) in ports.items() if direction == "output" and port not in driven]
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the scan shift testbench of a netlist from its chain order.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chains.json of the scan stitch")
     parser.add_argument("--top", default="ptr_tile")
     parser.add_argument("--count", type=int, required=True, help="number of chains the level must have")
+    parser.add_argument("--chains-from", type=int, default=0, help="index of the level's first own chain")
+    parser.add_argument("--tile", help="partition that the level instantiates, replaced by a stub")
+    parser.add_argument("--tile-netlist", help="netlist that gives the partition's ports")
+    parser.add_argument("--tile-chains", help="chains.json of the partition")
+    parser.add_argument("--box-lef", nargs="*", default=[], help="LEF of macros replaced by stubs that drive x")
+    parser.add_argument("--stubs", help="output file of the stub modules")
     parser.add_argument("--period-ns", type=float, default=10.0)
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--high", nargs="*", default=["rst_n", "ring_rst_n"], help="inputs held at 1 besides the scan enable")
@@ -44,8 +84,9 @@ def main():
     ports = netlist_ports(text, args.top)
 
     # CHAIN RECORD AGAINST THE NETLIST
-    if [c["index"] for c in chains] != list(range(args.count)):
-        problems.append(f"the record holds chains {[c['index'] for c in chains]}, not 0 to {args.count - 1}")
+    first = args.chains_from
+    if [c["index"] for c in chains] != list(range(first, first + args.count)):
+        problems.append(f"the record holds chains {[c['index'] for c in chains]}, not {first} to {first + args.count - 1}")
     if not record.get("inverting"):
         problems.append("the record does not say that every stage inverts")
     scan_flops = {m.group(2).lstrip("\\"): m.group(1) for m in SCAN_FLOP.finditer(text)}
@@ -61,7 +102,54 @@ def main():
     for chain in chains:
         if chain["length"] != len(chain["flops"]):
             problems.append(f"chain {chain['index']} records {chain['length']} flops but lists {len(chain['flops'])}")
-    clocks = sorted({chain["clock"] for chain in chains})
+    clocks = {chain["clock"] for chain in chains}
+
+    # PARTITION CHAINS AND STUBS
+    tiles, tile_chains, stubs = [], [], []
+    if args.tile:
+        if not (args.tile_netlist and args.tile_chains and args.stubs):
+            parser.error("--tile needs --tile-netlist, --tile-chains and --stubs")
+        tile_ports = netlist_ports(pathlib.Path(args.tile_netlist).read_text(), args.tile)
+        tile_chains = sorted(json.loads(pathlib.Path(args.tile_chains).read_text())["chains"], key=lambda c: c["index"])
+        clocks |= {chain["clock"] for chain in tile_chains}
+        positions = {}
+        for name in instances(text, args.tile):
+            match = TILE_POSITION.search(name)
+            if match:
+                positions[name] = tuple(int(number) for number in match.groups())
+            else:
+                problems.append(f"instance {name} of {args.tile} has no row and column in its name")
+        columns = max((column for _, column in positions.values()), default=-1) + 1
+        tiles = sorted((row * columns + column, name) for name, (row, column) in positions.items())
+        if [index for index, _ in tiles] != list(range(len(tiles))):
+            problems.append(f"the {len(tiles)} instances of {args.tile} do not number 0 to {len(tiles) - 1}")
+        if [chain["index"] for chain in tile_chains] != list(range(len(tile_chains))):
+            problems.append(f"the chains of {args.tile} do not number 0 to {len(tile_chains) - 1}")
+        if len(tiles) * len(tile_chains) != first:
+            problems.append(f"{len(tiles)} instances of {len(tile_chains)} chains do not fill chains 0 to {first - 1}")
+        for chain in tile_chains:
+            for pin in (chain["scan_in"], chain["scan_out"], chain["clock"]):
+                if re.sub(r"\[\d+\]$", "", pin) not in tile_ports:
+                    problems.append(f"{args.tile} has no port {pin}")
+        if args.scan_enable not in tile_ports:
+            problems.append(f"{args.tile} has no port {args.scan_enable}")
+
+        # Each partition chain becomes a short register of its own length, which takes its input only
+        # while the scan enable pin of the instance is high.
+        stubs += stub_module(args.tile, tile_ports, driven={"scan_out"})
+        for chain in tile_chains:
+            index, length = chain["index"], stage_length(chain["index"])
+            shifted = chain["scan_in"] if length == 1 else f"{{chain_{index}[{length - 2}:0], {chain['scan_in']}}}"
+            stubs += [f"  reg [{length - 1}:0] chain_{index};",
+                      f"  always @(posedge {chain['clock']}) chain_{index} <= {args.scan_enable} ? {shifted} : 'x;",
+                      f"  assign {chain['scan_out']} = chain_{index}[{length - 1}];"]
+        stubs += ["endmodule", ""]
+    used = set(re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_]\w*)\s*\(", text, re.M))
+    for lef in args.box_lef:
+        for macro, macro_ports in lef_ports(lef).items():
+            if macro in used:
+                stubs += stub_module(macro, macro_ports) + ["endmodule", ""]
+    clocks = sorted(clocks)
     for name in [args.scan_enable, "scan_in", "scan_out", *clocks, *args.high]:
         if name not in ports:
             problems.append(f"the netlist has no port {name}")
@@ -70,9 +158,13 @@ def main():
             print(f"ERROR: {problem}", file=sys.stderr)
         return 1
 
+    if args.stubs:
+        pathlib.Path(args.stubs).write_text("`timescale 1ns/1ps\n\n" + "\n".join(stubs))
     longest = max(chain["length"] for chain in chains)
+    size = first + args.count
     half = args.period_ns / 2
-    lines = ["// Generated by scripts/scan_shift_bench.py from", f"//   {args.netlist}", f"//   {args.chains}",
+    sources = [args.netlist, args.chains] + ([args.tile_netlist, args.tile_chains] if args.tile else [])
+    lines = ["// Generated by scripts/scan_shift_bench.py from", *[f"//   {source}" for source in sources],
              "`timescale 1ns/1ps", "module scan_shift_tb;", ""]
 
     # PORTS
@@ -91,9 +183,9 @@ def main():
               "  // Every chain gets its own pseudo-random bits, so that a shortened, lengthened or reordered chain",
               "  // shows a different sequence at its output.",
               f"  localparam int BITS = {longest + EXTRA_BITS};",
-              f"  bit pattern [{len(chains)}][BITS];",
+              f"  bit pattern [{size}][BITS];",
               "  int errors = 0;",
-              f"  int done [{len(chains)}];", "",
+              f"  int done [{size}];", "",
               "  function automatic void fill_pattern(int chain);",
               "    bit [31:0] state = 32'h1234_5679 ^ (32'h9e37_79b9 * (chain + 1));",
               "    for (int bit_index = 0; bit_index < BITS; bit_index++) begin",
@@ -145,13 +237,47 @@ def main():
                   f"    done[{index}] = 1;",
                   "  end", ""]
 
+    # PARTITION CONNECTIONS
+    # Chain k of instance t passes scan_in[n * t + k] to scan_out[n * t + k] of the level. The first stage
+    # of the stub proves the input side, and the delay to the output proves the return side.
+    for tile, instance in tiles:
+        for chain in tile_chains:
+            index = len(tile_chains) * tile + chain["index"]
+            length, clock = stage_length(chain["index"]), chain["clock"]
+            stage = f"dut.{reference(instance)}.chain_{chain['index']}[0]"
+            lines += [f"  // TILE {tile} CHAIN {chain['index']}",
+                      f"  initial begin : chain_{index}",
+                      "    int mismatches;",
+                      "    mismatches = 0;",
+                      f"    fill_pattern({index});",
+                      f"    scan_in[{index}] = pattern[{index}][0];",
+                      f"    for (int shifts = 1; shifts <= {length + EXTRA_BITS}; shifts++) begin",
+                      f"      @(negedge {clock});",
+                      f"      if ({stage} !== pattern[{index}][shifts - 1] && mismatches++ < 4)",
+                      f"        fail($sformatf(\"chain {index}: {instance} {chain['scan_in']} took %b at shift %0d, expected %b\","
+                      f" {stage}, shifts, pattern[{index}][shifts - 1]));",
+                      f"      if (shifts < {length} && scan_out[{index}] !== 1'bx && mismatches++ < 4)",
+                      f"        fail($sformatf(\"chain {index}: scan_out is %b after %0d shifts, before the stub's {length} stages are filled\","
+                      f" scan_out[{index}], shifts));",
+                      f"      if (shifts >= {length} && scan_out[{index}] !== pattern[{index}][shifts - {length}] && mismatches++ < 4)",
+                      f"        fail($sformatf(\"chain {index}: scan_out is %b after %0d shifts, expected %b from {instance} {chain['scan_out']}\","
+                      f" scan_out[{index}], shifts, pattern[{index}][shifts - {length}]));",
+                      f"      if (shifts < BITS) scan_in[{index}] = pattern[{index}][shifts];",
+                      "    end",
+                      f"    $display(\"tile chain {index} on {clock}: {instance} chain {chain['index']}, {length} stages, "
+                      f"{length + EXTRA_BITS} shifts, %0d mismatches\", mismatches);",
+                      f"    done[{index}] = 1;",
+                      "  end", ""]
+
     # END OF RUN
     timeout = (longest + EXTRA_BITS + 20) * args.period_ns
-    finished = " && ".join(f"done[{chain['index']}]" for chain in chains)
+    connected = len(tiles) * len(tile_chains)
+    passed = f"{len(chains)} chains, {len(listed)} flops" + (f", {connected} tile chains connected" if connected else "")
+    finished = " && ".join(f"done[{index}]" for index in [*range(connected), *(chain["index"] for chain in chains)])
     lines += ["  initial begin",
               f"    wait ({finished});",
               "    if (errors) $display(\"SCAN FAIL: %0d errors\", errors);",
-              f"    else $display(\"SCAN PASS: {len(chains)} chains, {len(listed)} flops\");",
+              f"    else $display(\"SCAN PASS: {passed}\");",
               "    $finish;",
               "  end", "",
               "  initial begin",
@@ -160,7 +286,8 @@ def main():
               "  end", "",
               "endmodule"]
     pathlib.Path(args.output).write_text("\n".join(lines) + "\n")
-    print(f"{args.output}: {len(chains)} chains, {len(listed)} flops, longest {longest}")
+    print(f"{args.output}: {len(chains)} chains, {len(listed)} flops, longest {longest}"
+          + (f", {connected} chains through {len(tiles)} stubs of {args.tile}" if connected else ""))
     return 0
 
 
