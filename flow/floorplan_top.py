@@ -167,14 +167,22 @@ def plan(args):
 
     # MEMORIES
     # All four are flush with the west core edge and turned MY, so their pin edge faces the spine.
-    # Each pair is stacked two halos apart, which leaves no row between them.
+    # The staging pair is stacked two halos apart, which leaves no row between them.
     west = ceil_to(core[0], macro_grid)
     gap = 2 * args.halo
     staging_top = floor_to(core[3], macro_grid)
     staging = [(west, floor_to(staging_top - staging_height, macro_grid))]
     staging.append((west, floor_to(staging[0][1] - gap - staging_height, macro_grid)))
     pixel_bottom = ceil_to(core[1], macro_grid)
-    pixel = [(west, pixel_bottom), (west, ceil_to(pixel_bottom + pixel_height + gap, macro_grid))]
+    pixel = [(west, pixel_bottom)]
+
+    # The pixel ports, and with them the output unit, sit between the two pixel memories, so that the
+    # read data of each memory runs straight to it. With both memories below the ports, the lower
+    # memory's 256 read wires passed the upper one's pin edge, which overflowed.
+    west_step = round(WEST_TRACKS * layer_pitch(db, WEST_LAYER), 4)
+    pixel_ports_bottom = pixel[0][1] + pixel_height + gap
+    pixel_ports_top = pixel_ports_bottom + (args.pixel_bits + 2) * west_step
+    pixel.append((west, ceil_to(pixel_ports_top + gap, macro_grid)))
 
     # BLOCKAGES
     # Hard ones over each tile and its halo. Partial ones in front of the memory pins keep room for hold buffers.
@@ -209,15 +217,22 @@ def plan(args):
             round(east - args.copy_region_width, 4), round(centre - args.copy_region_height / 2, 4),
             round(east, 4), round(centre + args.copy_region_height / 2, 4))
 
+    # The collect unit's drain registers sit in a region of their own, west of the lower copy and north of
+    # the pixel memories. Left free, the placer pulled those of the eastern tiles into the channel between
+    # rows 2 and 3, whose mouth then overflowed.
+    lower_copy = copy_regions[ROWS - 2, ROWS - 1]
+    drain_bottom = pixel[1][1] + pixel_height + args.halo
+    drain_region = (round(lower_copy[0] - args.drain_region_width, 4), round(drain_bottom, 4),
+                    round(lower_copy[0], 4), round(drain_bottom + args.drain_region_height, 4))
+
     # WEST PINS
     # Splat ports face the staging memories, and the clocks sit at the array's middle, where the tree
-    # starts. Ring and scan ports fill the band between. The pixel ports sit just north of the pixel
-    # memories: in front of them, every pixel wire crossed a memory on M6 and met the memories' own pins
-    # at their edge.
-    west_step = round(WEST_TRACKS * layer_pitch(db, WEST_LAYER), 4)
+    # starts. Ring and scan ports fill the band between. The pixel ports sit between the pixel memories:
+    # in front of them, every pixel wire crossed a memory on M6 and met the memories' own pins at their
+    # edge.
     groups = [
         ("splat", SPLAT_PORTS, "centre", (staging[0][1] + staging[1][1] + staging_height) / 2),
-        ("pixel", PIXEL_PORTS, "bottom", pixel[1][1] + pixel_height + 2 * args.halo),
+        ("pixel", PIXEL_PORTS, "bottom", pixel_ports_bottom),
         ("clock", CLOCK_PORTS, "centre", middle),
         ("ring", RING_PORTS, "centre", middle + args.group_gap),
         ("scan", SCAN_PORTS, "centre", middle - args.group_gap),
@@ -238,7 +253,7 @@ def plan(args):
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     write_make(out, die_width, die_height, core, signal_top, args)
-    write_macros(out, tiles, staging, pixel, hard, partial, soft, region, copy_regions, args)
+    write_macros(out, tiles, staging, pixel, hard, partial, soft, region, copy_regions, drain_region, args)
     write_pins(out, groups, west_step, bus_pins)
     bus_boxes = list(bus_in.values()) + list(bus_out.values())
     corridor = (min(box[1] - box[3] / 2 for box in bus_boxes), max(box[1] + box[3] / 2 for box in bus_boxes))
@@ -271,7 +286,7 @@ def write_make(out, die_width, die_height, core, signal_top, args):
     (out / "floorplan.mk").write_text("\n".join(text) + "\n")
 
 
-def write_macros(out, tiles, staging, pixel, hard, partial, soft, region, copy_regions, args):
+def write_macros(out, tiles, staging, pixel, hard, partial, soft, region, copy_regions, drain_region, args):
     text = ["# TILE PLACES BY STRAP", "set tile_place [dict create]"]
     for (tile_row, tile_col), (x, y) in sorted(tiles.items()):
         text.append(f"dict set tile_place {tile_row},{tile_col} {{{x} {y}}}")
@@ -353,8 +368,8 @@ def write_macros(out, tiles, staging, pixel, hard, partial, soft, region, copy_r
     text += [
         "",
         "# BROADCAST REGIONS",
-        "# Other cells may share the regions, so the credit logic and the broadcast buffers can join the",
-        "# registers there.",
+        "# The placer keeps every cell that is not a member out of a region. Only the buffers that repair",
+        "# adds after placement may land inside.",
         f"set region [odb::dbRegion_create $block {unit}]",
         "$region setRegionType INCLUSIVE",
         f"odb::dbBox_create $region [expr {{round({x1} * $units)}}] [expr {{round({y1} * $units)}}] "
@@ -412,13 +427,73 @@ def write_macros(out, tiles, staging, pixel, hard, partial, soft, region, copy_r
         "    dict set copy_groups $rows [odb::dbGroup_create $copy_region $name]",
         "  }",
         "  [dict get $copy_groups $rows] addInst $inst",
+        "",
+        "  # The gate in front of D that loads only this register goes with it: left out, the 167 enable",
+        "  # gates of a copy stood in a row along the region's edge and crowded the routes there.",
+        "  set data [[$inst findITerm D] getNet]",
+        "  if {$data eq \"NULL\" || [llength [$data getITerms]] != 2} continue",
+        "  foreach iterm [$data getITerms] {",
+        "    set gate [$iterm getInst]",
+        "    if {[$iterm isOutputSignal] && ![[$gate getMaster] isSequential] && [$gate getGroup] eq \"NULL\"} {",
+        "      [dict get $copy_groups $rows] addInst $gate",
+        "    }",
+        "  }",
         "}",
         "if {![llength [$group getInsts]] || ![dict size $copy_groups]} {",
         f"  error \"{unit}: [llength [$group getInsts]] registers for the middle region, [dict size $copy_groups] broadcast copies\"",
         "}",
         "dict for {rows copy_group} $copy_groups {",
-        f"  utl::info FLW 903 \"Broadcast copy to tile rows [join $rows {{ and }}]: [llength [$copy_group getInsts]] registers.\"",
+        f"  utl::info FLW 903 \"Broadcast copy to tile rows [join $rows {{ and }}]: [llength [$copy_group getInsts]] registers and gates.\"",
         "}",
+        "",
+        "# DRAIN REGION",
+        "# The registers of the collect unit that a tile's drain output reaches through buffers and one gate.",
+        "proc drain_registers {net gates unit} {",
+        "  set registers {}",
+        "  foreach iterm [$net getITerms] {",
+        "    if {![$iterm isInputSignal]} continue",
+        "    set load [$iterm getInst]",
+        "    set master [$load getMaster]",
+        "    if {[$master isBlock]} continue",
+        "    if {[$master isSequential]} {",
+        "      if {[string match $unit.* [$load getName]]} {",
+        "        lappend registers $load",
+        "      }",
+        "      continue",
+        "    }",
+        "    set buffer [regexp {^(INV|BUF|HB)} [$master getName]]",
+        "    if {!$buffer && $gates == 0} continue",
+        "    foreach out [$load getITerms] {",
+        "      if {[$out isOutputSignal] && [$out getNet] ne \"NULL\"} {",
+        "        lappend registers {*}[drain_registers [$out getNet] [expr {$buffer ? $gates : $gates - 1}] $unit]",
+        "      }",
+        "    }",
+        "  }",
+        "  return $registers",
+        "}",
+        "",
+        f"set drain_region [odb::dbRegion_create $block {args.collect_unit}_drains]",
+        "$drain_region setRegionType INCLUSIVE",
+        f"odb::dbBox_create $drain_region [expr {{round({drain_region[0]} * $units)}}] [expr {{round({drain_region[1]} * $units)}}] "
+        f"[expr {{round({drain_region[2]} * $units)}}] [expr {{round({drain_region[3]} * $units)}}]",
+        f"set drain_group [odb::dbGroup_create $drain_region {args.collect_unit}_drains]",
+        "set drain_members [dict create]",
+        "foreach inst [$block getInsts] {",
+        "  if {![[$inst getMaster] isBlock]} continue",
+        "  foreach iterm [$inst getITerms] {",
+        "    if {![$iterm isOutputSignal] || ![string match drain_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq \"NULL\"} continue",
+        f"    foreach register [drain_registers [$iterm getNet] 1 {args.collect_unit}] {{",
+        "      if {![dict exists $drain_members [$register getName]]} {",
+        "        dict set drain_members [$register getName] 1",
+        "        $drain_group addInst $register",
+        "      }",
+        "    }",
+        "  }",
+        "}",
+        "if {![dict size $drain_members]} {",
+        f"  error \"{args.collect_unit}: no register takes a tile's drain output\"",
+        "}",
+        f"utl::info FLW 904 \"Drain registers of {args.collect_unit}: [dict size $drain_members].\"",
     ]
     (out / "macros.tcl").write_text("\n".join(text) + "\n")
 
@@ -674,6 +749,10 @@ def main():
     layout.add_argument("--region-side", type=float, default=30.0, help="side of the broadcast region, um")
     layout.add_argument("--copy-region-width", type=float, default=20.0, help="broadcast copy region, um")
     layout.add_argument("--copy-region-height", type=float, default=24.0, help="broadcast copy region, um")
+    layout.add_argument("--pixel-bits", type=int, default=256, help="width of pixel_tdata")
+    layout.add_argument("--collect-unit", default="u_collect", help="instance of the collect unit")
+    layout.add_argument("--drain-region-width", type=float, default=12.0, help="collect unit's drain region, um")
+    layout.add_argument("--drain-region-height", type=float, default=40.0, help="collect unit's drain region, um")
     layout.add_argument("--copy-region-gap", type=float, default=0.0, help="copy region to the array's halo, um")
     layout.add_argument("--group-gap", type=float, default=20.0, help="clock group to ring and scan groups, um")
     layout.add_argument("--bottom-layer", default="M2")
