@@ -49,3 +49,19 @@ signoff-02 tile,ptr_tile,sign-off in make signoff from a clean clone (SIGNOFF PA
 signoff-02 top,ptr_top,sign-off in make signoff from a clean clone (SIGNOFF PASS),89.2,0.0,14.7,8,0,5194.8,,,7a5087e,signoff-01.rst
 tile-rebuild-4,ptr_tile,final (quotient registers from bit 0),40.5,0.0,9.0,0,0,5132.3,24.1,7.8,829b98f+,tile-signoff-3.rst
 signoff-tile-rtl-2,ptr_tile,sign-off rtl and equiv checks without the [[retimed]] entry (pass),,,,,,5132.3,24.1,7.8,829b98f+,tile-signoff-3.rst
+tile-rebuild-5,ptr_tile,detailed placement (scan chains walked north to south),55.0,0.0,-1.5,,,4903.0,25.2,9.8,2e0cc66+,top-grt-01.rst
+tile-rebuild-5,ptr_tile,clock tree,29.9,0.0,10.0,,,5019.6,24.6,5.6,2e0cc66+,top-grt-01.rst
+tile-rebuild-5,ptr_tile,global route,29.0,0.0,10.0,0,,5053.5,24.4,5.6,2e0cc66+,top-grt-01.rst
+tile-rebuild-5,ptr_tile,final (extracted),41.0,0.0,8.1,0,,5053.5,24.4,5.6,2e0cc66+,top-grt-01.rst
+top-grt-S,ptr_top,global route (scan chains north to south),44.3,0.0,18.9,184,,,,,2e0cc66+,top-grt-02.rst
+top-grt-t1,ptr_top,global route (drain region),49.5,0.0,17.8,5,,,,,2e0cc66+,top-grt-02.rst
+top-grt-t2,ptr_top,global route (t1 and copy enable gates),39.7,0.0,13.9,11,,,,,2e0cc66+,top-grt-02.rst
+top-grt-t3,ptr_top,global route (t2 and placer route target 0.9),44.3,0.0,19.9,28,,,,,2e0cc66+,top-grt-02.rst
+top-grt-t4,ptr_top,global route (t2 and pixel memories 8 um apart),48.3,0.0,18.4,7,,,,,2e0cc66+,top-grt-02.rst
+top-grt-t6,ptr_top,global route (t1 and pixel ports between the memories),41.6,0.0,16.0,12,,,,,2e0cc66+,top-grt-02.rst
+top-grt-t7,ptr_top,global route (t6 and copy enable gates; adopted),18.2,0.0,17.5,2,,,,,2e0cc66+,top-grt-02.rst
+top-grt-t8,ptr_top,global route (t7 and 8 um from ports to memories),46.7,0.0,18.9,6,,,,,2e0cc66+,top-grt-02.rst
+top-grt-t9,ptr_top,global route (t7 and pin bands at 30%),33.5,0.0,18.5,16,,,,,2e0cc66+,top-grt-02.rst
+top-grt-t10,ptr_top,global route (t7 and drain region between the memories),50.6,0.0,17.4,10,,,,,2e0cc66+,top-grt-02.rst
+top-route-08,ptr_top,final (t1 floorplan; extracted),55.4,0.0,17.9,5,0,,,,2e0cc66+,top-grt-02.rst
+top-route-09,ptr_top,final (t7 floorplan; extracted),33.2,0.0,15.5,2,0,,,,2e0cc66+,top-grt-02.rst
