@@ -138,8 +138,10 @@ Scan
 
 Full scan with synchronous resets. Flops are mapped to the kit's DFFHQN and
 swapped for SDFH after the floorplan, and the chains are stitched by location
-after the first global placement. Each tile has four chains on ``clk`` and one
-on ``ring_clk``. The top has three chains of its own on ``clk`` and one on
+after the first global placement. Each clock's flops are cut into bands from
+north to south, one chain a band, and each band is walked in stripes west to
+east and back, so that every chain starts and ends at the west edge, where its
+ports are. Each tile has four chains on ``clk`` and one on ``ring_clk``. The top has three chains of its own on ``clk`` and one on
 ``ring_clk`` beside the 80 tile chains that it brings out. No chain exceeds
 2,000 flops or mixes clocks. In shift mode both clocks run at 100 MHz with
 ``scan_en`` held high.
@@ -201,9 +203,9 @@ freeze, within the specification's 8,540 to 8,720 um2.
 Top. The 16 tiles are placed in a 4x4 array at a pitch of the tile side plus a
 10 um channel, with 10 um margins to the north and south die edges. West of the
 array is a column about 70 um wide: the two staging SRAMs in the north half by
-the splat pins, the two pixel SRAMs in the south half by the pixel pins, all
-mirrored so that their pin edge faces east toward the spine logic between them
-and the array. ``isp_bus_in`` pins sit on the north die edge directly above each
+the splat pins, the two pixel SRAMs in the south half with the pixel pins and
+the output unit between them, all mirrored so that their pin edge faces east
+toward the spine logic between them and the array. ``isp_bus_in`` pins sit on the north die edge directly above each
 column's tile pins and ``isp_bus_out`` directly below on the south edge.
 
 Over a tile the top has only M7, which is vertical, so every east-west top
@@ -228,12 +230,19 @@ then
 That is 203,100 um2, the outline fixed at RTL freeze, within the
 specification's 205,000 um2.
 
-Each broadcast copy's registers are placed in a region at the west end of its
-channel, and the first 30 um of every channel are kept free of spine logic,
-because the spine's cells packed into the channel mouths
-overflowed the channel between rows 2 and 3 (416 wires at 122%) in the first
-placements. After the fix that channel carries 341 wires with no overflow
-(top-place-05 and later runs). The floorplan sets no clock latency on the tile
+Each broadcast copy's registers, with the enable gate in front of each, are
+placed in a region at the west end of its channel, and the first 30 um of every
+channel are kept free of spine logic, because the spine's cells packed into the
+channel mouths overflowed the channel between rows 2 and 3 (416 wires at 122%)
+in the first placements (top-place-05). The 272 registers of the collect unit
+that take the tiles' drains sit in a region of their own west of the lower
+copy, because left free the placer pulled those of the eastern tiles into that
+channel. The pixel ports sit between the two pixel memories, so that each
+memory's read data runs straight to the output unit and not past the other
+memory's pin edge. The global route of this floorplan ends with two tracks
+over the router's adjusted capacity, at the pin edge of the lower pixel memory
+and at the north-west corner of tile (3,0), and the detailed route is clean
+(top-grt-02). The floorplan sets no clock latency on the tile
 pins, since the timer already takes the tiles' insertion from their views.
 
 Power and clock distribution
