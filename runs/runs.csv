@@ -65,3 +65,5 @@ top-grt-t9,ptr_top,global route (t7 and pin bands at 30%),33.5,0.0,18.5,16,,,,,2
 top-grt-t10,ptr_top,global route (t7 and drain region between the memories),50.6,0.0,17.4,10,,,,,2e0cc66+,top-grt-02.rst
 top-route-08,ptr_top,final (t1 floorplan; extracted),55.4,0.0,17.9,5,0,,,,2e0cc66+,top-grt-02.rst
 top-route-09,ptr_top,final (t7 floorplan; extracted),33.2,0.0,15.5,2,0,,,,2e0cc66+,top-grt-02.rst
+record-01 tile,ptr_tile,sign-off with --record in the working build (SIGNOFF PASS),45.3,0.0,9.0,,0,5053.5,24.4,5.6,487f143,signoff-03.rst
+record-01 top,ptr_top,sign-off with --record in the working build (SIGNOFF PASS),37.1,0.0,17.9,2,0,5215.1,,,487f143,signoff-03.rst
