@@ -7,15 +7,16 @@ two clocks. Its ports, formats and register map are in the interface
 specification. These notes give what the chip around the block must provide and
 what it receives in release 1.0.
 
-Every figure names the run that made it. The layout figures come from the
-signoff-02 databases (commit 7a5087e, SIGNOFF PASS at both levels), whose views
-were collected and checked in run handoff-dev-01. The figures sit in tables
-beside their runs, so that a rebuild replaces them table by table.
+Every figure names the run that made it. The layout figures come from run
+signoff-03 (``make signoff`` in a clean clone of commit 772f51f, SIGNOFF PASS at
+both levels), which also collected the hand-off folder and checked it. The
+figures sit in tables beside their runs, so that a rebuild replaces them table
+by table.
 
 Outline and pins
 ----------------
 
-The outline is 481.920 x 421.440 um (LEF of handoff-dev-01). Every signal pin
+The outline is 481.920 x 421.440 um (LEF of signoff-03). Every signal pin
 is on the north, south or west edge, and the east edge has none.
 
 ======  =====  =====  ==========================  ==================================================
@@ -23,7 +24,7 @@ edge    pins   layer  span along the edge (um)    ports
 ======  =====  =====  ==========================  ==================================================
 north   520    M5     x 139.980 to 468.012        ``isp_bus_in``
 south   520    M5     x 139.980 to 468.012        ``isp_bus_out``
-west    630    M4     y 102.828 to 343.308        streams, ring, clocks, resets, scan
+west    630    M4     y 51.948 to 343.308         streams, ring, clocks, resets, scan
 ======  =====  =====  ==========================  ==================================================
 
 The bus crosses the block in four columns, one above each column of tiles.
@@ -51,7 +52,7 @@ ports                                                 y (um)
 ``ring_in_*``, ``ring_out_*``                         225.948 to 235.452
 ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``      210.492 to 210.924
 ``scan_en``, ``scan_in``, ``scan_out``                178.620 to 202.812
-``pixel_*``                                           102.828 to 139.980
+``pixel_*``, between the two pixel memories            51.948 to 89.100
 ====================================================  ==================
 
 The block routes its signals on M1 to M7 and its supply grid on M8 and M9. The
@@ -72,12 +73,12 @@ Power
   that the SoC's bumps fall on this grid, or its drop must be analysed again
   with the real bump map.
 - The static IR drop budget is 3% for each rail, of which 1.0% is inside a tile
-  and 2.0% in the top. signoff-01 measured 0.36% in the tile and 0.99% (VDD)
-  and 1.72% (VSS) in the top.
+  and 2.0% in the top. signoff-03 measured 0.35% in the tile and 0.94% (VDD)
+  and 1.59% (VSS) in the top.
 
-Power on the sustained workload at TT is 263.5 mW (signoff-01), which at the
-nominal 0.70 V is a supply current of 376 mA for each instance and 753 mA for
-the two. The 16 tiles count 13.22 mW each. The memories count their
+Power on the sustained workload at TT is 251.0 mW (signoff-03), which at the
+nominal 0.70 V is a supply current of 359 mA for each instance and 717 mA for
+the two. The 16 tiles count 12.48 mW each. The memories count their
 typical-only views' power plus the specification's 6 mW (256x128) and 7 mW
 (64x256), which makes the figure an estimate.
 
@@ -94,15 +95,15 @@ block's port registers, which lies within the range below.
 ========  ==============  =====================  =====================  ===================
 clock     pin load (SS)   insertion at SS (ps)   insertion at FF (ps)   run
 ========  ==============  =====================  =====================  ===================
-clk       13.02 fF        371.9 to 472.9         225.3 to 287.4         handoff-dev-01
-ring_clk  12.13 fF        274.6 to 342.8         169.7 to 223.3         handoff-dev-01
+clk       11.24 fF        395.4 to 445.0         237.1 to 278.1         signoff-03
+ring_clk  12.67 fF        305.1 to 334.7         187.6 to 215.8         signoff-03
 ========  ==============  =====================  =====================  ===================
 
 The insertion is read from the Liberty views' clock tree arcs at the pin slew
-that a ``BUFx4_ASAP7_75t_L`` driver gives (45.6 ps at SS and 22.8 ps at FF on
+that a ``BUFx4_ASAP7_75t_L`` driver gives (40.6 ps at SS and 20.4 ps at FF on
 ``clk``). A stronger driver lowers both ends a little. Inside the block the
-skew of ``clk`` across the top and all tiles is 88.1 ps at SS and 58.2 ps at FF
-(signoff-01, flat timing).
+skew of ``clk`` across the top and all tiles is 41.8 ps at SS and 41.7 ps at FF
+(signoff-03, flat timing).
 
 Port timing
 -----------
@@ -115,17 +116,17 @@ is worse for each check. The worst slack of each group:
 =====================  =========  ==========================  ============================
 ports                  direction  setup or latest output, SS  hold or earliest output, FF
 =====================  =========  ==========================  ============================
-``splat_*``            in         +165.8 ps                   +13.9 ps
-``splat_tready``       out        +260.9 ps                   +84.8 ps
-``pixel_tready``       in         +48.1 ps                    +28.9 ps
-``pixel_*``            out        +198.4 ps                   +7.7 ps
-``isp_bus_in``         in         +112.1 ps                   +21.7 ps
-``isp_bus_out``        out        +173.6 ps                   +36.5 ps
-``ring_in_*``          in         +11,126.2 ps                +12.5 ps
-``ring_*`` outputs     out        +11,717.3 ps                +29.5 ps
+``splat_*``            in         +251.8 ps                   +19.2 ps
+``splat_tready``       out        +399.0 ps                   +37.0 ps
+``pixel_tready``       in         +43.0 ps                    +28.0 ps
+``pixel_*``            out        +278.2 ps                   +28.4 ps
+``isp_bus_in``         in         +173.1 ps                   +16.2 ps
+``isp_bus_out``        out        +166.9 ps                   +53.8 ps
+``ring_in_*``          in         +11,189.5 ps                +23.8 ps
+``ring_*`` outputs     out        +11,795.9 ps                +34.2 ps
 =====================  =========  ==========================  ============================
 
-Hold at SS and setup at FF are met with more margin than these (handoff-dev-01).
+Hold at SS and setup at FF are met with more margin than these (signoff-03).
 The reset and scan ports have no budget in the specification and are not
 judged. ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins, and the
 block's constraints give the path from each pin to its synchronizer one core
@@ -167,7 +168,7 @@ top, chain 83             83                     ring_clk  161
 ========================  =====================  ========  =============================
 
 The lengths and the order of the flops are in the chain records of the hand-off
-(signoff-02 databases). A tester drives the chains as follows:
+(signoff-03 databases). A tester drives the chains as follows:
 
 - ``scan_en`` high for the whole shift, which also opens every clock gate
 - both clocks at 100 MHz, with ``rst_n`` and ``ring_rst_n`` held high
@@ -176,10 +177,11 @@ The lengths and the order of the flops are in the chain records of the hand-off
 - ``scan_in`` applied and ``scan_out`` sampled within the 4 ns that the block
   leaves the tester on each side of the 10 ns shift period
 
-Every chain of the tile was shifted in simulation (signoff-01, ``make
-scan-shift-tile``). The top's four chains were stitched and timed in shift mode
-at both corners, but no shift simulation covers them, and no test patterns have
-been generated for release 1.0.
+Every chain was shifted in simulation in signoff-03: the tile's five chains
+through the routed tile netlist (``make scan-shift-tile``), and the top's own
+four chains through the routed top netlist, with each tile chain's path from
+the top's pins to the tile's pins and back (``make scan-shift-top``). No test
+patterns have been generated for release 1.0.
 
 Timing views
 ------------
@@ -198,7 +200,8 @@ uncertainty of 30 ps for setup and 8 ps for hold, 5% OCV (0.95 early and 1.05
 late on cell and net delays), and 10% on the memories' own delays, because
 their views are typical only. The setup and hold arcs of the views carry the
 5% derate, but the clock-to-output and clock tree arcs are plain delays, so the
-SoC's own derates apply to them as to any cell (handoff-dev-01). The SDC of
+SoC's own derates apply to them as to any cell (handoff-dev-01, on the signoff-02
+layout). The SDC of
 each mode in the hand-off holds the same margins.
 
 Hand-off folder
@@ -210,49 +213,48 @@ the folder as an integrator does, and ``make fault-check-handoff`` shows that
 the check fails on a LEF with a renamed pin and on a view with a late setup
 arc.
 
-The release folder was collected in run handoff-dev-01. Its top views were
-written there from the signoff-02 database, and the other layout files are
-those of signoff-02.
+The release folder was collected in run signoff-03 by ``make signoff``, from
+the databases that the same run built and signed off.
 
 ======================================  ===========================================  ==============  =============================================
 file                                    content                                      run             rests on
 ======================================  ===========================================  ==============  =============================================
-``ptr_top/gds/ptr_top.gds``             layout, with the tile's layout merged into   signoff-02      top database, tile GDS, the kit's cells
+``ptr_top/gds/ptr_top.gds``             layout, with the tile's layout merged into   signoff-03      top database, tile GDS, the kit's cells
                                         its 16 instances and the memories empty
-``ptr_top/lef/ptr_top.lef``             abstract: outline, pins, supplies,           handoff-dev-01  top database
+``ptr_top/lef/ptr_top.lef``             abstract: outline, pins, supplies,           signoff-03      top database
                                         obstructions
-``ptr_top/lib/ptr_top_SS.lib``          timing view at SS                            handoff-dev-01  top database and its extraction, tile SS view,
+``ptr_top/lib/ptr_top_SS.lib``          timing view at SS                            signoff-03      top database and its extraction, tile SS view,
                                                                                                      memories' typical views
-``ptr_top/lib/ptr_top_FF.lib``          timing view at FF                            handoff-dev-01  as the SS view, with the tile FF view
-``ptr_top/netlist/ptr_top.v``           routed netlist, tiles and memories as        signoff-02      top database
+``ptr_top/lib/ptr_top_FF.lib``          timing view at FF                            signoff-03      as the SS view, with the tile FF view
+``ptr_top/netlist/ptr_top.v``           routed netlist, tiles and memories as        signoff-03      top database
                                         instances
-``ptr_top/spef/ptr_top_SS.spef``        parasitics of the top's own nets             handoff-dev-01  top database, the kit's extraction rules
-``ptr_top/spef/ptr_top_FF.spef``        the same parasitics, named for FF            handoff-dev-01  as the SS file, which it equals
-``ptr_top/sdc/ptr_top_func.sdc``        constraints of the functional mode           handoff-dev-01  netlist, SS parasitics, the block's SDC
-``ptr_top/sdc/ptr_top_shift.sdc``       constraints of the scan shift mode           handoff-dev-01  netlist, SS parasitics, the block's SDC
-``ptr_top/scan/ptr_top_chains.json``    flop order of chains 80 to 83                signoff-02      top placement
-``ptr_tile/gds/ptr_tile.gds``           layout of the tile                           signoff-02      tile database, the kit's cells
-``ptr_tile/lef/ptr_tile.lef``           abstract of the tile                         signoff-02      tile database
-``ptr_tile/lib/ptr_tile_SS.lib``        timing view at SS                            signoff-02      tile database and its extraction
-``ptr_tile/lib/ptr_tile_TT.lib``        timing view at TT                            signoff-02      tile database and its extraction
-``ptr_tile/lib/ptr_tile_FF.lib``        timing view at FF                            signoff-02      tile database and its extraction
-``ptr_tile/scan/ptr_tile_chains.json``  flop order of the tile's five chains         signoff-02      tile placement
+``ptr_top/spef/ptr_top_SS.spef``        parasitics of the top's own nets             signoff-03      top database, the kit's extraction rules
+``ptr_top/spef/ptr_top_FF.spef``        the same parasitics, named for FF            signoff-03      as the SS file, which it equals
+``ptr_top/sdc/ptr_top_func.sdc``        constraints of the functional mode           signoff-03      netlist, SS parasitics, the block's SDC
+``ptr_top/sdc/ptr_top_shift.sdc``       constraints of the scan shift mode           signoff-03      netlist, SS parasitics, the block's SDC
+``ptr_top/scan/ptr_top_chains.json``    flop order of chains 80 to 83                signoff-03      top placement
+``ptr_tile/gds/ptr_tile.gds``           layout of the tile                           signoff-03      tile database, the kit's cells
+``ptr_tile/lef/ptr_tile.lef``           abstract of the tile                         signoff-03      tile database
+``ptr_tile/lib/ptr_tile_SS.lib``        timing view at SS                            signoff-03      tile database and its extraction
+``ptr_tile/lib/ptr_tile_TT.lib``        timing view at TT                            signoff-03      tile database and its extraction
+``ptr_tile/lib/ptr_tile_FF.lib``        timing view at FF                            signoff-03      tile database and its extraction
+``ptr_tile/scan/ptr_tile_chains.json``  flop order of the tile's five chains         signoff-03      tile placement
 ``scripts/floorplan_tile.py``           floorplan generator of the tile              commit          synthesized netlist of the tile
 ``scripts/floorplan_top.py``            floorplan generator of the top               commit          tile's views, memories' LEF, the limits
-``scripts/ptr_tile/fence.tcl``          fence of the feedthrough flops               signoff-02      tile generator
-``scripts/ptr_tile/floorplan.json``     outline, bus band, fence and pin positions   signoff-02      tile generator
-``scripts/ptr_tile/floorplan.mk``       die and core areas for the flow              signoff-02      tile generator
-``scripts/ptr_tile/pins.tcl``           pin placement                                signoff-02      tile generator
-``scripts/ptr_top/floorplan.json``      outline, tile array and memory positions     signoff-02      top generator
-``scripts/ptr_top/floorplan.mk``        die, core, routing layers and macro halos    signoff-02      top generator
-``scripts/ptr_top/macros.tcl``          placement of tiles and memories              signoff-02      top generator
-``scripts/ptr_top/pdn.tcl``             supply grid                                  signoff-02      top generator
-``scripts/ptr_top/pins.tcl``            pin placement                                signoff-02      top generator
-``scripts/ptr_top/power_sources.toml``  bump feed points for the IR analysis          signoff-02      top generator, grid
+``scripts/ptr_tile/fence.tcl``          fence of the feedthrough flops               signoff-03      tile generator
+``scripts/ptr_tile/floorplan.json``     outline, bus band, fence and pin positions   signoff-03      tile generator
+``scripts/ptr_tile/floorplan.mk``       die and core areas for the flow              signoff-03      tile generator
+``scripts/ptr_tile/pins.tcl``           pin placement                                signoff-03      tile generator
+``scripts/ptr_top/floorplan.json``      outline, tile array and memory positions     signoff-03      top generator
+``scripts/ptr_top/floorplan.mk``        die, core, routing layers and macro halos    signoff-03      top generator
+``scripts/ptr_top/macros.tcl``          placement of tiles and memories              signoff-03      top generator
+``scripts/ptr_top/pdn.tcl``             supply grid                                  signoff-03      top generator
+``scripts/ptr_top/pins.tcl``            pin placement                                signoff-03      top generator
+``scripts/ptr_top/power_sources.toml``  bump feed points for the IR analysis          signoff-03      top generator, grid
 ``runs/``                               run table, sign-off record and run records   commit
-``logs/``                               the extraction and SDC sessions              handoff-dev-01
-``SOURCE``                              commit and build folders of the collection   handoff-dev-01
-``MANIFEST``                            size and sha256 of every other file          handoff-dev-01
+``logs/``                               the extraction and SDC sessions              signoff-03
+``SOURCE``                              commit and build folders of the collection   signoff-03
+``MANIFEST``                            size and sha256 of every other file          signoff-03
 ======================================  ===========================================  ==============  =============================================
 
 Files marked "commit" are taken from the commit named in ``SOURCE``, and the
@@ -260,9 +262,10 @@ others from the build folders that it names.
 
 The SDC files are for timing the block's netlist alone with its parasitics and
 the tile's and memories' views. Read back that way they give the final
-layout's slacks, +84.9 ps setup at SS and +16.1 ps hold at FF in the
-functional mode (handoff-dev-01). At the SoC the block is timed by its own
-views.
+layout's slacks (handoff-dev-01, on the signoff-02 layout, +84.9 ps setup at
+SS and +16.1 ps hold at FF in the functional mode against its final report's
++84.9 and +16.1 ps). The read-back is not part of ``make check-handoff``. At
+the SoC the block is timed by its own views.
 
 Limits of the views
 -------------------
@@ -277,5 +280,4 @@ Limits of the views
   extraction rules.
 - The views' clock-to-output and clock tree arcs carry no derate, as stated
   under Timing views.
-- No test patterns exist for the scan chains, and the top's own chains have not
-  been shifted in simulation.
+- No test patterns exist for the scan chains.

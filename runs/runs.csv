@@ -67,3 +67,6 @@ top-route-08,ptr_top,final (t1 floorplan; extracted),55.4,0.0,17.9,5,0,,,,2e0cc6
 top-route-09,ptr_top,final (t7 floorplan; extracted),33.2,0.0,15.5,2,0,,,,2e0cc66+,top-grt-02.rst
 record-01 tile,ptr_tile,sign-off with --record in the working build (SIGNOFF PASS),45.3,0.0,9.0,,0,5053.5,24.4,5.6,487f143,signoff-03.rst
 record-01 top,ptr_top,sign-off with --record in the working build (SIGNOFF PASS),37.1,0.0,17.9,2,0,5215.1,,,487f143,signoff-03.rst
+signoff-03 tile,ptr_tile,make signoff in a clean clone with the locked limits (SIGNOFF PASS; lock goals record judged),45.3,0.0,9.0,0,0,5053.5,24.4,5.6,772f51f,signoff-03.rst
+signoff-03 top,ptr_top,make signoff in a clean clone with the locked limits (SIGNOFF PASS; lock goals record judged),37.1,0.0,17.9,2,0,5215.1,,,772f51f,signoff-03.rst
+flat-06,ptr_top,flat timing across the hierarchy (SS setup; FF hold),36.2,0.0,9.0,,,,,,772f51f,signoff-03.rst
