@@ -70,3 +70,5 @@ record-01 top,ptr_top,sign-off with --record in the working build (SIGNOFF PASS)
 signoff-03 tile,ptr_tile,make signoff in a clean clone with the locked limits (SIGNOFF PASS; lock goals record judged),45.3,0.0,9.0,0,0,5053.5,24.4,5.6,772f51f,signoff-03.rst
 signoff-03 top,ptr_top,make signoff in a clean clone with the locked limits (SIGNOFF PASS; lock goals record judged),37.1,0.0,17.9,2,0,5215.1,,,772f51f,signoff-03.rst
 flat-06,ptr_top,flat timing across the hierarchy (SS setup; FF hold),36.2,0.0,9.0,,,,,,772f51f,signoff-03.rst
+release-01 tile,ptr_tile,signoff run --release on the signoff-03 databases (SIGNOFF PASS),45.3,0.0,9.0,0,0,5053.5,24.4,5.6,772f51f,release-01.rst
+release-01 top,ptr_top,signoff run --release on the signoff-03 databases (SIGNOFF PASS),37.1,0.0,17.9,2,0,5215.1,,,772f51f,release-01.rst
