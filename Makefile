@@ -245,6 +245,8 @@ include scripts/checks.mk
 
 include flow/handoff.mk
 
+include flow/eco/eco1.mk
+
 # REFERENCE MODEL
 check-model:
 	python3 -m unittest discover -s model
