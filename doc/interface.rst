@@ -8,9 +8,10 @@ array of ``ptr_tile`` partitions. Tile ``t = 4*row + col`` owns the 4x4 pixels
 of the bin at x ``4*col .. 4*col+3`` and y ``4*row .. 4*row+3``. Row 0 is the
 north row and column 0 the west column.
 
-This document states what is seen at the ports and registers. Every rule here
-is exact: the reference model (model/) and the testbench implement it bit for
-bit. Sizes and field positions are also in ``rtl/ptr_pkg.sv``.
+This document states what is seen at the ports and registers of release 1.1.
+Every rule here is exact: the reference model (model/) and the testbench
+implement it bit for bit. Release 1.0 differs only in the zero-weight row of the
+depth window table, and its model and testbench are those of 1.0. Sizes and field positions are also in ``rtl/ptr_pkg.sv``.
 
 Ports of ptr_top
 ----------------
@@ -152,6 +153,7 @@ Each covered pixel updates its state in stream order, with the depth window
 =====================================  ==========  ===================================================
 condition, tested in this order        action      new state
 =====================================  ==========  ===================================================
+``w = 0``                              none        unchanged, valid or invalid
 state invalid                          reset       valid, ``zf = z``, ``W = w``, ``S* = w*``
 ``z + DW < zf``                        reset       as above
 ``z > zf + DW``                        reject      unchanged
@@ -159,7 +161,31 @@ otherwise                              accumulate  ``zf = min(zf, z)``, ``W = mi
                                                    ``S* = min(S* + w*, 65535)`` for each color
 =====================================  ==========  ===================================================
 
-The sums ``z + DW`` and ``zf + DW`` are taken without overflow (17 bits).
+The sums ``z + DW`` and ``zf + DW`` are taken without overflow (17 bits). A
+covered pixel with ``w = 0`` still takes its evaluator slot, so the issue order
+and the throughput below do not depend on the weights. A valid state therefore
+always has ``W >= 1``.
+
+Release 1.0 had no ``w = 0`` row: a zero weight went down the rest of the
+table like any other. Where a curve ends at 0, as the saturation case programs
+``CURVE[15] = 0``, the transparent rim of a near splat then acted on the pixels
+behind it:
+
+=====================================  ==================================================================
+zero-weight hit in release 1.0         outcome, and what a later non-zero splat sees
+=====================================  ==================================================================
+state invalid, or ``z + DW < zf``      reset to valid with ``zf = z``, ``W = 0`` and zero sums, so the
+                                       color already there was erased, and a later splat more than
+                                       ``DW`` behind ``z`` was rejected
+``z > zf + DW``                        reject, state unchanged, as in 1.1
+within the window                      accumulate, so ``zf = min(zf, z)`` moved forward although nothing
+                                       was added, and a later splat more than ``DW`` behind the new
+                                       ``zf`` was rejected
+=====================================  ==================================================================
+
+A valid state with ``W = 0`` and an invalid state both resolve to the empty
+pixel, and ``zf`` is not seen at the ports, so the difference between the two
+releases shows only through a non-zero splat that follows.
 
 Resolve and pixel format
 ------------------------
@@ -169,7 +195,8 @@ At the end of a bin each state becomes one RGBA8888 pixel:
 - an invalid state gives the empty pixel, 0x00000000
 - a valid state gives ``A = min((W + 8) >> 4, 255)`` and, for each color,
   ``ch = 0`` when ``W = 0``, else ``ch = min(floor((32*S + W) / (2*W)), 255)``,
-  which is ``16*S/W`` rounded to nearest with halves rounded up
+  which is ``16*S/W`` rounded to nearest with halves rounded up (``W = 0``
+  occurs only in release 1.0, whose resolve unit 1.1 keeps as it is)
 
 The pixel word is ``{A, BL, G, R}``: R in bits 7:0, G in 15:8, blue in 23:16
 and A in 31:24.

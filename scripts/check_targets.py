@@ -299,12 +299,28 @@ def check_top(args, macros, report):
                   f"{len(stream) - len(off_west)} of {len(stream)} on the west edge" +
                   (f", not: {off_west[:4]}" if off_west else ""))
 
+    # VT MIX
+    # The top's own cells, and every placed cell of the block: the top's and those of its 16 tiles.
+    cells = cell_figures(design, macros)
+    slvt = sum(1 for _, master, _ in cells if master.endswith("_SL"))
+    report.figure("SLVT share of top cells", slvt <= SLVT_SHARE_MAX * len(cells),
+                  f"{slvt} of {len(cells)} cells: {100 * slvt / len(cells):.1f}% (limit {100 * SLVT_SHARE_MAX:.0f}%)")
+    if args.tile_def:
+        tile_cells = cell_figures(read_def(args.tile_def), macros)
+        tile_slvt = sum(1 for _, master, _ in tile_cells if master.endswith("_SL"))
+        total = len(cells) + len(tiles) * len(tile_cells)
+        total_slvt = slvt + len(tiles) * tile_slvt
+        report.figure("SLVT share of all cells", total_slvt <= SLVT_SHARE_MAX * total,
+                      f"{total_slvt} of {total} cells in the top and {len(tiles)} tiles of {len(tile_cells)}: "
+                      f"{100 * total_slvt / total:.1f}% (limit {100 * SLVT_SHARE_MAX:.0f}%)")
+
 
 def main():
     parser = argparse.ArgumentParser(description="Measure the layout targets of a level that sign-off does not judge.")
     parser.add_argument("level", choices=["tile", "top"])
     parser.add_argument("--def", dest="def_file", required=True, help="the level's latest DEF")
     parser.add_argument("--floorplan-def", help="the tile's floorplan DEF")
+    parser.add_argument("--tile-def", help="the tile's latest DEF, for the whole block's Vt mix")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--staging-memory", nargs="+", default=["fakeram_256x128"])
     parser.add_argument("--pixel-memory", nargs="+", default=["fakeram7_64x256"])

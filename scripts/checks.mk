@@ -7,7 +7,7 @@ CHECK_TECH_LEF = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef
 CHECK_CELL_LEFS = $(foreach vt,L SL R,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: checks scan-shift-tile scan-shift-top xcheck-top targets-tile targets-top flat-timing skew \
-	fault-scan-shift-tile fault-scan-shift-top fault-xcheck-top fault-targets-tile fault-targets-top fault-floorplan-tile \
+	fault-scan-shift-tile fault-scan-shift-top fault-xcheck-top fault-targets-tile fault-targets-top fault-vt-top fault-floorplan-tile \
 	fault-flat-timing fault-skew
 
 checks: scan-shift-tile scan-shift-top xcheck-top targets-tile targets-top flat-timing skew
@@ -131,7 +131,8 @@ TARGETS_TOP_LEFS = $(CHECK_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_TILE_LEF) $(TOP_MEMO
 targets_tile = python3 scripts/check_targets.py tile --def $(1) --floorplan-def $(TARGETS_TILE_OUT)/2_floorplan.def \
 	--lef $(CHECK_TECH_LEF) $(CHECK_CELL_LEFS)
 # $(call targets_top,DEF)
-targets_top = python3 scripts/check_targets.py top --def $(1) --lef $(TARGETS_TOP_LEFS)
+targets_top = python3 scripts/check_targets.py top --def $(1) --lef $(TARGETS_TOP_LEFS) \
+	$(if $(TARGETS_TILE_DEF),--tile-def $(TARGETS_TILE_DEF))
 
 $(TARGETS_TILE_OUT)/floorplan: FORCE
 	@test -f $(TILE)/2_floorplan.odb || { echo "FAIL  ptr_tile has no floorplan database"; false; }
@@ -163,6 +164,17 @@ fault-targets-top:
 	! $(call targets_top,$(FAULT_TARGETS)/ptr_top.def) > $(FAULT_TARGETS)/top.log
 	cat $(FAULT_TARGETS)/top.log
 	grep -q "FAIL  memory fakeram_256x128" $(FAULT_TARGETS)/top.log
+
+# Every cell of the top and of the tile turned SLVT, for the Vt mix of the top and of the whole block.
+fault-vt-top:
+	mkdir -p $(FAULT_TARGETS)
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(TARGETS_TOP_DEF) > $(FAULT_TARGETS)/ptr_top_slvt.def
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(TARGETS_TILE_DEF) > $(FAULT_TARGETS)/ptr_tile_slvt.def
+	! python3 scripts/check_targets.py top --def $(FAULT_TARGETS)/ptr_top_slvt.def --lef $(TARGETS_TOP_LEFS) \
+		--tile-def $(FAULT_TARGETS)/ptr_tile_slvt.def > $(FAULT_TARGETS)/vt.log
+	grep "SLVT" $(FAULT_TARGETS)/vt.log
+	grep -q "FAIL  SLVT share of top cells" $(FAULT_TARGETS)/vt.log
+	grep -q "FAIL  SLVT share of all cells" $(FAULT_TARGETS)/vt.log
 
 # The placed tile with the south pin of bus bit 5 moved 72 nm east, half the bus pin pitch, off the x of
 # its north pin. The DEF is read where it lies, without the placement as a prerequisite.

@@ -58,11 +58,9 @@ model = ["build/eco1/src/tb/models/fakeram7_64x256.sv"]
 # Release 1.0's routed database is the start. The change adds gates in front of the evaluators' select
 # registers and moves nothing else.
 [frozen]
-start = "build/ptr_tile/6_final.odb"
+start = "build/ptr_tile/6_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-# Fillers and decaps are taken out for the new cells and placed again in the sites that are left.
-except = ["FILLER_*"]
-reason = "fillers and decaps are removed before the new cells are placed and filled in again after routing"
+reason = "a functional ECO: new cells in free sites, every start cell fixed, the touched nets routed again"
 
 # Two AND4 and one AO21 for each of the three evaluators, as the patched synthesis gives them.
 [[goal]]

@@ -1212,7 +1212,7 @@ sources.VSS = [
 # ECO
 # The top keeps release 1.0's netlist and layout in full. Only the tile's views and GDS change under it.
 [frozen]
-start = "build/ptr_top/6_final.odb"
+start = "build/ptr_top/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "the change lies inside the tile, whose pins and outline stay as released"

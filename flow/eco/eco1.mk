@@ -18,7 +18,7 @@ ECO1_TOP_ARGS = TOP_BUILD=$(ECO1_TOP_BUILD) TOP_DESIGN=designs/ptr_top_eco1.json
 	TOP_TILE_GDS=$(ECO1_TILE)/6_final.gds
 
 .PHONY: eco1-source eco1-synth-tile eco1-tile eco1-loop eco1-views-tile eco1-top eco1-views-top eco1 eco1-checks \
-	eco1-function signoff-eco1 record-eco1 clean-eco1
+	signoff-eco1 record-eco1 clean-eco1
 
 # SOURCES
 eco1-source: $(ECO1_SOURCE)/applied
@@ -119,10 +119,20 @@ ECO1_CHECK_ARGS = $(ECO1_TILE_ARGS) $(ECO1_TOP_ARGS) CHECKS=build/checks-eco1 FL
 eco1-checks: eco1
 	$(MAKE) --no-print-directory checks THREADS=$(THREADS) $(ECO1_CHECK_ARGS)
 
-# FUNCTION
-eco1-function: eco1-source
-	signoff run signoff/ptr_tile_eco1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ptr_tile_eco1
-	signoff run signoff/ptr_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ptr_top_eco1
+# SIGN-OFF
+# The tile's run comes first, since the top's reads its report for the tile's power and verdict.
+signoff-eco1: eco1
+	status=0; \
+	signoff run signoff/ptr_tile_eco1.toml || status=1; \
+	signoff run signoff/ptr_top_eco1.toml || status=1; \
+	$(MAKE) --no-print-directory eco1-loop eco1-checks THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+record-eco1: eco1
+	status=0; \
+	signoff run signoff/ptr_tile_eco1.toml --record || status=1; \
+	signoff run signoff/ptr_top_eco1.toml --record || status=1; \
+	exit $$status
 
 clean-eco1:
 	rm -rf $(ECO1) build/checks-eco1
