@@ -17,8 +17,8 @@ ECO1_TILE_ARGS = TILE_BUILD=$(ECO1_TILE_BUILD) TILE_DESIGN=designs/ptr_tile_eco1
 ECO1_TOP_ARGS = TOP_BUILD=$(ECO1_TOP_BUILD) TOP_DESIGN=designs/ptr_top_eco1.json TOP_TILE_VIEWS=$(ECO1_TILE)/views \
 	TOP_TILE_GDS=$(ECO1_TILE)/6_final.gds
 
-.PHONY: eco1-source eco1-synth-tile eco1-tile eco1-loop eco1-views-tile eco1-top eco1-views-top eco1 eco1-checks \
-	signoff-eco1 record-eco1 clean-eco1
+.PHONY: eco1-source eco1-synth-tile eco1-tile eco1-image eco1-loop eco1-views-tile eco1-top eco1-views-top eco1 eco1-checks \
+	signoff-eco1 record-eco1 fault-eco1-patch clean-eco1
 
 # SOURCES
 eco1-source: $(ECO1_SOURCE)/applied
@@ -68,12 +68,29 @@ $(ECO1_TILE)/5_route.odb: $(ECO1_TILE)/eco/inputs.sha
 	cp $(ECO1_TILE_RESULTS)/5_route.odb $(ECO1_TILE_RESULTS)/5_route.sdc $(ECO1_TILE)/
 endif
 
+# The patch finder given the released synthesis as the patched one must find no change and stop.
+fault-eco1-patch: eco1-synth-tile
+	mkdir -p build/checks-eco1/fault-patch
+	! python3 flow/eco/find_patch.py --layout $(TILE)/6_final.v --def $(TILE)/6_final.def \
+		--patched $(TILE)/synth/ptr_tile.v --top ptr_tile $(foreach lib,$(ASAP7_LIBS),--lib $(lib)) --prefix eco1 \
+		--tcl build/checks-eco1/fault-patch/edits.tcl --summary build/checks-eco1/fault-patch/edits.json \
+		> build/checks-eco1/fault-patch/log 2>&1
+	cat build/checks-eco1/fault-patch/log
+	grep -q "no register changes its next state" build/checks-eco1/fault-patch/log
+
 # The release's final stage, views and picture, on the ECO build.
 eco1-tile: $(ECO1_TILE)/5_route.odb
 	$(MAKE) --no-print-directory final-tile $(ECO1_TILE_ARGS) -o $(ECO1_TILE)/5_route.odb
 
 eco1-views-tile: eco1-tile
 	$(MAKE) --no-print-directory views-tile $(ECO1_TILE_ARGS) -o $(ECO1_TILE)/6_final.gds
+
+# Pictures of the ECO tile: the whole tile, and a close view of the new cells and their nets.
+eco1-image: eco1-tile
+	env QT_QPA_PLATFORM=offscreen STAGE_DEF=$(ECO1_TILE)/6_final.def STAGE_IMAGE=doc/images/ptr_tile_eco1_layout.png \
+		STAGE_ECO_IMAGE=$(ECO1_TILE)/eco/cells.png STAGE_IMAGE_RESOLUTION=0.25 ECO_CELLS='eco1_*' \
+		openroad -no_init -exit flow/eco/save_image.tcl > $(ECO1_TILE)/eco/image.log 2>&1 || (tail -20 $(ECO1_TILE)/eco/image.log; false)
+	convert $(ECO1_TILE)/eco/cells.png -resize 1000x -colors 64 doc/images/ptr_tile_eco1_cells.png
 
 # Setup and hold of the released and the ECO tile, and the pixel-state loop's slack in each.
 ECO1_LOOP = STAGE_SDC=constraints/ptr_tile_func.sdc $(PNR) flow/eco/report_loop.tcl
@@ -84,7 +101,8 @@ eco1-loop: eco1-tile
 	grep -h "^loop\|^summary" $(ECO1_TILE)/eco/loop_release.txt $(ECO1_TILE)/eco/loop_eco.txt
 
 # TOP
-# The released top database, netlist, DEF and parasitics, with the GDS merged again around the ECO tile.
+# The released top database, netlist and parasitics. The DEF is written again from the database, and the
+# GDS is merged again around the ECO tile.
 ECO1_TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/ptr_top/config.mk WORK_HOME=$(ECO1_TOP)/orfs TOP_BUILD=$(ECO1_TOP) \
 	TILE_LEF=$(ECO1_TILE)/views/ptr_tile.lef TILE_SLOW_LIB=$(ECO1_TILE)/views/ptr_tile_SS.lib \
 	TILE_FAST_LIB=$(ECO1_TILE)/views/ptr_tile_FF.lib TILE_GDS=$(ECO1_TILE)/6_final.gds \
@@ -94,15 +112,17 @@ eco1-top: $(ECO1_TOP)/6_final.gds
 
 $(ECO1_TOP)/inputs.sha: eco1-views-tile FORCE
 	$(call input_hash,$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc \
-		$(TOP)/6_final.gds $(ECO1_TILE)/6_final.gds $(ECO1_TILE)/views/ptr_tile.lef flow/ptr_top/config.mk,$(ECO1_TOP_FLOW))
+		$(TOP)/6_final.gds $(ECO1_TILE)/6_final.gds $(ECO1_TILE)/views/ptr_tile.lef flow/ptr_top/config.mk scripts/write_stage.tcl,$(ECO1_TOP_FLOW))
 
 $(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/inputs.sha
 	rm -rf $(ECO1_TOP)/orfs $(ECO1_TOP)/floorplan $(ECO1_TOP)/scan $(ECO1_TOP)/6_* $(ECO1_TOP)/views
 	mkdir -p $(ECO1_TOP_RESULTS) $(ECO1_TOP)/orfs/logs/asap7/ptr_top/base $(ECO1_TOP)/scan $(ECO1_TOP)/final
 	cp -r $(TOP)/floorplan $(ECO1_TOP)/floorplan
 	cp $(TOP)/scan/chains.json $(ECO1_TOP)/scan/
-	cp $(addprefix $(TOP)/6_final.,odb def v spef sdc) $(ECO1_TOP)/
-	cp $(addprefix $(TOP)/6_final.,odb def v spef sdc) $(ECO1_TOP_RESULTS)/
+	cp $(addprefix $(TOP)/6_final.,odb v spef sdc) $(ECO1_TOP)/
+	STAGE_DB=$(ECO1_TOP)/6_final.odb STAGE_DEF=$(ECO1_TOP)/6_final.def $(PNR) scripts/write_stage.tcl \
+		> $(ECO1_TOP)/final/def.log 2>&1 || (tail -5 $(ECO1_TOP)/final/def.log; false)
+	cp $(addprefix $(ECO1_TOP)/6_final.,odb def v spef sdc) $(ECO1_TOP_RESULTS)/
 	$(ECO1_TOP_FLOW) do-gds > $(ECO1_TOP)/final/flow.log 2>&1 || (tail -30 $(ECO1_TOP)/final/flow.log; false)
 	cp $(ECO1_TOP_RESULTS)/6_final.gds $@
 
