@@ -96,3 +96,46 @@ splats takes about 1,544 cycles against 1,576. The bus has one register in each
 of the four tiles of a column, equal on every bit. Tile and die sizes, the SRAM
 outlines, the west-edge pin counts and the channel capacity were recomputed
 within their limits; the figures are in the plan.
+
+ECO 1: zero-weight pixels
+-------------------------
+
+The change of release 1.1, that a covered pixel with ``w = 0`` leaves its state
+unchanged, was reviewed in the same way before work began, with the
+requirements, the plan, the interface specification and the tile RTL. Five
+faults in the first account of the change were found and fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - medium
+     - A valid state with ``W = 0`` (1.0) and an invalid state (1.1) both drain as 0x00000000, and ``zf`` is not seen at the ports. Zero weights on three evaluators in one cycle with nothing after them, or a zero-weight rim within the window of a valid state, give the same words under both rules, so such a test passes on 1.0.
+     - Every zero-weight bin ends with a non-zero splat more than ``DW`` from the zero-weight depth, over all three pixels in the three-evaluator case. The run record gives the expected words under both rules.
+     - bench ``+test=saturation``, bins (55,60) to (59,60): 96 errors and BENCH FAIL on the 1.0 RTL, BENCH PASS on the patched RTL (runs/eco1-bench-01.rst)
+   * - E2
+     - medium
+     - Under ``CURVE[15] = 0`` and ``DW = 100`` the first covered row of a band has ``k = 15`` and ``w = 0``, and it is the only hit that reaches some pixels at evaluator lane 0. Once zero weights stop counting, the saturation run's check that every issue place is reached fails.
+     - A place counts only on a hit with ``w != 0``, and the run writes ``CURVE[15] = 1`` before the bright bins, whose words are the same under both rules.
+     - bench ``+test=saturation`` on the patched bench: every pixel, color and issue place reached (runs/eco1-bench-01.rst)
+   * - E3
+     - medium
+     - Under 1.1 a state becomes valid only with ``w >= 1``, so a valid state with ``W = 0`` never occurs. The model's branch list then misses ``weight zero`` and its check fails, and the resolve unit's blanking term for ``W = 0`` becomes dead, so the mutant that drops it survives.
+     - The branch is replaced by ``zero weight unchanged``, with its own model test. The RTL term stays, because removing it would be a second change, and its mutant is listed as equivalent.
+     - ``make check-model-eco1`` (50 of 50 branches), and the mutant runs of both ECO configurations
+   * - E4
+     - medium
+     - Gating the register file's write enable with ``w != 0`` puts a gate after the depth compare and before 16 entry enables, in the one-cycle pixel-state loop, and with every cell fixed the new gate may also detour.
+     - The evaluator's stage-3 select register loads ``stage2_select`` only when ``stage2_weight != 0``, and the slot's valid bit is unchanged, so no gate enters the loop. A write-back of the read value is not used, since it would revive an entry that the snapshot has cleared.
+     - ECO layout: loop slack +65.4 ps before and +65.5 ps after (runs/eco1-tile-01.rst)
+   * - E5
+     - low
+     - With a state at depth 5000 and a zero-weight rim at 4000, more than ``DW`` in front, 1.0 resets the state to ``W = 0`` and erases its color. The first account said only that ``zf`` moves.
+     - The interface specification states all three outcomes of 1.0: a reset erases, an accumulate moves ``zf``, a reject changes nothing.
+     - bin (55,60) of the saturation run, the reset case

@@ -5,7 +5,7 @@ Integration notes
 two instances of it, one for each eye. It has no I/O cells, one supply pair and
 two clocks. Its ports, formats and register map are in the interface
 specification. These notes give what the chip around the block must provide and
-what it receives in release 1.0.
+what it receives in release 1.0, and what changed in release 1.1.
 
 Every figure names the run that made it. The layout figures come from run
 signoff-03 (``make signoff`` in a clean clone of commit 772f51f, SIGNOFF PASS at
@@ -281,3 +281,44 @@ Limits of the views
 - The views' clock-to-output and clock tree arcs carry no derate, as stated
   under Timing views.
 - No test patterns exist for the scan chains.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the pixel update: a covered pixel whose falloff
+weight is 0 leaves its state as it is (interface specification, Pixel state and
+the depth window). The change was made as an ECO on the released layouts. Nine
+cells were added in each tile, two AND4 and one AO21 in front of each
+evaluator's select register, in free sites with every released cell fixed, and
+only the touched nets were routed again. The top's netlist and layout are those
+of release 1.0.
+
+For the integrator:
+
+- Nothing changes at the pins. The outline, pin shapes, pin order, LEF, clock
+  and reset behaviour, register map and scan chains are those of 1.0, and the
+  tile's LEF is byte for byte the one of 1.0.
+- The tile's GDS and Liberty views are new, and so are the top's GDS, in which
+  the new tile layout is merged into the 16 instances, and the top's Liberty
+  views, which are written over the new tile views.
+- The top's netlist, SPEF, SDC and scan chain records are those of 1.0.
+
+========================================  ===========================================  ===========================
+1.1 file                                  against 1.0                                  made by
+========================================  ===========================================  ===========================
+``ptr_top/gds/ptr_top.gds``               new: the ECO tile merged into the top        ``make eco1-top``
+``ptr_top/lef/ptr_top.lef``               unchanged                                    ``make eco1-views-top``
+``ptr_top/lib/ptr_top_SS.lib``, ``_FF``   new: written over the ECO tile's views       ``make eco1-views-top``
+``ptr_top/netlist/ptr_top.v``             unchanged                                    released top database
+``ptr_top/spef``, ``ptr_top/sdc``         unchanged                                    released top database
+``ptr_tile/gds/ptr_tile.gds``             new: nine added cells and their wires         ``make eco1-tile``
+``ptr_tile/lef/ptr_tile.lef``             unchanged                                    ``make eco1-views-tile``
+``ptr_tile/lib/ptr_tile_SS.lib`` and      new: written from the ECO tile               ``make eco1-views-tile``
+``_TT``, ``_FF``
+``ptr_tile/scan``, ``ptr_top/scan``       unchanged                                    released placements
+========================================  ===========================================  ===========================
+
+``make signoff`` collects the 1.1 folder into ``build/handoff-eco1/`` and
+checks it with ``make check-handoff`` as it does the 1.0 folder. The figures of
+release 1.1 are in the README's targets table beside those of 1.0, with their
+runs.

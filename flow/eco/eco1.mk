@@ -17,7 +17,7 @@ ECO1_TILE_ARGS = TILE_BUILD=$(ECO1_TILE_BUILD) TILE_DESIGN=designs/ptr_tile_eco1
 ECO1_TOP_ARGS = TOP_BUILD=$(ECO1_TOP_BUILD) TOP_DESIGN=designs/ptr_top_eco1.json TOP_TILE_VIEWS=$(ECO1_TILE)/views \
 	TOP_TILE_GDS=$(ECO1_TILE)/6_final.gds
 
-.PHONY: eco1-source eco1-synth-tile eco1-tile eco1-image eco1-loop eco1-views-tile eco1-top eco1-views-top eco1 eco1-checks \
+.PHONY: eco1-source eco1-synth-tile eco1-tile eco1-image eco1-loop eco1-views-tile eco1-top eco1-views-top eco1 eco1-handoff eco1-checks \
 	signoff-eco1 record-eco1 fault-eco1-patch clean-eco1
 
 # SOURCES
@@ -131,12 +131,27 @@ eco1-views-top: eco1-top
 
 eco1: eco1-views-tile eco1-views-top
 
+# HAND-OFF
+# Release 1.1's hand-off folder, collected from the ECO builds and read back as the integrator reads it.
+ECO1_HANDOFF_ARGS = $(ECO1_TILE_ARGS) $(ECO1_TOP_ARGS) HANDOFF=build/handoff-eco1 HANDOFF_CHECK=build/checks-eco1/check-handoff
+
+eco1-handoff: eco1
+	$(MAKE) --no-print-directory handoff-files check-handoff THREADS=$(THREADS) $(ECO1_HANDOFF_ARGS)
+
 # OWN CHECKS
-# The release's own checks, run on the ECO builds. Flat timing and skew extract the parasitics from the
-# builds' final databases.
-ECO1_CHECK_ARGS = $(ECO1_TILE_ARGS) $(ECO1_TOP_ARGS) CHECKS=build/checks-eco1 FLAT_SIGNOFF=$(ECO1)/no-signoff-copy
+# The release's own checks, run on the ECO builds. Flat timing and skew read the netlists and parasitics
+# of the ECO's sign-off runs, under the level names that the checks expect, and extract their own where
+# a run is missing.
+ECO1_SIGNOFF_COPY = $(ECO1)/signoff-copy
+ECO1_CHECK_ARGS = $(ECO1_TILE_ARGS) $(ECO1_TOP_ARGS) CHECKS=build/checks-eco1 FLAT_SIGNOFF=$(ECO1_SIGNOFF_COPY)
 
 eco1-checks: eco1
+	rm -rf $(ECO1_SIGNOFF_COPY)
+	mkdir -p $(ECO1_SIGNOFF_COPY)
+	for level in ptr_tile ptr_top; do \
+		if [ -f build/signoff/$${level}_eco1/layout/final.v ]; then \
+			ln -s $(abspath build/signoff)/$${level}_eco1 $(ECO1_SIGNOFF_COPY)/$$level; fi; \
+	done
 	$(MAKE) --no-print-directory checks THREADS=$(THREADS) $(ECO1_CHECK_ARGS)
 
 # SIGN-OFF
@@ -145,7 +160,7 @@ signoff-eco1: eco1
 	status=0; \
 	signoff run signoff/ptr_tile_eco1.toml || status=1; \
 	signoff run signoff/ptr_top_eco1.toml || status=1; \
-	$(MAKE) --no-print-directory eco1-loop eco1-checks THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory eco1-loop eco1-checks eco1-handoff THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 record-eco1: eco1
