@@ -170,10 +170,60 @@ The saturation run also ran in the four-state simulator, with the same file
 lists, on both RTLs: 96 errors and BENCH FAIL on the released RTL, 0 errors
 and BENCH PASS on the patched one.
 
+Sign-off function checks
+------------------------
+
+With both patches applied in ``build/eco1/src`` (``make eco1-source``), we ran
+the function checks of both ECO configurations, one at a time::
+
+   signoff run signoff/ptr_top_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/eco1-verif/signoff-top
+   signoff run signoff/ptr_tile_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/eco1-verif/signoff-tile
+
+The first tile run failed in coverage and mutants, both of which build the
+tile bench their own way:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed, 64 s
+           error run: run tile=9,seed=10 of ptr_tile_tb does not pass: BENCH FAIL, after: ERROR at 2523.250 ns (cycle 2523): bin 7 (72,70, 4 splats) drain cycle 12: expected 0000, got 1fc8
+   ERROR mutants      0 of 1 items passed, 100 s
+
+Here the bench reference gave the 1.0 word. The reference then tested for the
+zero weight as an empty first branch of the reset, reject and accumulate chain.
+In the C++ that Verilator generated for those checks the test was missing, while
+the same command with ``--binary`` kept it and passed. We made the test a
+``continue`` ahead of the chain, like the test for an uncovered pixel. The
+sign-off build of the tile bench then passed at all four seeds, and the runs
+above were repeated with the new package, with the same results.
+
+==================  ==================================  ==================================
+check               ptr_top_eco1                        ptr_tile_eco1
+==================  ==================================  ==================================
+bench               16 of 16 items, all 12 runs pass    16 of 16 items, through the top
+coverage            lines 854 of 854, branches 331 of   lines 412 of 412, branches 129 of
+                    331                                 129
+mutants, all        27 of 30 (90%)                      29 of 30 (96.7%), 1 proved
+                                                        equivalent, 28 of 30 by the top
+                                                        bench alone
+mutants, control    18 of 20 (90%)                      19 of 20 (95%)
+survivors           16, 22, 24, 90, 105                 4, 102
+==================  ==================================  ==================================
+
+Both draws are those of release 1.0, mutant for mutant, except that tile
+mutant 0 now lies on the changed select register (``bit 6 of 'weight_nonzero ?
+stage2_select : '0' stuck at 1``), where the cull run catches it. Every survivor
+is the one listed for 1.0 in the testbench notes, with the same reason. Tile
+mutant 8, a pass-through bit inverted in every tile, is caught only by the tile
+bench, as before.
+
+The resolve unit's blanking term for W = 0 stays in the RTL and was not drawn.
+Under 1.1 no valid state has W = 0, so a mutant that drops it is equivalent. We
+removed the term by hand in a copy of the patched RTL, and all 12 top runs and
+the four tile runs passed.
+
 Not run
 -------
 
 - The other eleven runs and the tile bench in the four-state simulator.
 - Seeds other than those of the sign-off configurations.
-- The bench through the sign-off configurations of the ECO (bench, coverage and
-  mutants), and any netlist of the ECO.
+- Gate-level runs of the bench on any netlist of the ECO.

@@ -139,18 +139,27 @@
          self.assertEqual(model.resolve(None), 0)
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -41,8 +41,8 @@
+@@ -41,12 +41,13 @@
  mix of weights and colors. A tile that acts on its own while idle, for example
  by repeating its last word, shows in this bin.
  
 -Vector runs also read the cases in ``tests/cases/`` that the reference model
 -generates. Each beat of the design is compared with ``NAME.out.hex`` and with the
+-bench reference, and each finished bin of the bench reference is compared with
+-``NAME.out.hex`` on its own. A disagreement between model and bench is reported
+-as a reference disagreement, whatever the design does. ``NAME.bins.hex`` is
+-compared with the bench's count of kept splats.
 +Vector runs also read the cases that the reference model generates, from
-+``tests/cases/`` or the folder that ``+cases`` names. Each beat of the design is compared with ``NAME.out.hex`` and with the
- bench reference, and each finished bin of the bench reference is compared with
- ``NAME.out.hex`` on its own. A disagreement between model and bench is reported
- as a reference disagreement, whatever the design does. ``NAME.bins.hex`` is
-@@ -60,8 +60,8 @@
++``tests/cases/`` or the folder that ``+cases`` names. Each beat of the design is
++compared with ``NAME.out.hex`` and with the bench reference, and each finished
++bin of the bench reference is compared with ``NAME.out.hex`` on its own. A
++disagreement between model and bench is reported as a reference disagreement,
++whatever the design does. ``NAME.bins.hex`` is compared with the bench's count
++of kept splats.
+ 
+ Running
+ -------
+@@ -60,8 +61,13 @@
      build/bench/obj/ptr_top_tb +test=workload +period_ns=1
  
  The four-state simulator takes the same file list, top and plusargs. Its command
@@ -158,10 +167,15 @@
 -top of the repository, because the vector files are read from ``tests/cases/``.
 +line is given with the other tool commands in ``tools/``. Runs start in the top
 +of the repository, and the vector folder is relative to it.
++
++The copy that the ECO patch of release 1.1 makes keeps these file lists, which
++name the released sources. Its own sources are listed in
++``designs/ptr_top_eco1.json``, and its runs take
++``+cases=build/eco1/src/tests/cases/``.
  
  =================  ==========================================================
  plusarg            meaning
-@@ -70,6 +70,7 @@
+@@ -70,6 +76,7 @@
  ``+seed=N``        seed of the bench's own traffic (default 1)
  ``+period_ns=P``   core clock period in ns (default 1)
  ``+trace``         prints headers, ring words and hold events
@@ -169,7 +183,7 @@
  =================  ==========================================================
  
  A run ends with ``BENCH PASS`` or ``BENCH FAIL``. The first 40 errors are
-@@ -91,14 +92,15 @@
+@@ -91,14 +98,15 @@
  backpressure      Random small, large and overflowing bins with gaps on ``splat_tvalid`` and
                    random ``pixel_tready``, then short bins through stalls of 20, 60 and 300
                    cycles.
@@ -191,7 +205,7 @@
  sparse            Sparse vectors, then a core reset after a bin has left, with a bin in the
                    pixel state and with a bin waiting in the snapshot banks. The bin after each
                    reset must match a fresh state.
-@@ -123,6 +125,36 @@
+@@ -123,6 +131,36 @@
                    the input of exactly 4 cycles before.
  ================  ===========================================================================
  
@@ -227,6 +241,26 @@
 +
  Checks in every run
  -------------------
+ 
+@@ -222,6 +260,19 @@
+ top bench alone: 28 of 30 and 19 of 20 (release-01), with tile survivor 8 above
+ in addition to 4 and 102.
+ 
++Release 1.1 draws the same mutants at both levels, except that tile mutant 0
++now lies on the changed select register of the evaluator and is caught by the
++cull run. The top caught 27 of 30 and 18 of 20 and the tile 29 of 30 and 19 of
++20, with the same survivors as above (``--only lock,design,bench,coverage,mutants``
++on the ECO's sign-off configurations).
++
++The resolve unit keeps its blanking term for W = 0 (``stage3_weight == '0`` in
++``blank``), because removing it would be a second change. Under 1.1 no valid
++state has W = 0: an entry becomes valid only through a reset with ``w >= 1``,
++and an accumulation adds ``w >= 1``. A mutant that drops the term is therefore
++equivalent. It is not in the current draw. With the term removed by hand, every
++run of both benches passed.
++
+ Special cases
+ -------------
  
 --- a/tb/ptr_tb_pkg.sv
 +++ b/tb/ptr_tb_pkg.sv
