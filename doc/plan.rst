@@ -306,3 +306,31 @@ The RTL is frozen at commit 5f43621, the state that the tile's whole sign-off
 run and the top's routed layout were built from, with line and branch coverage
 of 100% at both levels. A later RTL change needs a reason from a report, a
 review or a failing test.
+
+ECO 1 (release 1.1)
+-------------------
+
+After release 1.0 the update rule changed: a covered pixel with ``w = 0`` leaves
+its state unchanged. We made the change as an ECO, so 1.0 stays buildable and
+signed off as it is.
+
+- The RTL, model, vectors and testbench of 1.0 are not edited. ``eco/eco1/``
+  holds two patches, one for the RTL and one for the model, vectors and bench,
+  and make applies both to a copy in ``build/eco1/src``.
+- The change sits at its cause, outside the one-cycle pixel-state loop. Stage 3
+  of each evaluator loads its select register with ``stage2_select`` only when
+  ``stage2_weight`` is not zero, and the slot's valid bit is left as it is, so
+  the issue order and the pipeline occupancy do not change. A gate on the
+  register file's write enable would have sat after the depth compare in the
+  loop.
+- The patched RTL is synthesized with the release's script, and the registers
+  whose next state changes are found by comparing the two netlists. Only their
+  new fan-in, less what the layout already holds, goes into the released routed
+  tile: placed in free sites with every cell fixed, the touched nets routed
+  again, then filled.
+- The tile keeps its pins and outline, so the top is not laid out again. Its
+  netlist and layout stay as released, and its GDS and Liberty views are made
+  again around the ECO tile.
+- Each level has its own sign-off configuration with the same locked limits,
+  a ``[frozen]`` table that starts from the released DEF, and goals for the
+  cells that the ECO may add, remove, move or resize.
