@@ -140,3 +140,21 @@ What was not checked here
   points on random cycles).
 - The whole sign-off of both ECO configurations, with its figures, is in the
   run record of the clean rebuild.
+
+Recording the figures (record-02)
+---------------------------------
+
+``make record-eco1 THREADS=8`` wrote the first ECO rows of runs/signoff.csv in
+the working build. Its tile run failed DRC and LVS with ``there is no file
+build/eco1/ptr_tile/6_final.gds``: a second make of the ECO, started with
+``THREADS=4``, had found new input hashes (the thread count is part of each
+stage's settings) and rebuilt the tile's final stage during the run. The
+rebuilt files came out equal to the ones the run had read (all 33 input
+hashes of its report matched afterwards). The top's run then read no passing
+tile run and counted no tile power (51.3 mW for the block, and ``levels``
+failed).
+
+We ran the tile again alone (SIGNOFF PASS, 28 passed, the same 17 figures)
+and renewed the top's power with ``--record --only power,ir,levels``, which
+gave 251.06 mW and passed ``levels``. Since then every ECO target runs with
+the same ``THREADS=8``.

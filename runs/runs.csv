@@ -72,3 +72,7 @@ signoff-03 top,ptr_top,make signoff in a clean clone with the locked limits (SIG
 flat-06,ptr_top,flat timing across the hierarchy (SS setup; FF hold),36.2,0.0,9.0,,,,,,772f51f,signoff-03.rst
 release-01 tile,ptr_tile,signoff run --release on the signoff-03 databases (SIGNOFF PASS),45.3,0.0,9.0,0,0,5053.5,24.4,5.6,772f51f,release-01.rst
 release-01 top,ptr_top,signoff run --release on the signoff-03 databases (SIGNOFF PASS),37.1,0.0,17.9,2,0,5215.1,,,772f51f,release-01.rst
+eco1-bench-01,ptr_top,zero-weight bins on the 1.0 RTL (saturation FAIL 96 errors) and the patched RTL (PASS),,,,,,,,,dc30bec,eco1-bench-01.rst
+eco1-tile-01,ptr_tile,ECO on the released routed tile (9 cells added; 0 moved; 39 nets routed again; flow STA without OCV),36.5,0.0,8.1,0,0,5054.4,24.4,5.6,d180a68,eco1-tile-01.rst
+record-02 tile,ptr_tile_eco1,make record-eco1 in the working build (SIGNOFF PASS on the second tile run),40.7,0.0,9.0,0,0,5054.4,24.4,5.6,d180a68,eco1-tile-01.rst
+record-02 top,ptr_top_eco1,make record-eco1 in the working build (power and IR renewed after the tile's run),37.1,0.0,17.9,2,0,5215.1,,,d180a68,eco1-tile-01.rst
