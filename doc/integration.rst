@@ -319,6 +319,10 @@ For the integrator:
 ========================================  ===========================================  ===========================
 
 ``make signoff`` collects the 1.1 folder into ``build/handoff-eco1/`` and
-checks it with ``make check-handoff`` as it does the 1.0 folder. The figures of
+checks it with ``make check-handoff`` as it does the 1.0 folder. In signoff-04
+(commit d180a68) the 1.1 views met every port budget with the slacks of 1.0 to
+within 0.1 ps, for example +251.8 ps setup on the splat stream at SS and
++278.3 ps on the pixel stream, and the top kept its setup of +37.1 ps and hold
+of +17.9 ps. The block's power on the workload is 251.06 mW against 251.03 mW. The figures of
 release 1.1 are in the README's targets table beside those of 1.0, with their
 runs.

@@ -76,3 +76,8 @@ eco1-bench-01,ptr_top,zero-weight bins on the 1.0 RTL (saturation FAIL 96 errors
 eco1-tile-01,ptr_tile,ECO on the released routed tile (9 cells added; 0 moved; 39 nets routed again; flow STA without OCV),36.5,0.0,8.1,0,0,5054.4,24.4,5.6,d180a68,eco1-tile-01.rst
 record-02 tile,ptr_tile_eco1,make record-eco1 in the working build (SIGNOFF PASS on the second tile run),40.7,0.0,9.0,0,0,5054.4,24.4,5.6,d180a68,eco1-tile-01.rst
 record-02 top,ptr_top_eco1,make record-eco1 in the working build (power and IR renewed after the tile's run),37.1,0.0,17.9,2,0,5215.1,,,d180a68,eco1-tile-01.rst
+signoff-04 tile,ptr_tile,make signoff in a clean clone with the locked limits (SIGNOFF PASS; lock goals record judged),45.3,0.0,9.0,0,0,5053.5,24.4,5.6,d180a68,signoff-04.rst
+signoff-04 top,ptr_top,make signoff in a clean clone with the locked limits (SIGNOFF PASS; lock goals record judged),37.1,0.0,17.9,2,0,5215.1,,,d180a68,signoff-04.rst
+signoff-04 tile eco1,ptr_tile_eco1,make signoff in a clean clone (SIGNOFF PASS; lock goals frozen record judged),40.7,0.0,9.0,0,0,5054.4,24.4,5.6,d180a68,signoff-04.rst
+signoff-04 top eco1,ptr_top_eco1,make signoff in a clean clone (SIGNOFF PASS; lock goals frozen levels record judged),37.1,0.0,17.9,2,0,5215.1,,,d180a68,signoff-04.rst
+flat-07,ptr_top_eco1,flat timing across the hierarchy on the ECO layouts (SS setup; FF hold),36.2,0.0,9.0,,,,,,d180a68,signoff-04.rst
