@@ -109,14 +109,17 @@ every file and what changed in 1.1.
 - Rebuild 1.0 and 1.1: `make signoff THREADS=8` from a clean checkout builds
   both levels of 1.0 to GDS, signs them off, runs the own checks and the
   hand-off check, and then does the same for the ECO. On this machine (15
-  cores, 48 GB) it took 1 h 24 min 44 s, with at most 12.2 GB in one process (signoff-04). `make record` writes new sign-off
-  figures for all four configurations after a change that moves them.
+  cores, 48 GB) it took 1 h 24 min 44 s, with at most 12.2 GB in one
+  process (signoff-04). `make record` writes new sign-off figures for all
+  four configurations after a change that moves them.
 - Rebuild 1.0 alone: `make final-tile views-tile final-top views-top`, then
   `signoff run signoff/ptr_tile.toml` and `signoff run signoff/ptr_top.toml`
   (or the same on a checkout of 772f51f).
 - Rebuild 1.1 from 1.0's databases: `make signoff-eco1 THREADS=8`, which makes
   the patched copy, the ECO tile, the top's GDS and views, both ECO sign-offs,
-  the own checks and the 1.1 hand-off.
+  the own checks and the 1.1 hand-off. The thread count is part of every
+  stage's settings, so run all ECO targets with the same `THREADS`, or a
+  stage is made again under a run that reads it.
 
 ## Layout of the repository
 
