@@ -81,3 +81,5 @@ signoff-04 top,ptr_top,make signoff in a clean clone with the locked limits (SIG
 signoff-04 tile eco1,ptr_tile_eco1,make signoff in a clean clone (SIGNOFF PASS; lock goals frozen record judged),40.7,0.0,9.0,0,0,5054.4,24.4,5.6,d180a68,signoff-04.rst
 signoff-04 top eco1,ptr_top_eco1,make signoff in a clean clone (SIGNOFF PASS; lock goals frozen levels record judged),37.1,0.0,17.9,2,0,5215.1,,,d180a68,signoff-04.rst
 flat-07,ptr_top_eco1,flat timing across the hierarchy on the ECO layouts (SS setup; FF hold),36.2,0.0,9.0,,,,,,d180a68,signoff-04.rst
+release-02 tile eco1,ptr_tile_eco1,signoff run --release on the signoff-04 databases (SIGNOFF PASS),40.7,0.0,9.0,0,0,5054.4,24.4,5.6,d180a68,release-02.rst
+release-02 top eco1,ptr_top_eco1,signoff run --release on the signoff-04 databases (SIGNOFF PASS),37.1,0.0,17.9,2,0,5215.1,,,d180a68,release-02.rst
