@@ -245,35 +245,24 @@ include scripts/checks.mk
 
 include flow/handoff.mk
 
-include flow/eco/eco1.mk
-
 # REFERENCE MODEL
 check-model:
 	python3 -m unittest discover -s model
 	python3 model/gen_cases.py --check
 
-# The patched model and vectors of release 1.1, in their copy.
-check-model-eco1: eco1-source
-	cd $(ECO1_SOURCE) && python3 -m unittest discover -s model && python3 model/gen_cases.py --check
-
 # FUNCTION
 # The testbench on the RTL, its coverage and its mutants, at each level.
 SIGNOFF_CI = build/signoff-ci
-.PHONY: function-tile function-top function-eco1-tile function-eco1-top
+.PHONY: function-tile function-top
 function-tile:
 	signoff run signoff/ptr_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ptr_tile
 function-top:
 	signoff run signoff/ptr_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ptr_top
-function-eco1-tile: eco1-source
-	signoff run signoff/ptr_tile_eco1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ptr_tile_eco1
-function-eco1-top: eco1-source
-	signoff run signoff/ptr_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ptr_top_eco1
 
 # SIGN-OFF
-# Release 1.0: every level to GDS and its hand-off views, the sign-off command at each level in turn, the
-# project's own checks, and the hand-off folder with the integrator's check of it. Then release 1.1: the ECO
-# on the released databases, its sign-off at both levels and the own checks on its layouts. Every step
-# runs, and the target fails if any of them failed. The run's figures are judged against runs/signoff.csv.
+# Every level to GDS and its hand-off views, the sign-off command at each level in turn, the project's own
+# checks, and the hand-off folder with the integrator's check of it. Every step runs, and the target fails
+# if any of them failed. The run's figures are judged against runs/signoff.csv.
 .PHONY: signoff record
 signoff: final-tile views-tile final-top views-top
 	status=0; \
@@ -281,7 +270,6 @@ signoff: final-tile views-tile final-top views-top
 	signoff run signoff/ptr_top.toml || status=1; \
 	$(MAKE) checks THREADS=$(THREADS) || status=1; \
 	$(MAKE) handoff-files check-handoff THREADS=$(THREADS) || status=1; \
-	$(MAKE) signoff-eco1 THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # After a change that moves the figures: the same sign-off runs, which then write their figures into
@@ -290,12 +278,11 @@ record: final-tile views-tile final-top views-top
 	status=0; \
 	signoff run signoff/ptr_tile.toml --record || status=1; \
 	signoff run signoff/ptr_top.toml --record || status=1; \
-	$(MAKE) record-eco1 THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-.PHONY: check-model check-model-eco1 ci
-ci: check-model check-model-eco1 function-top function-tile function-eco1-top function-eco1-tile place-tile check-placed-tile \
+.PHONY: check-model ci
+ci: check-model function-top function-tile place-tile check-placed-tile \
 	check-tile eq-tile early-tile early-top-synth
 
 # TESTBENCH IN THE SIMULATOR

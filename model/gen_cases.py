@@ -42,6 +42,22 @@ def at_pixel(bin_x, bin_y, px, py, **fields):
     return Splat(cx=origin(bin_x) + 16 * px, cy=origin(bin_y) + 16 * py, **fields)
 
 
+def whole(bin_x, bin_y, depth, **fields):
+    # A zero conic gives q = 0, so k = 0 at every pixel.
+    return at_pixel(bin_x, bin_y, 0, 0, depth=depth, **fields)
+
+
+def rim(bin_x, bin_y, px, py, depth, **fields):
+    # The four pixels beside the center lie at q = 4095, which is k = 15.
+    return at_pixel(bin_x, bin_y, px, py, depth=depth, a=4095, c=4095, **fields)
+
+
+def between(bin_x, bin_y, px, py, depth, **fields):
+    # Half a pixel right of (px, py): that pixel and the next one at q = 1024, nothing else
+    splat = at_pixel(bin_x, bin_y, px, py, depth=depth, a=4095, c=4095, **fields)
+    return splat._replace(cx=splat.cx + 8)
+
+
 def covers_bin(splat, bin_x, bin_y):
     # The covered region of a positive-definite conic is convex, so the four corner pixels suffice.
     probe = PtrModel()
@@ -164,6 +180,35 @@ def saturation():
     # Two splats of weight 16 on one pixel make W = 32, so an odd sum is a division tie.
     case.add(54, 60, [Splat(cx=origin(54) + 120, cy=origin(60) + 120, depth=7000, a=40, c=40, r=1, g=0, bl=254),
                       Splat(cx=origin(54) + 120, cy=origin(60) + 120, depth=7001, a=40, c=40, r=2, g=5, bl=255)])
+
+    # A zero-weight hit shows at the pins only through a later splat more than DW from its depth, because a
+    # valid state with W = 0 and an invalid state both resolve to 0x00000000.
+
+    # zero-weight rim in front of the window
+    case.add(55, 60, [whole(55, 60, 5000, r=200, g=60, bl=20),
+                      rim(55, 60, 5, 5, 4000, r=10, g=250, bl=10),
+                      whole(55, 60, 5020, r=40, g=180, bl=90)])
+
+    # zero-weight rim on invalid states
+    case.add(56, 60, [rim(56, 60, 10, 9, 3000, r=250, g=250, bl=250),
+                      whole(56, 60, 3500, r=30, g=90, bl=150)])
+
+    # zero-weight rim inside the window, then a splat inside the first one's window only
+    case.add(57, 60, [whole(57, 60, 5000, r=200, g=60, bl=20),
+                      rim(57, 60, 2, 13, 4950, r=10, g=250, bl=10),
+                      whole(57, 60, 5080, r=40, g=180, bl=90)])
+
+    # Rows 4 and 6 at k = 15, so tiles 4 to 7 issue three zero weights in their first and fourth cycles.
+    case.add(58, 60, [at_pixel(58, 60, 7, 5, depth=2000, c=4095, r=250, g=250, bl=250),
+                      whole(58, 60, 2500, r=120, g=30, bl=200)])
+
+    # Pixel (7, 11) is the last of tile 9 and the only one there that the first four splats cover, so the tile
+    # takes one cycle for each and the pixel sees weights 0, 160, 0 and 160 in consecutive cycles.
+    case.add(59, 60, [rim(59, 60, 8, 11, 4000, r=250, g=250, bl=250),
+                      between(59, 60, 7, 11, 5000, r=220, g=20, bl=20),
+                      rim(59, 60, 8, 11, 4950, r=250, g=250, bl=250),
+                      between(59, 60, 7, 11, 5080, r=20, g=20, bl=220),
+                      whole(59, 60, 5090, r=20, g=200, bl=20)])
     return case
 
 

@@ -107,9 +107,9 @@ BRANCHES = (
     + ("uncovered", "q below 0")
     + tuple(f"index {k}" for k in range(16))
     + ("depth below 0", "depth above 65535", "color tie")
-    + ("reset invalid", "reset nearer", "reject", "accumulate", "accumulate nearer")
+    + ("zero weight unchanged", "reset invalid", "reset nearer", "reject", "accumulate", "accumulate nearer")
     + ("weight saturated", "red saturated", "green saturated", "blue saturated")
-    + ("empty pixel", "weight zero", "alpha tie", "alpha clamped", "division tie", "channel clamped")
+    + ("empty pixel", "alpha tie", "alpha clamped", "division tie", "channel clamped")
 )
 
 
@@ -314,6 +314,10 @@ class PtrModel:
 
     # PIXEL STATE
     def update(self, state, z, w, colors, window):
+        # A zero weight changes nothing, so an invalid state stays invalid and zf stays put.
+        if w == 0:
+            self.events["zero weight unchanged"] += 1
+            return state
         if state is None:
             self.events["reset invalid"] += 1
             return PixelState(z, w, *colors)
@@ -355,8 +359,8 @@ class PtrModel:
             self.events["empty pixel"] += 1
             return 0
         alpha = self._saturate(self._round(state.w, 4, "alpha"), 255, "alpha clamped")
+        # No update gives a valid state W = 0, but the resolve unit still blanks it, and so does the model.
         if state.w == 0:
-            self.events["weight zero"] += 1
             red = green = blue = 0
         else:
             red, green, blue = (self._saturate(self._divide(total, state.w), 255, "channel clamped")

@@ -87,6 +87,25 @@ class PixelStateTest(unittest.TestCase):
         self.assertEqual(model.update(state, 1001, 5, colors, 0), state)
         self.assertEqual(model.update(state, 999, 5, colors, 0), PixelState(999, 5, 1, 2, 3))
 
+    def test_zero_weight_unchanged(self):
+        # zf = 5000 and DW = 100: in front, inside and behind the window
+        model = PtrModel()
+        state = PixelState(5000, 100, 10, 20, 30)
+        for z in (4000, 4899, 4950, 5100, 5101):
+            self.assertEqual(model.update(state, z, 0, (0, 0, 0), 100), state, z)
+        self.assertIsNone(model.update(None, 4000, 0, (0, 0, 0), 100))
+        self.assertEqual(model.events["zero weight unchanged"], 6)
+
+        # zf stays at 5000, so a splat at 5080 still accumulates
+        state = model.update(state, 4950, 0, (0, 0, 0), 100)
+        self.assertEqual(model.update(state, 5080, 5, (1, 2, 3), 100), PixelState(5000, 105, 11, 22, 33))
+
+        # A curve of zeros leaves the whole bin invalid.
+        model.ring(ring_word(NODE_ALL_TILES, 0, 0))
+        states = model.blend([model.setup(Splat(cx=8, cy=8, r=255, g=255, bl=255), 0, 0)])
+        self.assertIsNone(states[0])
+        self.assertEqual(model.resolve(states[0]), 0)
+
     def test_window_without_overflow(self):
         model = PtrModel()
         self.assertEqual(model.update(PixelState(65500, 1, 0, 0, 0), 65535, 1, (0, 0, 0), 100).w, 2)
@@ -121,14 +140,6 @@ class ResolveTest(unittest.TestCase):
         self.assertEqual(model.resolve(PixelState(0, 4088, 0, 0, 0)), 0xFF000000)
         self.assertEqual(model.events["alpha clamped"], 1)
         self.assertEqual(model.resolve(PixelState(0, 4095, 65535, 65535, 65535)), 0xFFFFFFFF)
-
-    def test_weight_zero(self):
-        model = PtrModel()
-        self.assertEqual(model.resolve(PixelState(100, 0, 0, 0, 0)), 0)
-        model.ring(ring_word(NODE_ALL_TILES, 0, 0))
-        states = model.blend([model.setup(Splat(cx=8, cy=8, r=255, g=255, bl=255), 0, 0)])
-        self.assertEqual(states[0], PixelState(0, 0, 0, 0, 0))
-        self.assertEqual(model.resolve(states[0]), 0)
 
     def test_invalid_pixel(self):
         model = PtrModel()

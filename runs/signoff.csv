@@ -16,23 +16,6 @@ ptr_tile,setup_slack_ns,0.045323
 ptr_tile,synth_cells,28731
 ptr_tile,timed_endpoints,25788
 ptr_tile,wire_length_um,197448
-ptr_tile_eco1,bench_bin_overhead_cycles,32
-ptr_tile_eco1,bench_bus_latency_cycles,4
-ptr_tile_eco1,bench_bus_latency_spread_cycles,0
-ptr_tile_eco1,bench_empty_bin_interval_cycles,32
-ptr_tile_eco1,cell_area_um2,5054.39
-ptr_tile_eco1,core_area_um2,8230.12
-ptr_tile_eco1,die_area_um2,8626.69
-ptr_tile_eco1,excepted_endpoints,1472
-ptr_tile_eco1,exceptions,6
-ptr_tile_eco1,hold_slack_ns,0.00896
-ptr_tile_eco1,max_delays_ns,11
-ptr_tile_eco1,period_ns,1
-ptr_tile_eco1,power_mw,12.4846
-ptr_tile_eco1,setup_slack_ns,0.04074
-ptr_tile_eco1,synth_cells,28943
-ptr_tile_eco1,timed_endpoints,25788
-ptr_tile_eco1,wire_length_um,197768
 ptr_top,bench_bin_overhead_cycles,32
 ptr_top,bench_bus_latency_cycles,4
 ptr_top,bench_bus_latency_spread_cycles,0
@@ -50,20 +33,3 @@ ptr_top,setup_slack_ns,0.037124
 ptr_top,synth_cells,20253
 ptr_top,timed_endpoints,34482
 ptr_top,wire_length_um,875728
-ptr_top_eco1,bench_bin_overhead_cycles,32
-ptr_top_eco1,bench_bus_latency_cycles,4
-ptr_top_eco1,bench_bus_latency_spread_cycles,0
-ptr_top_eco1,bench_empty_bin_interval_cycles,32
-ptr_top_eco1,cell_area_um2,5215.13
-ptr_top_eco1,core_area_um2,201029
-ptr_top_eco1,die_area_um2,203100
-ptr_top_eco1,excepted_endpoints,80
-ptr_top_eco1,exceptions,10
-ptr_top_eco1,hold_slack_ns,0.017917
-ptr_top_eco1,max_delays_ns,11
-ptr_top_eco1,period_ns,1
-ptr_top_eco1,power_mw,251.058
-ptr_top_eco1,setup_slack_ns,0.037124
-ptr_top_eco1,synth_cells,20253
-ptr_top_eco1,timed_endpoints,34482
-ptr_top_eco1,wire_length_um,875728

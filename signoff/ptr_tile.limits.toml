@@ -32,3 +32,8 @@ uncertainty_ns = [0.008, 0.030]
 figure = "die_area_um2"
 min = 8540
 max = 8720
+
+# Release 2.0: power on the sustained workload, 24% under release 1.1's 12.49 mW.
+[[goal]]
+figure = "power_mw"
+max = 9.5

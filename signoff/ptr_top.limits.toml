@@ -82,3 +82,8 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 205000
+
+# Release 2.0: power of the block on the sustained workload, 18% under release 1.1's 251.06 mW.
+[[goal]]
+figure = "power_mw"
+max = 205.0

@@ -304,6 +304,11 @@ package ptr_tb_pkg;
           k = (q < 0) ? 0 : int'(q >>> 8);
           tile = 4 * (py / 4) + px / 4;
           weight = int'(settings.curve[tile][k]);
+
+          // A zero weight leaves the state as it is, even an invalid one. As an empty first branch of the
+          // chain below, this test was dropped in some of the sign-off's Verilator builds.
+          if (weight == 0) continue;
+
           z_full = z0 + px * dzdx + py * dzdy;
           z = (z_full < 0) ? 0 : (z_full > 65535) ? 65535 : int'(z_full);
           weighted_red = (weight * red + 8) >> 4;

@@ -127,6 +127,7 @@ module ptr_top_tb;
   // VECTORS
   bit                     vector_mode = 1'b0;
   string                  vector_name = "";
+  string                  vector_folder = "tests/cases/";
   logic [SPLAT_WIDTH:0]   vector_in [VECTOR_IN_LINES];
   logic [PIXEL_WIDTH-1:0] vector_out [VECTOR_OUT_LINES];
   logic [RING_WIDTH-1:0]  vector_cfg [VECTOR_CFG_LINES];
@@ -774,7 +775,7 @@ module ptr_top_tb;
     string suffixes [5] = '{".count.hex", ".in.hex", ".out.hex", ".cfg.hex", ".bins.hex"};
     ok = 1'b0;
     vector_name = name;
-    base = {"tests/cases/", name};
+    base = {vector_folder, name};
     foreach (suffixes[i]) begin
       if (!file_exists({base, suffixes[i]})) begin
         fail($sformatf("vector file %s%s is missing", base, suffixes[i]));
@@ -1344,7 +1345,7 @@ module ptr_top_tb;
   // its tile's issue order. After eleven of them at CURVE[0] = 255, every color sum lies between 33308 and
   // 40326, and bands over parts of the tiles then issue each pixel behind other numbers of covered pixels.
   // The bins are worked through the bench reference first, to show that every pixel, color and place
-  // modulo E is reached.
+  // modulo E is reached. A hit of weight 0 changes nothing and so reaches no place.
   task automatic test_saturation();
     int whole [9] = '{9, 16, 24, 40, 11, 11, 11, 11, 11};
     int band_count [9] = '{0, 0, 0, 0, 7, 7, 6, 6, 6};
@@ -1357,6 +1358,11 @@ module ptr_top_tb;
     int unsaturated;
 
     test_vectors("saturation");
+
+    // The vectors leave CURVE[15] = 0. The first covered row of a band lies at k = 15, and for some pixels it
+    // is the only hit at evaluator 0, so it needs a weight.
+    ring_write(RING_NODE_ALL_TILES, 15, 1);
+
     high_ranks = '{default: '{default: 0}};
     full_weight = '{default: 0};
     band_first = 0;
@@ -1465,6 +1471,7 @@ module ptr_top_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", vector_folder));
     trace = $test$plusargs("trace");
     stimulus = new(seed);
     bus_rng = new(longint'(seed) + 101);
