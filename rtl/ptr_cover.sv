@@ -3,7 +3,9 @@ module ptr_cover
   import ptr_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   core_clk,   // ungated, for the stage gates
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [1:0]             tile_row,
   input  logic [1:0]             tile_col,
 
@@ -166,8 +168,20 @@ module ptr_cover
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage1_ready && in_valid) begin
+  logic stage1_load;
+  logic stage1_clk;
+
+  assign stage1_load = stage1_ready && in_valid;
+
+  ptr_clock_gate u_stage1_gate (
+    .clk         (core_clk),
+    .enable      (stage1_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    if (stage1_load) begin
       stage1_end <= in_end;
       stage1_q <= origin_q;
       stage1_ux <= origin_ux;
@@ -234,8 +248,20 @@ module ptr_cover
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage2_ready && stage1_valid) begin
+  logic stage2_load;
+  logic stage2_clk;
+
+  assign stage2_load = stage2_ready && stage1_valid;
+
+  ptr_clock_gate u_stage2_gate (
+    .clk         (core_clk),
+    .enable      (stage2_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    if (stage2_load) begin
       stage2_end <= stage1_end;
       stage2_row <= row_term;
       stage2_column <= column_term;

@@ -5,7 +5,9 @@ module ptr_issue
   parameter int EVALUATORS = ptr_pkg::EVALUATORS
 ) (
   input  logic                                 clk,
+  input  logic                                 core_clk,   // ungated, for the splat register gate
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
   // FROM COVER
   input  logic                                 in_valid,
@@ -110,8 +112,20 @@ module ptr_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_ready && in_valid) begin
+  logic splat_load;
+  logic splat_clk;
+
+  assign splat_load = in_ready && in_valid;
+
+  ptr_clock_gate u_splat_gate (
+    .clk         (core_clk),
+    .enable      (splat_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (splat_clk)
+  );
+
+  always_ff @(posedge splat_clk) begin
+    if (splat_load) begin
       is_end <= in_end;
       index <= in_index;
       depth <= in_depth;

@@ -5,7 +5,9 @@ module ptr_pixel_rf
   parameter int EVALUATORS = ptr_pkg::EVALUATORS
 ) (
   input  logic                                clk,
+  input  logic                                core_clk,   // ungated, for the entry gates
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   // UPDATE PORTS
   input  logic [EVALUATORS-1:0][PIXELS-1:0]   update_select,
@@ -113,13 +115,31 @@ module ptr_pixel_rf
 
   // WRITE BACK
   // The ports of one cycle address distinct entries, so an AND-OR merge of the ports is enough.
+  // The entry gate opens on the registered select alone, so no gate sits in the one-cycle loop.
+  // A rejected update still holds the entry through hit.
   for (genvar n = 0; n < PIXELS; n++) begin : g_entry
+    logic                  selected;
+    logic                  entry_clk;
     logic [EVALUATORS-1:0] hit;
     logic [15:0]           write_depth;
     logic [11:0]           write_weight;
     logic [15:0]           write_red;
     logic [15:0]           write_green;
     logic [15:0]           write_blue;
+
+    always_comb begin
+      selected = 1'b0;
+      for (int e = 0; e < EVALUATORS; e++) begin
+        selected = selected | update_select[e][n];
+      end
+    end
+
+    ptr_clock_gate u_entry_gate (
+      .clk         (core_clk),
+      .enable      (selected || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
     always_comb begin
       write_depth = '0;
@@ -145,15 +165,27 @@ module ptr_pixel_rf
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic [15:0] depth;
+    logic [11:0] weight;
+    logic [15:0] red;
+    logic [15:0] green;
+    logic [15:0] blue;
+
+    always_ff @(posedge entry_clk) begin
       if (|hit) begin
-        entry_depth[n] <= write_depth;
-        entry_weight[n] <= write_weight;
-        entry_red[n] <= write_red;
-        entry_green[n] <= write_green;
-        entry_blue[n] <= write_blue;
+        depth <= write_depth;
+        weight <= write_weight;
+        red <= write_red;
+        green <= write_green;
+        blue <= write_blue;
       end
     end
+
+    assign entry_depth[n] = depth;
+    assign entry_weight[n] = weight;
+    assign entry_red[n] = red;
+    assign entry_green[n] = green;
+    assign entry_blue[n] = blue;
   end
 
 endmodule

@@ -3,7 +3,9 @@ module ptr_resolve
   import ptr_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        core_clk,   // ungated, for the bank gates
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // SNAPSHOT
   input  logic                        snapshot,
@@ -51,17 +53,40 @@ module ptr_resolve
   logic [15:0]       bank_blue [BANKS][PIXELS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    always_ff @(posedge clk) begin
-      if (snapshot && write_bank == b[0]) begin
-        bank_valid[b] <= state_valid;
+    logic              load;
+    logic              gated_clk;
+    logic [PIXELS-1:0] valid;
+    logic [11:0]       weight [PIXELS];
+    logic [15:0]       red [PIXELS];
+    logic [15:0]       green [PIXELS];
+    logic [15:0]       blue [PIXELS];
+
+    assign load = snapshot && write_bank == b[0];
+
+    ptr_clock_gate u_bank_gate (
+      .clk         (core_clk),
+      .enable      (load || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (load) begin
+        valid <= state_valid;
         for (int n = 0; n < PIXELS; n++) begin
-          bank_weight[b][n] <= state_weight[n];
-          bank_red[b][n] <= state_red[n];
-          bank_green[b][n] <= state_green[n];
-          bank_blue[b][n] <= state_blue[n];
+          weight[n] <= state_weight[n];
+          red[n] <= state_red[n];
+          green[n] <= state_green[n];
+          blue[n] <= state_blue[n];
         end
       end
     end
+
+    assign bank_valid[b] = valid;
+    assign bank_weight[b] = weight;
+    assign bank_red[b] = red;
+    assign bank_green[b] = green;
+    assign bank_blue[b] = blue;
   end
 
   assign banks_full = {1'b0, bank_full[0]} + {1'b0, bank_full[1]};

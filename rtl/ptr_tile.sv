@@ -96,6 +96,7 @@ module ptr_tile
 
   // TILE CLOCK GATE
   // The enable covers every word and pulse held on the ungated branch, so none reaches a stopped clock.
+  // The units' own bank gates take the ungated clock, because each of their loads keeps this gate open.
   logic tile_clk;
   logic tile_enable;
   logic queue_busy;
@@ -129,7 +130,9 @@ module ptr_tile
 
   ptr_tile_queue u_queue (
     .clk        (tile_clk),
+    .core_clk   (clk),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .push_valid (word_valid),
     .push_end   (word_end),
     .push_data  (word_data),
@@ -158,7 +161,9 @@ module ptr_tile
 
   ptr_cover u_cover (
     .clk         (tile_clk),
+    .core_clk    (clk),
     .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
     .tile_row    (tile_row),
     .tile_col    (tile_col),
     .in_valid    (head_valid),
@@ -198,7 +203,9 @@ module ptr_tile
     .EVALUATORS (EVALUATORS)
   ) u_issue (
     .clk          (tile_clk),
+    .core_clk     (clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .in_valid     (cover_valid),
     .in_end       (cover_end),
     .in_mask      (cover_mask),
@@ -316,7 +323,9 @@ module ptr_tile
     .EVALUATORS (EVALUATORS)
   ) u_pixel_rf (
     .clk                (tile_clk),
+    .core_clk           (clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .update_select      (update_select),
     .update_depth       (update_depth),
     .update_depth_plus  (update_depth_plus),
@@ -336,7 +345,9 @@ module ptr_tile
   // RESOLVE AND DRAIN
   ptr_resolve u_resolve (
     .clk          (tile_clk),
+    .core_clk     (clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .snapshot     (snapshot),
     .state_valid  (state_valid),
     .state_weight (state_weight),

@@ -3,7 +3,9 @@ module ptr_tile_queue
   import ptr_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   core_clk,    // ungated, for the storage and head gates
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // WRITE SIDE
   input  logic                   push_valid,
@@ -54,6 +56,18 @@ module ptr_tile_queue
   end
 
   // HEAD REGISTER
+  logic head_data_load;
+  logic head_clk;
+
+  assign head_data_load = from_storage || (head_load && push_valid);
+
+  ptr_clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (head_data_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
@@ -62,7 +76,7 @@ module ptr_tile_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge head_clk) begin
     if (from_storage) begin
       head_end <= stored_end;
       head_data <= stored_data;
@@ -73,11 +87,32 @@ module ptr_tile_queue
   end
 
   // STORAGE WRITE
-  always_ff @(posedge clk) begin
-    if (to_storage) begin
-      entry_end[write_pointer] <= push_end;
-      entry_data[write_pointer] <= push_data;
+  // Each entry has a gate of its own, opened only in the cycle that writes it.
+  for (genvar i = 0; i < STORAGE_DEPTH; i++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = to_storage && write_pointer == POINTER_WIDTH'(i);
+
+    ptr_clock_gate u_entry_gate (
+      .clk         (core_clk),
+      .enable      (entry_write || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic                   word_end;
+    logic [BCAST_WIDTH-1:0] word_data;
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write) begin
+        word_end <= push_end;
+        word_data <= push_data;
+      end
     end
+
+    assign entry_end[i] = word_end;
+    assign entry_data[i] = word_data;
   end
 
   // POINTERS AND COUNT
