@@ -4,6 +4,7 @@ module ptr_broadcast
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // SETUP WORDS
   input  logic                              word_valid,
@@ -73,6 +74,16 @@ module ptr_broadcast
   // A marker loads the data registers too, with whatever its FIFO entry holds, to keep the FIFO's
   // read pointer off their enables. The tiles ignore the data of a marker.
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    logic                   data_clk;
+    logic [BCAST_WIDTH-1:0] copy_data;
+
+    ptr_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (word_take || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bcast_valid[copy] <= 1'b0;
@@ -81,10 +92,15 @@ module ptr_broadcast
         bcast_valid[copy] <= word_take;
         bcast_end[copy] <= word_take & word_end;
       end
+    end
+
+    always_ff @(posedge data_clk) begin
       if (word_take) begin
-        bcast_data[copy] <= word_data;
+        copy_data <= word_data;
       end
     end
+
+    assign bcast_data[copy] = copy_data;
   end
 
   // DRAIN START

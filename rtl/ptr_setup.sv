@@ -4,6 +4,7 @@ module ptr_setup
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // BIN DESCRIPTORS
   input  logic [1:0]                   bin_valid,
@@ -67,10 +68,18 @@ module ptr_setup
 
   // STAGE 0: READ REQUEST
   // The request is registered so that the write arbitration in the input sees it straight from a flop.
+  logic       s0_clk;
   logic       s0_valid;
   logic       s0_end;
   logic [7:0] s0_x;
   logic [7:0] s0_y;
+
+  ptr_clock_gate u_s0_gate (
+    .clk         (clk),
+    .enable      (issue_read || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (s0_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,6 +88,9 @@ module ptr_setup
       s0_valid <= issue;
     end
     s0_end <= issue_end;
+  end
+
+  always_ff @(posedge s0_clk) begin
     if (issue_read) begin
       read_bank <= slot;
       read_address <= index[7:0];
@@ -109,11 +121,19 @@ module ptr_setup
   end
 
   // STAGE 2: SPLAT
+  logic                   s2_clk;
   logic                   s2_valid;
   logic                   s2_end;
   logic [7:0]             s2_x;
   logic [7:0]             s2_y;
   logic [SPLAT_WIDTH-1:0] s2_splat;
+
+  ptr_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      ((s1_valid && !s1_end) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,6 +142,9 @@ module ptr_setup
       s2_valid <= s1_valid;
     end
     s2_end <= s1_end;
+  end
+
+  always_ff @(posedge s2_clk) begin
     if (s1_valid & ~s1_end) begin
       s2_x <= s1_x;
       s2_y <= s1_y;
@@ -133,6 +156,7 @@ module ptr_setup
   logic signed [17:0] dx_full;
   logic signed [17:0] dy_full;
   logic               cull;
+  logic               s3_clk;
   logic               s3_valid;
   logic               s3_end;
   logic signed [10:0] s3_dx;
@@ -152,6 +176,15 @@ module ptr_setup
               | ~((dy_full[17:10] == 8'h00) | (dy_full[17:10] == 8'hff));
   assign cull_release = s2_valid & ~s2_end & cull;
 
+  // The cull term is left out of the gate's enable to keep the offset subtractors off its setup
+  // path. A culled splat opens the gate for a cycle and loads nothing.
+  ptr_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      ((s2_valid && !s2_end) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
@@ -159,6 +192,9 @@ module ptr_setup
       s3_valid <= s2_valid & (s2_end | ~cull);
     end
     s3_end <= s2_end;
+  end
+
+  always_ff @(posedge s3_clk) begin
     if (s2_valid & ~s2_end & ~cull) begin
       s3_dx <= dx_full[10:0];
       s3_dy <= dy_full[10:0];
@@ -173,6 +209,7 @@ module ptr_setup
   end
 
   // STAGE 4: SLOPE AND DEPTH PRODUCTS
+  logic               s4_clk;
   logic               s4_valid;
   logic               s4_end;
   logic signed [10:0] s4_dx;
@@ -191,6 +228,13 @@ module ptr_setup
   logic [11:0]        s4_c;
   logic [23:0]        s4_color;
 
+  ptr_clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      ((s3_valid && !s3_end) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
@@ -198,6 +242,9 @@ module ptr_setup
       s4_valid <= s3_valid;
     end
     s4_end <= s3_end;
+  end
+
+  always_ff @(posedge s4_clk) begin
     if (s3_valid & ~s3_end) begin
       s4_dx <= s3_dx;
       s4_dy <= s3_dy;
@@ -218,6 +265,7 @@ module ptr_setup
   end
 
   // STAGE 5: SLOPE SUMS AND DEPTH
+  logic               s5_clk;
   logic               s5_valid;
   logic               s5_end;
   logic signed [10:0] s5_dx;
@@ -232,7 +280,13 @@ module ptr_setup
   logic signed [9:0]  s5_dzdy;
   logic [23:0]        s5_color;
 
-  // The depth is folded in before the shift, since 16 * DEPTH leaves the low four bits alone.
+  ptr_clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      ((s4_valid && !s4_end) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s5_valid <= 1'b0;
@@ -240,6 +294,10 @@ module ptr_setup
       s5_valid <= s4_valid;
     end
     s5_end <= s4_end;
+  end
+
+  // The depth is folded in before the shift, since 16 * DEPTH leaves the low four bits alone.
+  always_ff @(posedge s5_clk) begin
     if (s4_valid & ~s4_end) begin
       s5_dx <= s4_dx;
       s5_dy <= s4_dy;
@@ -257,6 +315,7 @@ module ptr_setup
 
   // STAGE 6: ELLIPSE PRODUCTS AND SLOPES
   // A*DX0*DX0 + 2*B*DX0*DY0 + C*DY0*DY0 is DX0 * sx + DY0 * sy, which reuses the slope sums.
+  logic               s6_clk;
   logic               s6_valid;
   logic               s6_end;
   logic signed [34:0] s6_qx;                            // DX0 * sx
@@ -271,7 +330,13 @@ module ptr_setup
   logic signed [9:0]  s6_dzdy;
   logic [23:0]        s6_color;
 
-  // (2 * s + 8) >> 4 equals (s + 4) >> 3.
+  ptr_clock_gate u_s6_gate (
+    .clk         (clk),
+    .enable      ((s5_valid && !s5_end) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (s6_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s6_valid <= 1'b0;
@@ -279,6 +344,10 @@ module ptr_setup
       s6_valid <= s5_valid;
     end
     s6_end <= s5_end;
+  end
+
+  // (2 * s + 8) >> 4 equals (s + 4) >> 3.
+  always_ff @(posedge s6_clk) begin
     if (s5_valid & ~s5_end) begin
       s6_qx <= 35'(s5_dx * s5_sx);
       s6_qy <= 35'(s5_dy * s5_sy);
@@ -337,9 +406,30 @@ module ptr_setup
     if (s6_valid) begin
       fifo_end[write_pointer] <= s6_end;
     end
-    if (s6_valid & ~s6_end) begin
-      fifo_data[write_pointer] <= word;
+  end
+
+  // Entry data, one gate each
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
+    logic                   entry_write;
+    logic                   entry_clk;
+    logic [BCAST_WIDTH-1:0] entry_data;
+
+    assign entry_write = s6_valid & ~s6_end & (write_pointer == 3'(entry));
+
+    ptr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write) begin
+        entry_data <= word;
+      end
     end
+
+    assign fifo_data[entry] = entry_data;
   end
 
   assign word_valid = fifo_count != '0;

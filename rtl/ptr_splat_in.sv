@@ -4,6 +4,7 @@ module ptr_splat_in
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // SPLAT STREAM
   input  logic [SPLAT_WIDTH-1:0]       splat_tdata,
@@ -74,15 +75,43 @@ module ptr_splat_in
     end
   end
 
+  // BEAT AND SKID GATES
+  logic beat_clk;
+  logic skid_clk;
+
+  ptr_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  ptr_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!skid_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
   // The data registers load without looking at splat_tvalid, to keep the pin off their enables.
   always_ff @(posedge clk) begin
     if (beat_load) begin
-      beat_data <= skid_valid ? skid_data : splat_tdata;
       beat_last <= skid_valid ? skid_last : splat_tlast;
     end
     if (!skid_valid) begin
-      skid_data <= splat_tdata;
       skid_last <= splat_tlast;
+    end
+  end
+
+  always_ff @(posedge beat_clk) begin
+    if (beat_load) begin
+      beat_data <= skid_valid ? skid_data : splat_tdata;
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    if (!skid_valid) begin
+      skid_data <= splat_tdata;
     end
   end
 

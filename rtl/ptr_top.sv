@@ -83,6 +83,7 @@ module ptr_top
   ptr_splat_in u_splat_in (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .splat_tdata  (splat_tdata),
     .splat_tvalid (splat_tvalid),
     .splat_tlast  (splat_tlast),
@@ -113,6 +114,7 @@ module ptr_top
   ptr_setup u_setup (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .bin_valid    (bin_valid),
     .bin_x        (bin_x),
     .bin_y        (bin_y),
@@ -143,6 +145,7 @@ module ptr_top
   ptr_broadcast u_broadcast (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .word_valid    (word_valid),
     .word_end      (word_end),
     .word_data     (word_data),
