@@ -59,12 +59,13 @@ def tracks(layer, low, high):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Derive the tile outline from the synthesized area and write its pins and fence.")
+    parser = argparse.ArgumentParser(description="Write the tile outline, its pins and the feedthrough fence.")
     parser.add_argument("--area", required=True, help="synthesis area report")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--top", default="ptr_tile")
     parser.add_argument("--out", required=True, help="output folder")
     parser.add_argument("--utilization", type=float, default=0.52)
+    parser.add_argument("--core-side", type=float, default=90.72, help="core side, um, a multiple of two rows")
     parser.add_argument("--core-margin", type=float, default=1.08, help="die edge to core, um")
     parser.add_argument("--bus-band", type=float, default=20.0, help="width of the bus pin band, um")
     parser.add_argument("--bus-east-gap", type=float, default=3.0, help="east die edge to the band, um")
@@ -78,9 +79,13 @@ def main():
     args = parser.parse_args()
 
     # OUTLINE
+    # The core keeps the side that release 1.1 derived from its synthesized area at the target utilization.
+    # Pins, fence and the top's tile pitch follow from it, and the clock gates of 2.0 move the area across a
+    # two-row step, so the side is no longer derived again. The floorplan check holds the utilization.
     area = read_area(args.area)
-    core_side = math.ceil(math.sqrt(area / args.utilization) / (2 * ROW)) * 2 * ROW
-    core_side = round(core_side, 4)
+    core_side = round(args.core_side, 4)
+    if abs(core_side / (2 * ROW) - round(core_side / (2 * ROW))) > 1e-6:
+        raise SystemExit(f"core side {core_side} um is not a whole number of row pairs")
     margin = args.core_margin
     side = round(core_side + 2 * margin, 4)
     core = [margin, margin, round(margin + core_side, 4), round(margin + core_side, 4)]

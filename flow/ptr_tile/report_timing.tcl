@@ -80,6 +80,23 @@ dict set summary cell_area_um2 [format %.1f $area]
 dict set summary slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]
 dict set summary pixel_rf_pct [format %.1f [expr {100.0 * $rf_area / $area}]]
 
+# CLOCK GATE ENABLES
+# A gate's clock pin sits ahead of its registers on the tree, so its enable has less of the cycle than
+# their data. These endpoints are reported on their own.
+set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] \
+  -filter "direction == input && lib_pin_name == ENA"]
+set enable_setup {}
+set enable_hold {}
+foreach pin $enables {
+  lappend enable_setup [get_property $pin slack_max]
+  lappend enable_hold [get_property $pin slack_min]
+}
+dict set summary gates [llength $enables]
+if {[llength $enables]} {
+  dict set summary gate_enable_setup [format %.1f [tcl::mathfunc::min {*}$enable_setup]]
+  dict set summary gate_enable_hold [format %.1f [tcl::mathfunc::min {*}$enable_hold]]
+}
+
 set file [open $out w]
 puts $file "summary $summary"
 close $file
@@ -87,6 +104,10 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 -forma
 report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1 -fields {fanout cap slew} >> $out
 report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 >> $out
 report_checks -path_delay min -scenes slow -group_path_count 3 -digits 1 >> $out
+if {[llength $enables]} {
+  report_checks -path_delay max -scenes slow -to $enables -group_path_count 10 -digits 1 -format end >> $out
+  report_checks -path_delay min -scenes fast -to $enables -group_path_count 10 -digits 1 -format end >> $out
+}
 report_design_area >> $out
 if {$tree} {
   report_clock_skew -scenes slow >> $out

@@ -49,6 +49,26 @@ foreach corner {slow fast} {
 }
 close $report
 
+# CLOCK GATE ENABLES
+# A gate's clock pin sits ahead of its registers on the tree, so its enable has less of the cycle than
+# their data. These endpoints are reported on their own.
+set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] \
+  -filter "direction == input && lib_pin_name == ENA"]
+set enable_setup {}
+set enable_hold {}
+foreach pin $enables {
+  lappend enable_setup [get_property $pin slack_max]
+  lappend enable_hold [get_property $pin slack_min]
+}
+if {[llength $enables]} {
+  set report [open $out a]
+  puts $report [format "gates %d  enable setup %7.1f  enable hold %7.1f" [llength $enables] \
+    [tcl::mathfunc::min {*}$enable_setup] [tcl::mathfunc::min {*}$enable_hold]]
+  close $report
+  report_checks -path_delay max -scenes slow -to $enables -group_path_count 10 -digits 1 -format end >> $out
+  report_checks -path_delay min -scenes fast -to $enables -group_path_count 10 -digits 1 -format end >> $out
+}
+
 # PATHS
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 -format end >> $out
 report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1 -fields {fanout cap slew} >> $out
