@@ -6,11 +6,11 @@ CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 CHECK_TECH_LEF = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef
 CHECK_CELL_LEFS = $(foreach vt,L SL R,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: checks scan-shift-tile scan-shift-top xcheck-top targets-tile targets-top flat-timing skew \
-	fault-scan-shift-tile fault-scan-shift-top fault-xcheck-top fault-targets-tile fault-targets-top fault-vt-top fault-floorplan-tile \
+.PHONY: checks scan-shift-tile scan-shift-top gates-tile gates-top xcheck-top targets-tile targets-top flat-timing skew \
+	fault-scan-shift-tile fault-scan-shift-top fault-gates fault-xcheck-top fault-targets-tile fault-targets-top fault-vt-top fault-floorplan-tile \
 	fault-flat-timing fault-skew
 
-checks: scan-shift-tile scan-shift-top xcheck-top targets-tile targets-top flat-timing skew
+checks: scan-shift-tile scan-shift-top gates-tile gates-top xcheck-top targets-tile targets-top flat-timing skew
 
 # SCAN SHIFT
 # The routed netlist once there is one, else the placed one. The cell models come from the Liberty
@@ -93,6 +93,49 @@ fault-scan-shift-top:
 	grep -q "chain 2: g_row\[0\].g_col\[0\].u_tile scan_in\[2\] took" $(FAULT_SCAN_TOP)/sim.log
 	grep -q "chain 27: g_row\[1\].g_col\[1\].u_tile scan_in\[2\] took" $(FAULT_SCAN_TOP)/sim.log
 	grep -q "SCAN FAIL" $(FAULT_SCAN_TOP)/sim.log
+
+# CLOCK GATES IN SCAN MODE
+# Every clock gate must be open in shift through scan_en, and every register behind it must be a chained
+# scan flop on scan_en. The top's black boxes take their pin directions from their LEF views.
+GATES_TILE_OUT = $(CHECKS)/gates-tile
+GATES_TOP_OUT = $(CHECKS)/gates-top
+# $(call gates,netlist,top,chain record[,black-box LEFs])
+gates = python3 scripts/check_gates.py --netlist $(1) --top $(2) --chains $(3) $(foreach lib,$(ASAP7_LIBS),--lib $(lib)) \
+	$(if $(4),--lef $(4))
+# $(call gates_show,log): the table, the first 20 faults and the verdict
+gates_show = grep -v -E "^(FAIL|GATES) " $(1); grep -m 20 "^FAIL " $(1); grep "^GATES " $(1)
+
+gates-tile:
+	@test -n "$(SCAN_TILE_NETLIST)" || { echo "FAIL  ptr_tile has no routed or placed netlist"; false; }
+	rm -rf $(GATES_TILE_OUT)
+	mkdir -p $(GATES_TILE_OUT)
+	$(call gates,$(SCAN_TILE_NETLIST),ptr_tile,$(SCAN_TILE_CHAINS)) > $(GATES_TILE_OUT)/check.log \
+		|| { $(call gates_show,$(GATES_TILE_OUT)/check.log); false; }
+	cat $(GATES_TILE_OUT)/check.log
+
+gates-top:
+	@test -n "$(SCAN_TOP_NETLIST)" || { echo "FAIL  ptr_top has no routed or placed netlist"; false; }
+	rm -rf $(GATES_TOP_OUT)
+	mkdir -p $(GATES_TOP_OUT)
+	$(call gates,$(SCAN_TOP_NETLIST),ptr_top,$(SCAN_TOP_CHAINS),$(TOP_TILE_LEF) $(TOP_MEMORY_LEFS)) > $(GATES_TOP_OUT)/check.log \
+		|| { $(call gates_show,$(GATES_TOP_OUT)/check.log); false; }
+	cat $(GATES_TOP_OUT)/check.log
+
+# The tile with the scan enable of its first clock gate by instance name tied to 1'b0. Exactly one line of
+# the netlist changes, and the check must fail on that gate alone.
+FAULT_GATES = $(CHECKS)/fault-gates
+
+fault-gates:
+	@test -n "$(SCAN_TILE_NETLIST)" || { echo "FAIL  ptr_tile has no routed or placed netlist"; false; }
+	rm -rf $(FAULT_GATES)
+	mkdir -p $(FAULT_GATES)
+	$(call gates,$(SCAN_TILE_NETLIST),ptr_tile,$(SCAN_TILE_CHAINS)) --tie-first-gate $(FAULT_GATES)/ptr_tile.v \
+		> $(FAULT_GATES)/gate.txt || { cat $(FAULT_GATES)/gate.txt; false; }
+	test "$$(diff $(SCAN_TILE_NETLIST) $(FAULT_GATES)/ptr_tile.v | grep -c '^[<>]')" = 2
+	! $(call gates,$(FAULT_GATES)/ptr_tile.v,ptr_tile,$(SCAN_TILE_CHAINS)) > $(FAULT_GATES)/check.log
+	$(call gates_show,$(FAULT_GATES)/check.log)
+	grep -q -F "FAIL  $$(cat $(FAULT_GATES)/gate.txt) SE is driven by constant 1'b0" $(FAULT_GATES)/check.log
+	grep -q "^GATES FAIL: 1 fault$$" $(FAULT_GATES)/check.log
 
 # RESET STATE OF THE TOP
 XCHECK_OUT = $(CHECKS)/xcheck-top
