@@ -285,7 +285,7 @@ record: final-tile views-tile final-top views-top
 # CONTINUOUS INTEGRATION
 .PHONY: check-model ci
 ci: check-model function-top function-tile place-tile check-placed-tile \
-	check-tile eq-tile early-tile early-top-synth
+	check-tile gates-tile eq-tile early-tile early-top-synth
 
 # TESTBENCH IN THE SIMULATOR
 BENCH_TESTS = workload overflow backpressure saturation sparse cull empty ring hold core_reset ring_reset bus
