@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and
 had only the requirements and the plan. Each finding came with a failing case
 worked by hand, and the plan was changed as the fix column says. A second review
-of the plan added S1 to S6. The covering runs are described in tb/README.rst, and
-the run records are in runs/.
+of the plan added S1 to S6. The covering runs are described in the notes of the
+top-level testbench, and the run records are in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +139,56 @@ faults in the first account of the change were found and fixed.
      - With a state at depth 5000 and a zero-weight rim at 4000, more than ``DW`` in front, 1.0 resets the state to ``W = 0`` and erases its color. The first account said only that ``zf`` moves.
      - The interface specification states all three outcomes of 1.0: a reset erases, an accumulate moves ``zf``, a reject changes nothing.
      - bin (55,60) of the saturation run, the reset case
+
+Release 2.0: clock gating
+-------------------------
+
+The release 2.0 section of the plan, which gates the clocks of the register
+banks that hold, was reviewed in the same way, with the requirements, the plan,
+the locked limits with their power goals, the interface specification, the RTL
+and the run records of 1.1. Four faults and one set of wrong figures were
+found, and each was fixed in the plan before the gates were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - The floorplan script derives the tile core from the synthesized area at 52% in steps of two rows. The locked die of 8,540 to 8,720 um2 admits only the 90.72 um core, which takes more than 4,228.9 and at most 4,279.7 um2 of cells. The folded ECO and 27 gates bring the area to about 4,275 um2, a few um2 from the next step, where the die becomes 93.42 um (8,727 um2) and the outline goal fails. Dropping the enable muxes behind the gates would give about 3,800 um2 and a die of 88.0 um, and the pins, the fence and the top's tile pitch would all move.
+     - The tile keeps the 90.72 um core of 1.1 and its pins, and the floorplan script no longer derives the side from the area. The floorplan check judges the synthesized area of 2.0 in that core against 52%. Every gated register keeps its own enable (P4), so the area stays near that of 1.1. 2.0 synthesizes to 4,278.1 um2, 52.0% of the core and 1.6 um2 below the step.
+     - the floorplan check in CI on the 2.0 netlist (52% +/- 2%), and the outline goal at sign-off (signoff-05)
+   * - P2
+     - medium
+     - An empty bin is one header beat with TLAST, and the workload run has eight. With the top's gates keyed to splats, no splat moves and the gates stay shut. The header and the setup stages' valid and end bits do not advance, no marker reaches the tiles, no snapshot or drain follows, and the bench times out waiting for the bin's 32 beats.
+     - Each gate is keyed to the load of its own registers: the beat load for the staging registers, the previous stage's valid for the setup data, each FIFO entry's write, and the broadcast take, which markers pass too. Valid, end, pointer, counter and credit bits stay on the ungated clock.
+     - bench ``+test=empty``, and the empty bins of ``+test=workload``
+   * - P3
+     - medium
+     - Synthesis that gates the setup FIFO (8 x 168 flops) ties the SE pin of each inferred ICG low, and the scan swap reconnects SE only on the flops that it swaps. In shift mode an entry's gate then opens only when the shifted valid and write pointer happen to select it, its 168 flops hold, and the top's chains 80 to 82 fail the shift. The equivalence check would also need the synthesis's gating hints.
+     - No clock-gate inference. Synthesis keeps the ICG cells out of mapping, and every gate is written in the RTL through ``ptr_clock_gate`` with ``test_enable = scan_en``.
+     - the scan shift simulations of the tile and the top through every chain (``make scan-shift-tile scan-shift-top``), and the gate check (``make gates-tile gates-top``, fault twin ``make fault-gates``): every gate's SE on ``scan_en`` and every register behind a gate a scan flop in a chain
+   * - P4
+     - low
+     - A gate held open changes no port, so no bench catches that mutant, and a test added in a new bench file does not count at a release. With the top at 27 of 30 against a bar of 26, two such draws fail the release.
+     - Every register behind a gate keeps its own enable in the RTL. The open-gate mutant then changes no output, and the sign-off's proof shows it equivalent. Enable terms are kept small so that the proof finishes.
+     - the mutant runs of both levels at the release bars (release-03): top 30 of 30 and 19 of 20, tile 29 of 30 and 19 of 20, with no survivor on a new gate
+   * - P5
+     - low
+     - Figures in the plan. The top's own 51.3 mW in 1.1 includes the memory views' power, so its logic is 15 to 20 mW, not 25. A register file entry has 76 data bits and a valid bit. The tile estimate after gating is 8.6 to 9.2 mW against the goal of 9.5 mW, reachable but thin. An ICG's enable setup at SS is 41 to 46 ps against 20 to 25 ps for a flop's D, and the queue, cover and issue enables come from the ready chain that holds the synthesis worst path.
+     - The figures are corrected in the plan. The stage reports of both levels give the gates' enable endpoints on their own at SS.
+     - power-01 (top logic 13.9 mW) and power-02 (6.60 mW a tile, 154.06 mW the block), and the sign-off timing of both levels, with the enable endpoints reported on their own (tile +208.3 ps setup and +76.9 ps hold, top +169.0 ps and +96.4 ps)
+
+The review also worked these cases through and found them sound. The register
+file's gate enable, the registered select after the zero-weight mask, clears
+while the evaluator gate is still open. A rejected update holds through
+``hit``, and the valid bits stay on the tile clock. The snapshot follows the
+marker by 3 cycles and the next bin's first write by 4. On back-to-back hits,
+the enable of cycle k gates the edge that ends cycle k. Every new enable comes
+from registers that are reset, and the reset term holds each gate open during
+reset. The ring touches only registers on ``ring_clk``.

@@ -5,7 +5,7 @@ Integration notes
 two instances of it, one for each eye. It has no I/O cells, one supply pair and
 two clocks. Its ports, formats and register map are in the interface
 specification. These notes give what the chip around the block must provide and
-what it receives in release 1.0, and what changed in release 1.1.
+what it receives in release 1.0, and what changed in releases 1.1 and 2.0.
 
 Every figure names the run that made it. The layout figures come from run
 signoff-03 (``make signoff`` in a clean clone of commit 772f51f, SIGNOFF PASS at
@@ -80,7 +80,19 @@ Power on the sustained workload at TT is 251.0 mW (signoff-03), which at the
 nominal 0.70 V is a supply current of 359 mA for each instance and 717 mA for
 the two. The 16 tiles count 12.48 mW each. The memories count their
 typical-only views' power plus the specification's 6 mW (256x128) and 7 mW
-(64x256), which makes the figure an estimate.
+(64x256), which makes the figure an estimate. Release 2.0 lowers it by clock
+gating:
+
+=======  ===========  ============  ==============  =================  ===========
+release  tile, mW     block, mW     one instance    two instances      run
+=======  ===========  ============  ==============  =================  ===========
+1.0      12.48        251.0         359 mA          717 mA             signoff-03
+1.1      12.48        251.06        359 mA          717 mA             signoff-04
+2.0      6.60         154.06        220 mA          440 mA             power-02
+=======  ===========  ============  ==============  =================  ===========
+
+The currents are at 0.70 V, and every block figure is an estimate for the
+memories' sake.
 
 Clocks
 ------
@@ -318,11 +330,81 @@ For the integrator:
 ``ptr_tile/scan``, ``ptr_top/scan``       unchanged                                    released placements
 ========================================  ===========================================  ===========================
 
-``make signoff`` collects the 1.1 folder into ``build/handoff-eco1/`` and
-checks it with ``make check-handoff`` as it does the 1.0 folder. In signoff-04
+At commit d180a68, ``make signoff`` collects the 1.1 folder into
+``build/handoff-eco1/`` and checks it with ``make check-handoff`` as it does
+the 1.0 folder. In signoff-04
 (commit d180a68) the 1.1 views met every port budget with the slacks of 1.0 to
 within 0.1 ps, for example +251.8 ps setup on the splat stream at SS and
 +278.3 ps on the pixel stream, and the top kept its setup of +37.1 ps and hold
 of +17.9 ps. The block's power on the workload is 251.06 mW against 251.03 mW. The figures of
 release 1.1 are in the README's targets table beside those of 1.0, with their
 runs.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps the function of 1.1 and lowers the power on the sustained
+workload by gating the clocks of the register banks that hold: 27 new gates in
+each tile and 18 in the top, each written in the RTL (plan, section Release
+2.0: clock gating). Both levels were synthesized, placed and routed again
+within the outlines and floorplans of 1.1. On the mainline ``make handoff`` and
+``make signoff`` now build and collect 2.0, and releases 1.0 and 1.1 are built
+from their release commits (772f51f and d180a68).
+
+For the integrator:
+
+- Nothing changes at the pins. The outline in the LEF, the pin shapes, layers
+  and positions, the clocks, resets, modes, port budgets, register map and
+  scan ports are those of 1.1. The tile keeps its outline and pins too, so the
+  array inside the top does not move.
+- The gates are not seen at the ports (interface specification, Clock gates).
+  Every gate is open while ``scan_en`` is high, so the tester's procedure under
+  Scan holds. The chains keep their number, clocks and cap of 2,000 flops, and
+  the scan shift simulation of the 2.0 tile passes through its five chains,
+  6,353 flops in all as in 1.1. The order of the flops is new, because both
+  levels were placed again.
+- The top's GDS, Liberty views and netlist are new, and so are the files made
+  from them. The timing arcs and the clock insertion of the views move a
+  little. Inside, the tile's clock latency at SS rose from 171.5 ps
+  (signoff-04) to 181.5 ps (power-02), and the top's tree balances its own
+  registers and memories to that latency.
+- Power on the workload falls to 154.06 mW a block (power-02), a supply current
+  of 220 mA for each instance and 440 mA for the two at 0.70 V. Each tile counts
+  6.60 mW. The figure includes the memories' typical-only views, so it is an
+  estimate.
+
+==================  ===================  ===================
+figure              1.1 (signoff-04)     2.0 (power-02)
+==================  ===================  ===================
+top setup at SS     +37.1 ps             +57.9 ps
+top hold at FF      +17.9 ps             +15.5 ps
+tile setup at SS    +40.7 ps             +28.3 ps
+tile hold at FF     +9.0 ps              +7.75 ps
+tile static IR      0.35%                0.32%
+block power, TT     251.06 mW            154.06 mW
+==================  ===================  ===================
+
+=========================================  ===============================================================
+2.0 file                                   against 1.1
+=========================================  ===============================================================
+``ptr_top/gds/ptr_top.gds``                new: the gated top, with the 2.0 tile merged into its instances
+``ptr_top/lef/ptr_top.lef``                written again, with the same outline and pins
+``ptr_top/lib/ptr_top_SS.lib``, ``_FF``    new: timing arcs and clock insertion move a little
+``ptr_top/netlist/ptr_top.v``              new: the top's 18 gates, synthesized and laid out again
+``ptr_top/spef``, ``ptr_top/sdc``          new, from the new netlist and layout
+``ptr_top/scan/ptr_top_chains.json``       new flop order, the same chains
+``ptr_tile/gds/ptr_tile.gds``              new: the tile's 27 gates, laid out again
+``ptr_tile/lef/ptr_tile.lef``              written again, with the same outline and pins
+``ptr_tile/lib/ptr_tile_SS.lib`` and       new
+``_TT``, ``_FF``
+``ptr_tile/scan/ptr_tile_chains.json``     new flop order, the same chains
+``scripts/floorplan_tile.py``              the core side is a setting (90.72 um), no longer derived
+``scripts/floorplan_top.py``               each broadcast copy's clock gate joins its copy's region
+=========================================  ===============================================================
+
+The other tables of these notes still give the figures of 1.0 (signoff-03),
+which 1.1 kept. The pin tables under Outline and pins hold for 2.0 as they
+are. The insertion ranges under Clocks, the port slacks under Port timing, the
+chain lengths under Scan, the top's IR drop under Power and the runs of the
+hand-off folder table are those of 1.0, and no 2.0 figure of them is recorded
+here yet.

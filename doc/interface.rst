@@ -8,9 +8,9 @@ array of ``ptr_tile`` partitions. Tile ``t = 4*row + col`` owns the 4x4 pixels
 of the bin at x ``4*col .. 4*col+3`` and y ``4*row .. 4*row+3``. Row 0 is the
 north row and column 0 the west column.
 
-This document states what is seen at the ports and registers of release 1.1.
-Every rule here is exact: the reference model (model/) and the testbench
-implement it bit for bit. Release 1.0 differs only in the zero-weight row of the
+This document states what is seen at the ports and registers of releases 1.1
+and 2.0, which are the same (section Clock gates). Every rule here is exact:
+the reference model (model/) and the testbench implement it bit for bit. Release 1.0 differs only in the zero-weight row of the
 depth window table, and its model and testbench are those of 1.0. Sizes and field positions are also in ``rtl/ptr_pkg.sv``.
 
 Ports of ptr_top
@@ -438,6 +438,18 @@ Tile protocol:
 - Drained bin ``n`` (counted from the core reset) goes to pixel memory ``n % 2``
   at addresses ``32*((n/2) % 2) + b`` for beat ``b``. The output reads a bin only
   after its last write.
+
+Clock gates
+-----------
+
+Release 2.0 adds clock gates in front of the register banks that hold, 27 in
+each tile and 18 in the top, beside the tile gate and the three evaluator gates
+of each tile. They change nothing at the ports or in the register map. A gate
+opens at least in every cycle in which one of its registers loads, and every
+register behind a gate keeps its own load enable, so every register holds the
+same value as in 1.1 in every cycle. Every gate is also open while the core is
+in reset and while ``scan_en`` is high. No gate stops the pass-through bus or
+a register on ``ring_clk``.
 
 Scan
 ----

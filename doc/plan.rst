@@ -13,9 +13,9 @@ levels:
   node
 
 What is seen at the ports and registers, with the exact arithmetic, is in the
-interface specification (doc/interface.rst). This note derives the sizes,
-budgets and margins behind it, and gives the floorplan and clocking. Figures
-that come from a run name it; runs are listed in runs/.
+interface specification. This note derives the sizes, budgets and margins
+behind it, and gives the floorplan and clocking. Figures that come from a run
+name it; runs are listed in runs/.
 
 Data flow
 ---------
@@ -108,7 +108,9 @@ Clocks, resets and crossings
 ----------------------------
 
 ``clk`` (1.0 GHz) drives everything but the ring. Each tile has one clock gate
-for its core logic and one for each evaluator. The 130 bus registers, the ring
+for its core logic (the tile gate) and one for each evaluator. From release 2.0
+the register banks that hold have gates of their own, in the tile and in the
+top (section Release 2.0: clock gating). The 130 bus registers, the ring
 registers and every west-edge port register sit on ungated branches, and the
 tile gate's enable is built from those registers' valids, the queue, the
 pipelines, the snapshot banks and the reset, so no word or pulse reaches a
@@ -185,12 +187,13 @@ pins on M5, about 20 um wide, away from the register file's read muxes, and its
 130 flops are fenced at mid-height. North and south bus pins share their x
 offsets.
 
-The side follows from the synthesized cell area. The specification's 52% is a
-starting utilization, so we measure it on the netlist from which the floorplan
-is made, the synthesized one. Scan flops are swapped in only after the
-floorplan, and the clock tree, repair and hold buffers come later still. These
-grow the cells within the outline that the start fixed, which is the growth a
-starting figure leaves room for. Measured on the scan netlist instead, the same
+The side was derived from the synthesized cell area of release 1.0, and has
+been fixed since. The specification's 52% is a starting utilization, so we
+measure it on the netlist from which the floorplan is made, the synthesized
+one. Scan flops are swapped in only after the floorplan, and the clock tree,
+repair and hold buffers come later still. These grow the cells within the
+outline that the start fixed, which is the growth a starting figure leaves room
+for. Measured on the scan netlist instead, the same
 figure would give a larger tile (97.74 um) for logic that the synthesized
 netlist already describes. At 52%, 4,236.7 um2 of cells (tile-synth-1) needs a
 core of 8,147.5 um2, or 90.26 um square. This rounds up to 90.72 um, an even
@@ -199,6 +202,15 @@ inset of 1.08 um on each side makes the die 92.88 um square (8,626.7 um2). The
 floorplan therefore starts at 51.5% of the synthesized cells and at 57.1% once
 the scan flops are swapped in (tile-place-1). This is the outline fixed at RTL
 freeze, within the specification's 8,540 to 8,720 um2.
+
+Release 2.0 keeps this core and the tile's pins. The floorplan script takes the
+core side as a setting (90.72 um, which it checks to be a whole number of row
+pairs) and no longer derives it from the area, and the floorplan check holds
+the synthesized area to 52% +/- 2% of the core. The gated RTL synthesizes to
+4,278.1 um2, 52.0% of the 8,230.1 um2 core. That is 1.6 um2 below the step at
+4,279.7 um2, past which a derived core would grow by two rows to 91.26 um and
+the die to 93.42 um (8,727 um2), outside the specification's outline, and the
+pins, the fence and the top's tile pitch would all move.
 
 Top. The 16 tiles are placed in a 4x4 array at a pitch of the tile side plus a
 10 um channel, with 10 um margins to the north and south die edges. West of the
@@ -234,9 +246,11 @@ Each broadcast copy's registers, with the enable gate in front of each, are
 placed in a region at the west end of its channel, and the first 30 um of every
 channel are kept free of spine logic, because the spine's cells packed into the
 channel mouths overflowed the channel between rows 2 and 3 (416 wires at 122%)
-in the first placements (top-place-05). The 272 registers of the collect unit
-that take the tiles' drains sit in a region of their own west of the lower
-copy, because left free the placer pulled those of the eastern tiles into that
+in the first placements (top-place-05). From release 2.0 the clock gate of
+each copy's data registers is placed in that copy's region too, so that its
+gated clock stays in the channel and does not run from the middle region. The
+272 registers of the collect unit that take the tiles' drains sit in a region
+of their own west of the lower copy, because left free the placer pulled those of the eastern tiles into that
 channel. The pixel ports sit between the two pixel memories, so that each
 memory's read data runs straight to the output unit and not past the other
 memory's pin edge. The global route of this floorplan ends with two tracks
@@ -295,9 +309,9 @@ Verification
 - The workload run prints ``bin_overhead_cycles``, ``bus_latency_cycles`` and
   ``bus_latency_spread_cycles``, which the sign-off goals judge.
 - Our own scripts cover the floorplan and scan targets, the scan shift through
-  every chain, the four-state reset check, flat timing across the hierarchy,
-  clock skew across levels, the register file's share of tile area and the Vt
-  mix.
+  every chain, the clock gates' scan connection, the four-state reset check,
+  flat timing across the hierarchy, clock skew across levels, the register
+  file's share of tile area and the Vt mix.
 
 RTL freeze
 ----------
@@ -305,32 +319,253 @@ RTL freeze
 The RTL is frozen at commit 5f43621, the state that the tile's whole sign-off
 run and the top's routed layout were built from, with line and branch coverage
 of 100% at both levels. A later RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. The RTL of release 2.0 changes for the power goals
+that the locked limits add for it (section Release 2.0: clock gating).
 
 ECO 1 (release 1.1)
 -------------------
 
 After release 1.0 the update rule changed: a covered pixel with ``w = 0`` leaves
-its state unchanged. We made the change as an ECO, so 1.0 stays buildable and
-signed off as it is.
+its state unchanged. We made the change as an ECO, so 1.0 stayed buildable and
+signed off as it was.
 
-- The RTL, model, vectors and testbench of 1.0 are not edited. ``eco/eco1/``
-  holds two patches, one for the RTL and one for the model, vectors and bench,
-  and make applies both to a copy in ``build/eco1/src``.
+- The RTL, model, vectors and testbench of 1.0 were not edited. ``eco/eco1/``
+  held two patches, one for the RTL and one for the model, vectors and bench,
+  and make applied both to a copy in ``build/eco1/src``.
 - The change sits at its cause, outside the one-cycle pixel-state loop. Stage 3
   of each evaluator loads its select register with ``stage2_select`` only when
   ``stage2_weight`` is not zero, and the slot's valid bit is left as it is, so
   the issue order and the pipeline occupancy do not change. A gate on the
   register file's write enable would have sat after the depth compare in the
   loop.
-- The patched RTL is synthesized with the release's script, and the registers
-  whose next state changes are found by comparing the two netlists. Only their
-  new fan-in, less what the layout already holds, goes into the released routed
+- The patched RTL was synthesized with the release's script, and the registers
+  whose next state changes were found by comparing the two netlists. Only their
+  new fan-in, less what the layout already held, went into the released routed
   tile: placed in free sites with every cell fixed, the touched nets routed
   again, then filled.
-- The tile keeps its pins and outline, so the top is not laid out again. Its
-  netlist and layout stay as released, and its GDS and Liberty views are made
-  again around the ECO tile.
-- Each level has its own sign-off configuration with the same locked limits,
-  a ``[frozen]`` table that starts from the released DEF, and goals for the
-  cells that the ECO may add, remove, move or resize.
+- The tile kept its pins and outline, so the top was not laid out again. Its
+  netlist and layout stayed as released, and its GDS and Liberty views were
+  made again around the ECO tile.
+- Each level had its own sign-off configuration with the same locked limits,
+  a ``[frozen]`` table that started from the released DEF, and goals for the
+  cells that the ECO could add, remove, move or resize.
+
+For release 2.0 the change was folded into the mainline, so ``rtl/``,
+``model/``, ``tb/`` and ``tests/`` carry the function of 1.1, and the patches,
+the copy and the ECO configurations were removed. Release 1.0 is rebuilt from
+commit 772f51f and release 1.1 from commit d180a68.
+
+Release 2.0: clock gating
+-------------------------
+
+Release 2.0 keeps the function of 1.1, every pin, both outlines and
+floorplans, the clocks, the modes, the port budgets and every limit, and lowers
+the power on the sustained workload. The locked limits add goals of 9.5 mW a
+tile and 205 mW for the block. In 1.1 the tile gate closed only in the 11% of
+cycles in which a tile had nothing in flight, so nearly every register was
+clocked in every cycle although most of them held their value, and a flop that
+holds still draws 1.15 fJ a clock edge (power-01). Release 2.0 gates the clocks
+of the register banks that hold, each gate keyed to the load of its own
+registers.
+
+Tile gates
+~~~~~~~~~~
+
+The tile adds 27 gates to the tile gate and the three evaluator gates of 1.0.
+Every enable below also has the reset term.
+
+=========================================  =====  ==========  =====================================================
+gate                                       gates  flops each  enable
+=========================================  =====  ==========  =====================================================
+``u_resolve.g_bank[b].u_bank_gate``        2      976         ``snapshot && write_bank == b``
+``u_pixel_rf.g_entry[n].u_entry_gate``     16     76          OR over the evaluators of ``update_select[e][n]``
+``u_queue.g_entry[i].u_entry_gate``        5      168         ``to_storage && write_pointer == i``
+``u_queue.u_head_gate``                    1      168         ``from_storage || (head_load && push_valid)``
+``u_cover.u_stage1_gate``                  1      172         ``stage1_ready && in_valid``
+``u_cover.u_stage2_gate``                  1      287         ``stage2_ready && stage1_valid``
+``u_issue.u_splat_gate``                   1      128         ``in_ready && in_valid``
+=========================================  =====  ==========  =====================================================
+
+A snapshot bank holds 976 flops (16 valid bits, 16 weights of 12 bits and 16
+x 3 color sums of 16 bits). The 27 gates cover 4,763 flops.
+
+Each new gate takes the ungated core clock, not the tile gate's output. Every
+load of its registers keeps the tile gate open anyway, and with one gate level
+on every branch the tree stays shallow. The tile's clock branches are:
+
+=============================  ======  ==================================================
+branch                         flops   registers
+=============================  ======  ==================================================
+``clk``, ungated               320     pin registers (190), ``u_feedthrough`` (130)
+``ring_clk``                   211     ``u_ring_node``
+``u_tile_gate``                279     valid, pointer and control registers of the queue,
+                                       cover, issue, register file and resolve units
+evaluator gates (3)            260     each its evaluator
+new gates (27)                 4,763   the banks in the table above
+=============================  ======  ==================================================
+
+The counts add up to the 6,353 flops of the tile, and the 5,822 behind its 31
+gates are the figure that the gate check finds in the layout.
+
+The register file's entry gate opens on the registered select alone. Each
+select bit is the output of an evaluator's stage-3 select register, which ECO 1
+already masks with the weight, so no gate enters the one-cycle pixel-state
+loop. The entry's write enable (``hit``) stays in the data path, because an
+update that the depth window rejects opens the gate and must still hold the
+entry. The 16 valid bits stay on the tile clock, because the snapshot clears
+all of them in one cycle.
+
+Top gates
+~~~~~~~~~
+
+The top had no clock gate before 2.0. Its 18 gates all take the ungated
+``clk``.
+
+==========================================  =====  ==========  =================================================
+gate                                        gates  flops each  enable
+==========================================  =====  ==========  =================================================
+``u_splat_in.u_beat_gate``                  1      128         ``beat_load``
+``u_splat_in.u_skid_gate``                  1      128         ``!skid_valid``
+``u_setup.u_s0_gate``                       1      25          ``issue_read``
+``u_setup.u_s2_gate``                       1      144         ``s1_valid && !s1_end``
+``u_setup.u_s3_gate``                       1      118         ``s2_valid && !s2_end``
+``u_setup.u_s4_gate``                       1      252         ``s3_valid && !s3_end``
+``u_setup.u_s5_gate``                       1      168         ``s4_valid && !s4_end``
+``u_setup.u_s6_gate``                       1      210         ``s5_valid && !s5_end``
+``u_setup.g_entry[i].u_entry_gate``         8      167         write of FIFO entry ``i``
+``u_broadcast.g_copy[c].u_data_gate``       2      167         ``word_take``
+==========================================  =====  ==========  =================================================
+
+The 18 gates cover 2,843 flops. Header beats and bin-end markers move through
+the same registers as splats, so no gate is keyed to splats alone. The beat and
+skid gates open for headers, the FIFO's end bits and the valid and end bits of
+every stage stay on the ungated clock, and ``word_take`` is high for markers
+too. The cull term is left out of the stage-3 gate's enable to keep the offset
+subtractors off the gate's setup path. A culled splat opens that gate for one
+cycle, and the stage's registers keep ``~cull`` in their own enable, so they
+load nothing. Each broadcast copy's data gate is placed in its copy's region
+(section Floorplan).
+
+Rules
+~~~~~
+
+- Every gate is written in the RTL through ``ptr_clock_gate``. Synthesis infers
+  no clock gates and keeps the ICG cells out of mapping, because an inferred
+  gate would have its test enable tied off.
+- Every enable has the reset term (``|| !rst_n``), so every gate is open while
+  the core is in reset, as the gates of 1.0 are.
+- Every gate has ``test_enable = scan_en``, so every gate is open in shift, and
+  every register behind a gate is a scan flop in a chain. The gate check
+  (``make gates-tile gates-top``) holds both on the layouts. It counts 31 gates
+  and 5,822 registers behind them in the tile, all in chains.
+- Every register behind a gate keeps its own load enable in the RTL. A gate held
+  open then changes no register, the mutant that holds it open is equivalent,
+  and the enable muxes keep the synthesized area, and so the outline, where it
+  was.
+- Valid, end, pointer, counter and credit bits get no gate of their own. In
+  the top they stay on the ungated clock, and in the tile on the tile gate's
+  branch.
+
+Two groups of registers are not gated. The 130 bus feedthrough registers stay on
+the ungated core clock, as the specification requires. The ring's configuration
+registers run on ``ring_clk`` at 50 MHz, where their clock power is negligible
+(0.014 mW a tile in 1.1, power-01). The top's collect and pixel output registers
+are also left ungated, since power-01 puts their saving at 1.8 to 2.6 mW, which
+the goals do not need.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's clock pin sits ahead of its registers on the tree, so its enable has
+less of the cycle than their data, and an ICG's enable setup at SS is 41 to
+46 ps against 20 to 25 ps for a flop's D. The queue, cover and issue enables
+come from the issue stage's ready chain. The stage reports of both levels give
+the enable endpoints on their own. On the routed 2.0 layouts:
+
+=======  ====================  ===================
+level    enable setup at SS    enable hold
+=======  ====================  ===================
+tile     +208.3 ps             +76.9 ps
+top      +169.0 ps             +96.4 ps
+=======  ====================  ===================
+
+Layout
+~~~~~~
+
+The tile keeps the 90.72 um core and 92.88 um die of 1.1 and its pins, because
+the top's array, pins and floorplan follow from them and a derived side could
+step out of the locked outline (section Floorplan). The top's floorplan is that
+of 1.1, with the broadcast gates added to their regions. The gated branches
+made the hold buffers of the tile rise from 1,398 to 3,547.
+
+==============================  =================  =================
+figure                          1.1 (signoff-04)   2.0 (power-02)
+==============================  =================  =================
+tile setup at SS                +40.7 ps           +28.3 ps
+tile hold at FF                 +9.0 ps            +7.75 ps
+tile clock latency at SS        171.5 ps           181.5 ps
+tile placed cells               32,227             35,832
+tile hold buffers               1,398              3,547
+tile static IR drop             0.35%              0.32%
+top setup at SS                 +37.1 ps           +57.9 ps
+top hold at FF                  +17.9 ps           +15.5 ps
+==============================  =================  =================
+
+In power-02 the clock skew inside the tile is 15.2 ps at SS and the tile's
+placed cell area 5,292.3 um2. Skew across the tiles and the top is judged by
+the skew check at sign-off, and no 2.0 figure of it is recorded here.
+
+Power budget
+~~~~~~~~~~~~
+
+Figures are on the sustained workload at TT. Those of 1.1 come from power-01
+(the signoff-04 runs), those of 2.0 from power-02, a sign-off run of the 2.0
+layouts made during development. Units are first-level instances, so the rows
+other than ``u_pixel_rf`` hold only their flops and gates, and their logic lies
+in the row of other cells.
+
+===============================================  ===================  ===================
+tile unit or cells                               1.1, mW              2.0, mW
+===============================================  ===================  ===================
+``u_pixel_rf``                                   2.459                1.48
+clock tree                                       2.758                1.20
+other cells of the level                         0.679                0.72
+repair and hold buffers                          0.505                0.51
+``u_feedthrough``                                0.328                0.38
+evaluators, each                                 0.311 to 0.315       0.31
+``u_resolve``                                    2.287                0.31
+pin registers                                    0.267                0.25
+``u_cover``                                      0.572                0.21
+``u_queue``                                      1.115                0.15
+``u_issue``                                      0.180                0.09
+port buffers, ``u_ring_node``, ``u_tile_gate``   0.393                0.37
+total                                            12.485               6.60
+===============================================  ===================  ===================
+
+The 2.0 figure of the second last row is the total less the rows above it.
+
+==============  ===========  ===========
+tile group      1.1, mW      2.0, mW
+==============  ===========  ===========
+internal        8.657        3.83
+switching       3.764        2.69
+leakage         0.063        0.09
+clock           2.807        1.33
+sequential      6.996        2.53
+combinational   2.682        2.74
+==============  ===========  ===========
+
+==================  ===========  ===========  ======
+figure              1.1, mW      2.0, mW      goal
+==================  ===========  ===========  ======
+tile                12.485       6.60         9.5
+top's own share     51.31        48.46
+block               251.06       154.06       205
+==================  ===========  ===========  ======
+
+The top's own share is the block less 16 tiles. The tile is 0.1 mW below the
+low end of the estimate in power-01 (6.7 to 8.4 mW), and the top's own share
+lies within it (47.3 to 48.7 mW). The largest falls are in the snapshot banks
+(``u_resolve``), the clock tree, the register file and the queue. The block figure
+includes the memories' typical-only views and the specification's 6 and 7 mW
+for them, so it is an estimate.
