@@ -26,8 +26,8 @@ What was read and run
 
 The scripts of this record are ``scripts/power_by_unit.py``,
 ``scripts/gate_activity.py``, ``scripts/power.mk`` and
-``tb/ptr_gate_activity.sv``, on top of commit ac92dba and not yet committed
-(``ac92dba+``). They ran as follows, with ``power.mk`` included by
+``tb/ptr_gate_activity.sv``, written on top of commit ac92dba and committed
+with this record in 6fae2cd. They ran as follows, with ``power.mk`` included by
 ``--eval`` until the Makefile includes it, and ``OUT`` a build folder of our
 own::
 
