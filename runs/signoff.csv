@@ -3,33 +3,33 @@ ptr_tile,bench_bin_overhead_cycles,32
 ptr_tile,bench_bus_latency_cycles,4
 ptr_tile,bench_bus_latency_spread_cycles,0
 ptr_tile,bench_empty_bin_interval_cycles,32
-ptr_tile,cell_area_um2,5053.52
+ptr_tile,cell_area_um2,5292.29
 ptr_tile,core_area_um2,8230.12
 ptr_tile,die_area_um2,8626.69
 ptr_tile,excepted_endpoints,1472
 ptr_tile,exceptions,6
-ptr_tile,hold_slack_ns,0.008971
+ptr_tile,hold_slack_ns,0.00775
 ptr_tile,max_delays_ns,11
 ptr_tile,period_ns,1
-ptr_tile,power_mw,12.4831
-ptr_tile,setup_slack_ns,0.045323
-ptr_tile,synth_cells,28731
-ptr_tile,timed_endpoints,25788
-ptr_tile,wire_length_um,197448
+ptr_tile,power_mw,6.60132
+ptr_tile,setup_slack_ns,0.028267
+ptr_tile,synth_cells,29918
+ptr_tile,timed_endpoints,25842
+ptr_tile,wire_length_um,204316
 ptr_top,bench_bin_overhead_cycles,32
 ptr_top,bench_bus_latency_cycles,4
 ptr_top,bench_bus_latency_spread_cycles,0
 ptr_top,bench_empty_bin_interval_cycles,32
-ptr_top,cell_area_um2,5215.13
+ptr_top,cell_area_um2,5423.63
 ptr_top,core_area_um2,201029
 ptr_top,die_area_um2,203100
 ptr_top,excepted_endpoints,80
 ptr_top,exceptions,10
-ptr_top,hold_slack_ns,0.017924
+ptr_top,hold_slack_ns,0.013312
 ptr_top,max_delays_ns,11
 ptr_top,period_ns,1
-ptr_top,power_mw,251.035
-ptr_top,setup_slack_ns,0.037124
-ptr_top,synth_cells,20253
-ptr_top,timed_endpoints,34482
-ptr_top,wire_length_um,875728
+ptr_top,power_mw,153.443
+ptr_top,setup_slack_ns,0.063878
+ptr_top,synth_cells,19574
+ptr_top,timed_endpoints,34518
+ptr_top,wire_length_um,898963
