@@ -83,3 +83,7 @@ signoff-04 top eco1,ptr_top_eco1,make signoff in a clean clone (SIGNOFF PASS; lo
 flat-07,ptr_top_eco1,flat timing across the hierarchy on the ECO layouts (SS setup; FF hold),36.2,0.0,9.0,,,,,,d180a68,signoff-04.rst
 release-02 tile eco1,ptr_tile_eco1,signoff run --release on the signoff-04 databases (SIGNOFF PASS),40.7,0.0,9.0,0,0,5054.4,24.4,5.6,d180a68,release-02.rst
 release-02 top eco1,ptr_top_eco1,signoff run --release on the signoff-04 databases (SIGNOFF PASS),37.1,0.0,17.9,2,0,5215.1,,,d180a68,release-02.rst
+top-grt-03 A,ptr_top,final with the 2.0 gates (copy gates in the middle region),50.9,0.0,15.2,13,0,,,,e311717,top-grt-03.rst
+top-grt-03 B,ptr_top,final with the copy gates in their copy regions,57.5,0.0,18.0,15,0,,,,7db7a5b,top-grt-03.rst
+power-02 tile,ptr_tile,make record (SIGNOFF PASS; 6.60 mW),28.3,0.0,7.8,0,0,5292.3,23.6,8.4,7db7a5b,power-02.rst
+power-02 top,ptr_top,make record (SIGNOFF PASS; 153.44 mW),63.9,0.0,13.3,15,0,5423.6,,,7db7a5b,power-02.rst
