@@ -60,12 +60,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_SCRIPTS)/stitch_chains.tcl
 
 # CLOCK TREE
 # The skew bound holds the tree builder to the specification's 100 ps across tiles and top, with room
-# for routing; unbounded, it spends skew on timing.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60
+# for routing; unbounded, it spends skew on timing. With the tiles' gated branches, a bound of 60 ps let
+# the tiles' clock pins spread by 41 ps at FF, and flat timing missed hold on the bus between rows.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
-# Flat timing read the bus inputs of row 0 about 10 ps worse at FF than the tiles' views did (-1.3 ps
-# against +8.8 ps), so the margin is twice the 10 ps that the views alone needed.
-export HOLD_SLACK_MARGIN = 20
+# Flat timing read the bus between rows worse at FF than the tiles' views did: 10 ps in release 1.0,
+# and 26 ps with the gated branches of 2.0 (-12.7 ps flat against +13.3 ps at sign-off), so the margin
+# is 35 ps.
+export HOLD_SLACK_MARGIN = 35
 export TOP_MEMORIES = $(MEMORIES)
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
