@@ -87,3 +87,7 @@ top-grt-03 A,ptr_top,final with the 2.0 gates (copy gates in the middle region),
 top-grt-03 B,ptr_top,final with the copy gates in their copy regions,57.5,0.0,18.0,15,0,,,,7db7a5b,top-grt-03.rst
 power-02 tile,ptr_tile,make record (SIGNOFF PASS; 6.60 mW),28.3,0.0,7.8,0,0,5292.3,23.6,8.4,7db7a5b,power-02.rst
 power-02 top,ptr_top,make record (SIGNOFF PASS; 153.44 mW),63.9,0.0,13.3,15,0,5423.6,,,7db7a5b,power-02.rst
+signoff-05 tile,ptr_tile,make signoff in a clean clone (SIGNOFF PASS; lock goals record judged),28.3,0.0,7.8,0,0,5292.3,23.6,8.4,f3a56d1,signoff-05.rst
+signoff-05 top,ptr_top,make signoff in a clean clone (SIGNOFF PASS; flat hold and hand-off bus input hold missed),63.9,0.0,13.3,15,0,5423.6,,,f3a56d1,signoff-05.rst
+flat-08,ptr_top,flat timing across the hierarchy on the signoff-05 layouts (SS setup; FF hold),27.8,0.0,-12.7,,,,,,f3a56d1,signoff-05.rst
+top-tree-25,ptr_top,make record with the skew bound 25 ps and hold margin 35 ps (SIGNOFF PASS),19.4,0.0,25.3,8,0,5916.8,,,02da606,signoff-05.rst

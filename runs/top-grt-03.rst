@@ -52,6 +52,15 @@ edge of the lower pixel memory.
 The map is drawn by ``flow/ptr_top/congestion_map.tcl`` from run B's global
 route (``STAGE_LAYERS="M2 M7" STAGE_AREA="140 280 210 350"``).
 
+Tighter tree
+------------
+
+The fix of signoff-05 bounds the top's tree to 25 ps of skew and repairs hold
+to 35 ps (commit 02da606). Its global route ended with 8 tracks on 8 edges, the
+tightest at (171.0, 104.9) um, the same crossing of the lower broadcast
+channel, and the detailed router again with 0 violations. The hold repair added
+about 6,200 buffers at the top (42,544 to 48,733 placed cells).
+
 What is left open
 -----------------
 
@@ -60,6 +69,7 @@ the top's floorplan are those of 1.1. Two changes reach the crossing: the
 copy registers now hang on a gated branch of the tree, and the setup repair
 after the global route resized about 3,400 cells for broadcast paths that
 missed by up to 44 ps there (``RSZ-0094``, 35 endpoints at the tiles'
-``bcast_data`` pins). Neither was tried on its own. The row
+``bcast_data`` pins). Neither was tried on its own, so the cause is not
+confirmed. The row
 ``top_global_route`` of the pending list carries the figure, as it did for
 1.1, and the detailed router ends clean.
