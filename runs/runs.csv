@@ -91,3 +91,5 @@ signoff-05 tile,ptr_tile,make signoff in a clean clone (SIGNOFF PASS; lock goals
 signoff-05 top,ptr_top,make signoff in a clean clone (SIGNOFF PASS; flat hold and hand-off bus input hold missed),63.9,0.0,13.3,15,0,5423.6,,,f3a56d1,signoff-05.rst
 flat-08,ptr_top,flat timing across the hierarchy on the signoff-05 layouts (SS setup; FF hold),27.8,0.0,-12.7,,,,,,f3a56d1,signoff-05.rst
 top-tree-25,ptr_top,make record with the skew bound 25 ps and hold margin 35 ps (SIGNOFF PASS),19.4,0.0,25.3,8,0,5916.8,,,02da606,signoff-05.rst
+release-03 tile,ptr_tile,signoff run --release on the power-02 tile (SIGNOFF PASS),28.3,0.0,7.8,0,0,5292.3,23.6,8.4,02da606,release-03.rst
+flat-09,ptr_top,flat timing across the hierarchy with the tighter top tree (SS setup; FF hold),18.8,0.0,7.8,,,,,,02da606,release-03.rst
