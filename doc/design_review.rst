@@ -162,7 +162,7 @@ found, and each was fixed in the plan before the gates were written.
      - high
      - The floorplan script derives the tile core from the synthesized area at 52% in steps of two rows. The locked die of 8,540 to 8,720 um2 admits only the 90.72 um core, which takes more than 4,228.9 and at most 4,279.7 um2 of cells. The folded ECO and 27 gates bring the area to about 4,275 um2, a few um2 from the next step, where the die becomes 93.42 um (8,727 um2) and the outline goal fails. Dropping the enable muxes behind the gates would give about 3,800 um2 and a die of 88.0 um, and the pins, the fence and the top's tile pitch would all move.
      - The tile keeps the 90.72 um core of 1.1 and its pins, and the floorplan script no longer derives the side from the area. The floorplan check judges the synthesized area of 2.0 in that core against 52%. Every gated register keeps its own enable (P4), so the area stays near that of 1.1. 2.0 synthesizes to 4,278.1 um2, 52.0% of the core and 1.6 um2 below the step.
-     - the floorplan check in CI on the 2.0 netlist (52% +/- 2%), and the outline goal at sign-off (signoff-05)
+     - the floorplan check in CI on the 2.0 netlist (52% +/- 2%), and the outline goal at sign-off (signoff-05, release-03)
    * - P2
      - medium
      - An empty bin is one header beat with TLAST, and the workload run has eight. With the top's gates keyed to splats, no splat moves and the gates stay shut. The header and the setup stages' valid and end bits do not advance, no marker reaches the tiles, no snapshot or drain follows, and the bench times out waiting for the bin's 32 beats.
@@ -177,12 +177,12 @@ found, and each was fixed in the plan before the gates were written.
      - low
      - A gate held open changes no port, so no bench catches that mutant, and a test added in a new bench file does not count at a release. With the top at 27 of 30 against a bar of 26, two such draws fail the release.
      - Every register behind a gate keeps its own enable in the RTL. The open-gate mutant then changes no output, and the sign-off's proof shows it equivalent. Enable terms are kept small so that the proof finishes.
-     - the mutant runs of both levels at the release bars (release-03): top 30 of 30 and 19 of 20, tile 29 of 30 and 19 of 20, with no survivor on a new gate
+     - the mutant runs of both levels at the release bars (release-03): top 30 of 30 and 18 of 20, tile 28 of 30 and 19 of 20 by the top bench alone, with no survivor that holds a new gate open
    * - P5
      - low
      - Figures in the plan. The top's own 51.3 mW in 1.1 includes the memory views' power, so its logic is 15 to 20 mW, not 25. A register file entry has 76 data bits and a valid bit. The tile estimate after gating is 8.6 to 9.2 mW against the goal of 9.5 mW, reachable but thin. An ICG's enable setup at SS is 41 to 46 ps against 20 to 25 ps for a flop's D, and the queue, cover and issue enables come from the ready chain that holds the synthesis worst path.
      - The figures are corrected in the plan. The stage reports of both levels give the gates' enable endpoints on their own at SS.
-     - power-01 (top logic 13.9 mW) and power-02 (6.60 mW a tile, 154.06 mW the block), and the sign-off timing of both levels, with the enable endpoints reported on their own (tile +208.3 ps setup and +76.9 ps hold, top +169.0 ps and +96.4 ps)
+     - power-01 (top logic 13.9 mW) and power-02 (6.60 mW a tile, 153.67 mW the block in release-03), and the sign-off timing of both levels, with the enable endpoints reported on their own (tile +208.3 ps setup and +76.9 ps hold, top +169.0 ps and +96.4 ps)
 
 The review also worked these cases through and found them sound. The register
 file's gate enable, the registered select after the zero-weight mask, clears

@@ -88,7 +88,7 @@ release  tile, mW     block, mW     one instance    two instances      run
 =======  ===========  ============  ==============  =================  ===========
 1.0      12.48        251.0         359 mA          717 mA             signoff-03
 1.1      12.48        251.06        359 mA          717 mA             signoff-04
-2.0      6.60         154.06        220 mA          440 mA             power-02
+2.0      6.60         153.67        220 mA          439 mA             release-03
 =======  ===========  ============  ==============  =================  ===========
 
 The currents are at 0.70 V, and every block figure is an estimate for the
@@ -368,20 +368,20 @@ For the integrator:
   little. Inside, the tile's clock latency at SS rose from 171.5 ps
   (signoff-04) to 181.5 ps (power-02), and the top's tree balances its own
   registers and memories to that latency.
-- Power on the workload falls to 154.06 mW a block (power-02), a supply current
-  of 220 mA for each instance and 440 mA for the two at 0.70 V. Each tile counts
+- Power on the workload falls to 153.67 mW a block (release-03), a supply current
+  of 220 mA for each instance and 439 mA for the two at 0.70 V. Each tile counts
   6.60 mW. The figure includes the memories' typical-only views, so it is an
   estimate.
 
 ==================  ===================  ===================
-figure              1.1 (signoff-04)     2.0 (power-02)
+figure              1.1 (signoff-04)     2.0 (release-03)
 ==================  ===================  ===================
-top setup at SS     +37.1 ps             +57.9 ps
-top hold at FF      +17.9 ps             +15.5 ps
+top setup at SS     +37.1 ps             +19.4 ps
+top hold at FF      +17.9 ps             +25.3 ps
 tile setup at SS    +40.7 ps             +28.3 ps
 tile hold at FF     +9.0 ps              +7.75 ps
 tile static IR      0.35%                0.32%
-block power, TT     251.06 mW            154.06 mW
+block power, TT     251.06 mW            153.67 mW
 ==================  ===================  ===================
 
 =========================================  ===============================================================

@@ -499,7 +499,7 @@ of 1.1, with the broadcast gates added to their regions. The gated branches
 made the hold buffers of the tile rise from 1,398 to 3,547.
 
 ==============================  =================  =================
-figure                          1.1 (signoff-04)   2.0 (power-02)
+figure                          1.1 (signoff-04)   2.0 (power-02, top release-03)
 ==============================  =================  =================
 tile setup at SS                +40.7 ps           +28.3 ps
 tile hold at FF                 +9.0 ps            +7.75 ps
@@ -507,13 +507,13 @@ tile clock latency at SS        171.5 ps           181.5 ps
 tile placed cells               32,227             35,832
 tile hold buffers               1,398              3,547
 tile static IR drop             0.35%              0.32%
-top setup at SS                 +37.1 ps           +57.9 ps
-top hold at FF                  +17.9 ps           +15.5 ps
+top setup at SS                 +37.1 ps           +19.4 ps
+top hold at FF                  +17.9 ps           +25.3 ps
 ==============================  =================  =================
 
 In power-02 the clock skew inside the tile is 15.2 ps at SS and the tile's
-placed cell area 5,292.3 um2. Skew across the tiles and the top is judged by
-the skew check at sign-off, and no 2.0 figure of it is recorded here.
+placed cell area 5,292.3 um2. Skew across the tiles and the top is 77.2 ps at
+SS and 48.2 ps at FF in release-03, against 100 ps.
 
 Power budget
 ~~~~~~~~~~~~
@@ -559,8 +559,8 @@ combinational   2.682        2.74
 figure              1.1, mW      2.0, mW      goal
 ==================  ===========  ===========  ======
 tile                12.485       6.60         9.5
-top's own share     51.31        48.46
-block               251.06       154.06       205
+top's own share     51.31        48.05
+block               251.06       153.67       205
 ==================  ===========  ===========  ======
 
 The top's own share is the block less 16 tiles. The tile is 0.1 mW below the
