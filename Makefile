@@ -285,7 +285,12 @@ record: final-tile views-tile final-top views-top
 # CONTINUOUS INTEGRATION
 .PHONY: check-model ci
 ci: check-model function-top function-tile place-tile check-placed-tile \
-	check-tile gates-tile eq-tile early-tile early-top-synth
+	check-tile gates-placed-tile eq-tile early-tile early-top-synth
+
+# The clock gate check on the placed tile, once the placement exists.
+.PHONY: gates-placed-tile
+gates-placed-tile: place-tile
+	$(MAKE) --no-print-directory gates-tile SCAN_TILE_NETLIST=$(TILE)/3_place.v
 
 # TESTBENCH IN THE SIMULATOR
 BENCH_TESTS = workload overflow backpressure saturation sparse cull empty ring hold core_reset ring_reset bus
