@@ -83,9 +83,35 @@ the cycles in which it loads, and during reset, so the mutant changes no
 output. It was drawn in this run only, because the draw set mutant 97 aside in
 the earlier runs.
 
-Not run here
-------------
+Top release bars
+----------------
 
-The top's ``--release`` run and a clean-clone ``make signoff`` of the fixed
-layout were started after these results. Their outcome is not part of this
-record.
+``signoff run signoff/ptr_top.toml --release`` on the same layouts then
+passed, with lock, levels and goals judged:
+
+.. code-block:: text
+
+   100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+   90 % (at least 70), 18 of 20 caught (3 others proved equivalent, 1 set aside)
+   SIGNOFF PASS ptr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+CI
+--
+
+``bash .ci/run`` in a fresh clone of commit 2c753ff with an empty HOME and
+CI=true ended with exit status 0 after 21 min 56 s, while the clean-clone
+rebuild and the top's release run shared the machine. The placed tile's gate
+check and its equivalence proof passed in it.
+
+Clean-clone rebuild
+-------------------
+
+``make signoff THREADS=8`` in a fresh clone of commit 2f801a4 (38 min 42 s,
+12.1 GB) built both levels, signed off the tile (SIGNOFF PASS with lock, goals
+and record judged) and passed every own check and the hand-off check with the
+figures above, but its top sign-off was killed by the kernel for want of
+memory: the top's release run and the CI run were running beside it. The top's
+sign-off was therefore run again, alone, in the same clone and build. Later
+commits change only records, documents and the CI target list (the Makefile's
+``ci`` line and the ``gates-placed-tile`` target), not what ``make signoff``
+builds.
