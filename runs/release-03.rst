@@ -115,3 +115,16 @@ sign-off was therefore run again, alone, in the same clone and build. Later
 commits change only records, documents and the CI target list (the Makefile's
 ``ci`` line and the ``gates-placed-tile`` target), not what ``make signoff``
 builds.
+
+It passed, with the figures of the record run above:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ptr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It took 31 min 12 s alone. With this run every step of the clean-clone rebuild
+has passed: both sign-offs, the own checks and the hand-off check.

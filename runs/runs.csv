@@ -94,3 +94,4 @@ top-tree-25,ptr_top,make record with the skew bound 25 ps and hold margin 35 ps 
 release-03 tile,ptr_tile,signoff run --release on the power-02 tile (SIGNOFF PASS),28.3,0.0,7.8,0,0,5292.3,23.6,8.4,02da606,release-03.rst
 flat-09,ptr_top,flat timing across the hierarchy with the tighter top tree (SS setup; FF hold),18.8,0.0,7.8,,,,,,02da606,release-03.rst
 release-03 top,ptr_top,signoff run --release with the tighter tree (SIGNOFF PASS),19.4,0.0,25.3,8,0,5916.8,,,2f801a4,release-03.rst
+release-03 clean,ptr_top,make signoff in a clean clone of 2f801a4 (tile SIGNOFF PASS; own checks and hand-off pass; top sign-off run again alone after an out-of-memory kill: SIGNOFF PASS),19.4,0.0,25.3,8,0,5916.8,,,2f801a4,release-03.rst

@@ -11,25 +11,22 @@ stream interfaces, four SRAMs and the splat setup.
 
 ![placed top](doc/images/ptr_top_layout.png)
 
-**Status: release 2.0 in progress; release 1.1 (commit d180a68) is the
-signed-off release.** Release 2.0 keeps 1.1's function, pins, outlines,
-floorplans, clocks, modes and port budgets, and lowers the power on the
-sustained workload by gating the clocks of the register banks that hold. Its
-layouts sign off at both levels with the power goals met, 6.60 mW a tile
-against 9.5 and 153.67 mW for the block against 205 (runs power-02 and
-release-03). The full rebuild of the first 2.0 layouts from a clean clone,
-signoff-05, gave SIGNOFF PASS at both levels with lock, goals and record
-judged, but missed two own checks: flat hold at FF between tile rows
-(-12.7 ps) and the bus input hold in the hand-off check (-3.9 ps). The top's
-clock tree was then bounded tighter (commit 02da606), and the layouts of that
-commit pass every own check, the hand-off check and `signoff run --release`
-at the tile, in the working build (release-03). A full clean-clone rebuild of
-that layout, the last condition of the release, was started and had not ended
-when this was written, so 2.0 is not yet signed off. One item is open: the top's global
+**Status: release 2.0, signed off.** Release 2.0 keeps 1.1's function, pins,
+outlines, floorplans, clocks, modes and port budgets, and lowers the power on
+the sustained workload by gating the clocks of the register banks that hold:
+6.60 mW a tile against the goal of 9.5 (1.1: 12.48) and 153.67 mW for the
+block against 205 (1.1: 251.06). `make signoff THREADS=8` from a clean clone of
+commit 2f801a4, with the locked limits beside it, gave SIGNOFF PASS at
+`ptr_tile` and `ptr_top` with lock, goals (power and outline included) and
+record judged, and every own check and the hand-off check passed. The top's
+sign-off in that run was killed by the kernel for want of memory, because other
+runs shared the machine, and was run again alone in the same clone and build,
+where it passed. `signoff run --release` passed at both levels on the same
+layouts (runs release-03 and power-02). One item is open: the top's global
 route ends with 8 tracks over the router's adjusted capacity, which the
 detailed router clears (tb/pending). Paths and power that touch the SRAMs rest
-on their typical-only black-box views and are estimates. The tile's layout is in
-doc/images/ptr_tile_layout.png.
+on their typical-only black-box views and are estimates. Release 1.1 is commit
+d180a68. The tile's layout is in doc/images/ptr_tile_layout.png.
 
 ## Release 2.0
 
@@ -58,8 +55,8 @@ configurations have left. flow/eco/ stays as the ECO flow for a later change.
 ## Targets and results
 
 The 1.1 column is from signoff-04 (commit d180a68). The 2.0 column is from the
-sign-off runs of power-02 and release-03 and the own checks on the same
-layouts (commit 02da606 for the top); runs/ has the records.
+clean-clone rebuild of commit 2f801a4 and the sign-off runs of power-02 and
+release-03 on the same layouts; runs/ has the records.
 
 | target | specification | 1.1 (signoff-04) | 2.0 | run |
 |---|---|---|---|---|
@@ -161,9 +158,9 @@ checks and the hand-off check.
   broadcast channel with the channel between tile columns 0 and 1
   (runs/top-grt-03.rst, runs/signoff-05.rst). The detailed router ends with no
   violation.
-- Release 2.0 is not signed off until `make signoff` from a clean clone of
-  the mainline passes at both levels with every own check (release-03 says
-  how far the last one got), and `signoff run --release` passes at the top.
+- The clean-clone rebuild of release-03 needed its top sign-off run a second
+  time, alone, after an out-of-memory kill; a full sign-off needs about 13 GB
+  in one process, so run one at a time.
 - The SRAM views are typical-only black boxes, so the top's paths into them,
   their power and the IR drop near them are estimates, and their layouts are
   not in the GDS. No test patterns exist for the scan chains.
