@@ -243,6 +243,8 @@ include flow/checks/placed.mk
 
 include scripts/checks.mk
 
+include scripts/count.mk
+
 include scripts/power.mk
 
 include flow/handoff.mk

@@ -145,7 +145,8 @@ Other targets: the stages of each level (`synth-`, `floorplan-`, `place-`,
 `early-tile`, `early-top`, the own checks (`scan-shift-tile`, `scan-shift-top`,
 `xcheck-top`, `targets-tile`, `targets-top`, `flat-timing`, `skew`, `gates-tile`,
 `gates-top`, each with a `fault-` twin that shows it failing on a bad input),
-the power measurements (`gate-activity`, `clock-branches`, `power-by-unit`), `handoff`,
+the counts of placed cells by kind and of hold buffers by endpoint and path
+class (`count-tile`, `count-top`), the power measurements (`gate-activity`, `clock-branches`, `power-by-unit`), `handoff`,
 `check-handoff`, `record`, `bench` and `clean`. `make signoff` builds both
 levels to GDS with their views, runs the sign-off command at the tile and then
 at the top, judges the figures against runs/signoff.csv, and then runs the own
