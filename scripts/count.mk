@@ -3,7 +3,7 @@
 # The database of each level is read where it lies, never made here, so that a count of another
 # release's layouts (COUNT_TILE_DB=/path/6_final.odb) starts no stage of the flow. The chain record
 # is taken from beside the database.
-.PHONY: count-tile count-top
+.PHONY: count-tile count-top fault-count
 
 COUNT_STAGE ?= 6_final
 COUNT_TILE_DB ?= $(TILE)/$(COUNT_STAGE).odb
@@ -25,3 +25,24 @@ count-tile:
 
 count-top:
 	@$(call count,ptr_top,$(COUNT_TOP_DB),$(COUNT_TOP_CHAINS),$(call count_folder,ptr_top,$(COUNT_TOP_DB)))
+
+# Two bad inputs, each of which must fail the count with its own message: a copy of the tile's
+# database with its first hold buffer renamed outside every kind, and a stage that is missing.
+FAULT_COUNT = $(CHECKS)/fault-count
+
+fault-count:
+	@test -f $(COUNT_TILE_DB) || { echo "FAIL  ptr_tile has no database $(COUNT_TILE_DB)"; false; }
+	rm -rf $(FAULT_COUNT)
+	mkdir -p $(FAULT_COUNT)
+	STAGE_DB=$(COUNT_TILE_DB) STAGE_COPY=$(FAULT_COUNT)/$(COUNT_STAGE).odb RENAME_PATTERN='hold*' RENAME_PREFIX=renamed_ \
+		RENAME_RECORD=$(FAULT_COUNT)/renamed.txt $(PNR) scripts/rename_instance.tcl > $(FAULT_COUNT)/rename.log 2>&1 \
+		|| { tail -5 $(FAULT_COUNT)/rename.log; false; }
+	! ( $(call count,ptr_tile,$(FAULT_COUNT)/$(COUNT_STAGE).odb,$(COUNT_TILE_CHAINS),$(FAULT_COUNT)/renamed) ) \
+		> $(FAULT_COUNT)/renamed.log
+	grep -E "^(FAIL|COUNT) " $(FAULT_COUNT)/renamed.log
+	grep -q -F "FAIL  unknown instance $$(cat $(FAULT_COUNT)/renamed.txt) (BUF" $(FAULT_COUNT)/renamed.log
+	grep -q "^COUNT FAIL: 1 fault$$" $(FAULT_COUNT)/renamed.log
+	! ( $(call count,ptr_tile,$(FAULT_COUNT)/4_cts_missing.odb,$(COUNT_TILE_CHAINS),$(FAULT_COUNT)/missing) ) \
+		> $(FAULT_COUNT)/missing.log
+	cat $(FAULT_COUNT)/missing.log
+	grep -q "^FAIL  ptr_tile has no database .*/4_cts_missing.odb$$" $(FAULT_COUNT)/missing.log

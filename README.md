@@ -146,7 +146,7 @@ Other targets: the stages of each level (`synth-`, `floorplan-`, `place-`,
 `xcheck-top`, `targets-tile`, `targets-top`, `flat-timing`, `skew`, `gates-tile`,
 `gates-top`, each with a `fault-` twin that shows it failing on a bad input),
 the counts of placed cells by kind and of hold buffers by endpoint and path
-class (`count-tile`, `count-top`), the power measurements (`gate-activity`, `clock-branches`, `power-by-unit`), `handoff`,
+class (`count-tile`, `count-top`, with `fault-count`), the power measurements (`gate-activity`, `clock-branches`, `power-by-unit`), `handoff`,
 `check-handoff`, `record`, `bench` and `clean`. `make signoff` builds both
 levels to GDS with their views, runs the sign-off command at the tile and then
 at the top, judges the figures against runs/signoff.csv, and then runs the own
