@@ -32,6 +32,9 @@ export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 export SCAN_CHAIN_CLOCKS = clk clk clk clk ring_clk
+# Each band is walked one clock branch at a time, because a chain that hops between the gated branches
+# needs hold buffers at every hop.
+export SCAN_ORDER = branch
 export SCAN_MAX_LENGTH = 2000
 export SCAN_FIRST_STAGE_PATTERN = *first_stage*
 export SCAN_ORDER_FILE = $(TILE_BUILD)/scan/chains.json

@@ -7,8 +7,9 @@ if {[llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getPlacem
   global_placement -density $::env(SCAN_PLACE_DENSITY)
 }
 
-proc source_pin {net} {
-  # The bterm or output iterm that drives a net, with buffers, inverters and clock gates passed.
+proc source_pin {net {through_gates 1}} {
+  # The bterm or output iterm that drives a net, with buffers and inverters passed, and clock gates too
+  # unless through_gates is 0, in which case the first gate is returned.
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
@@ -27,6 +28,9 @@ proc source_pin {net} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
+      if {!$through_gates} {
+        return [list gate [$inst getName]]
+      }
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
       set net [[$inst findITerm A] getNet]
@@ -53,6 +57,7 @@ foreach inst [$block getInsts] {
   }
   dict lappend flops [lindex $root 1] $inst
   set clock_of($inst) [lindex $root 1]
+  set ::branch_of($inst) [lindex [source_pin [[$inst findITerm CLK] getNet] 0] 1]
 }
 
 # A synchronizer's first stage takes its D from a flop of another clock or from an asynchronous input
@@ -83,36 +88,99 @@ proc place_of {inst} {
 # Each clock's scan flops are split into equal bands from north to south, and each band is walked in
 # an even number of stripes, west to east and back, so that every chain starts and ends at the west
 # edge, where its ports are.
-proc walk {insts count} {
+proc serpentine {members stripes} {
+  set size [llength $members]
+  set order {}
+  for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+    set part [lrange $members [expr {$stripe * $size / $stripes}] [expr {($stripe + 1) * $size / $stripes - 1}]]
+    set part [lsort -integer -index 1 {*}[expr {$stripe % 2 ? "-decreasing" : ""}] $part]
+    lappend order {*}[lmap item $part {lindex $item 0}]
+  }
+  return $order
+}
+
+# A branch's part of a band gets the even stripe count that keeps its wire shortest: n flops in a box
+# W wide and H high cost about s * W across and n * H / (3 * s) up and down.
+proc branch_stripes {part} {
+  set xs [lmap item $part {lindex $item 1}]
+  set ys [lmap item $part {lindex $item 2}]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set best [expr {sqrt([llength $part] * double($height) / (3.0 * $width))}]
+  return [expr {max(2, 2 * round($best / 2.0))}]
+}
+
+# In branch order a band is walked one clock branch at a time, so that neighbours on the chain share
+# their clock's last buffer. The parts go east by their west ends and the walk turns north and south
+# in turn, so that a hop runs along the band's edge from one part's end to the next part's start. The
+# part with the second westmost end comes last, to bring the chain back to the west edge.
+proc walk_branches {members} {
+  set parts {}
+  foreach item $members {
+    dict lappend parts $::branch_of([lindex $item 0]) $item
+  }
+  set ends {}
+  dict for {branch part} $parts {
+    lappend ends [list $branch [tcl::mathfunc::min {*}[lmap item $part {lindex $item 1}]]]
+  }
+  set branches [lmap item [lsort -integer -index 1 $ends] {lindex $item 0}]
+  if {[llength $branches] > 2} {
+    set branches [list {*}[lreplace $branches 1 1] [lindex $branches 1]]
+  }
+  set order {}
+  set southward 1
+  foreach branch $branches {
+    set part [dict get $parts $branch]
+    if {!$southward} {
+      set part [lreverse $part]
+    }
+    lappend order {*}[serpentine $part [branch_stripes $part]]
+    set southward [expr {!$southward}]
+  }
+  return $order
+}
+
+proc walk {insts count order} {
   set sorted [lsort -decreasing -integer -index 2 [lmap inst $insts {list $inst {*}[place_of $inst]}]]
   set total [llength $sorted]
   set chains {}
   for {set band 0} {$band < $count} {incr band} {
     set members [lrange $sorted [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
+    if {$order eq "branch"} {
+      lappend chains [walk_branches $members]
+      continue
+    }
     set height [expr {[lindex $members 0 2] - [lindex $members end 2]}]
     set stripes [expr {max(2, 2 * round($height / (2.0 * [ord::microns_to_dbu 2.7])))}]
-    set size [llength $members]
-    set order {}
-    for {set stripe 0} {$stripe < $stripes} {incr stripe} {
-      set part [lrange $members [expr {$stripe * $size / $stripes}] [expr {($stripe + 1) * $size / $stripes - 1}]]
-      set part [lsort -integer -index 1 {*}[expr {$stripe % 2 ? "-decreasing" : ""}] $part]
-      lappend order {*}[lmap item $part {lindex $item 0}]
-    }
-    lappend chains $order
+    lappend chains [serpentine $members $stripes]
   }
   return $chains
+}
+
+proc branch_hops {order} {
+  set hops 0
+  foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
+    if {$::branch_of($previous) ne $::branch_of($next)} {
+      incr hops
+    }
+  }
+  return $hops
 }
 
 # The chains take the scan ports from SCAN_FIRST_CHAIN on, in the order of SCAN_CHAIN_CLOCKS.
 set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 set chains {}
 set max_length $::env(SCAN_MAX_LENGTH)
+set scan_order [expr {[info exists ::env(SCAN_ORDER)] ? $::env(SCAN_ORDER) : "place"}]
+if {$scan_order ni {place branch}} {
+  error "SCAN_ORDER is $scan_order, not place or branch"
+}
 foreach clock [lsort -unique $chain_clocks] {
   set indexes [lmap index [lsearch -all -exact $chain_clocks $clock] {expr {$first_chain + $index}}]
   if {![dict exists $flops $clock]} {
     error "no scan flop on $clock"
   }
-  foreach index $indexes order [walk [dict get $flops $clock] [llength $indexes]] {
+  foreach index $indexes order [walk [dict get $flops $clock] [llength $indexes] $scan_order] {
     if {[llength $order] > $max_length} {
       error "chain $index on $clock holds [llength $order] flops, over $max_length"
     }
@@ -178,9 +246,10 @@ foreach index [lsort -integer [dict keys $chains]] {
   # The record names each flop as the netlist does, without the database's escapes.
   set names [lmap flop $order {format {"%s"} [string map {\\ {} \" \\\"} [$flop getName]]}]
   puts $record "$separator \{\"index\": $index, \"clock\": \"$clock\", \"scan_in\": \"$input\", \"scan_out\": \"$output\","
-  puts $record "  \"length\": [llength $order], \"flops\": \[[join $names {, }]\]\}"
+  set hops [branch_hops $order]
+  puts $record "  \"length\": [llength $order], \"hops\": $hops, \"flops\": \[[join $names {, }]\]\}"
   set separator ","
-  utl::info FLW 902 "Chain $index on $clock: [llength $order] flops, $input to $output."
+  utl::info FLW 902 "Chain $index on $clock: [llength $order] flops, $hops branch hops, $input to $output."
 }
 puts $record "\]\}"
 close $record
