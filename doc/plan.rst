@@ -141,9 +141,17 @@ Scan
 Full scan with synchronous resets. Flops are mapped to the kit's DFFHQN and
 swapped for SDFH after the floorplan, and the chains are stitched by location
 after the first global placement. Each clock's flops are cut into bands from
-north to south, one chain a band, and each band is walked in stripes west to
-east and back, so that every chain starts and ends at the west edge, where its
-ports are. Each tile has four chains on ``clk`` and one on ``ring_clk``. The top has three chains of its own on ``clk`` and one on
+north to south, one chain a band, so that every chain starts and ends at the
+west edge, where its ports are. At the top each band is walked in stripes west
+to east and back. In the tile each band is walked one clock branch at a time
+(the ungated ``clk`` or the output of one of its 31 gates), each branch in
+stripes of its own, because a chain that changes branch between neighbours
+sees the difference of their leaf insertions and needs hold buffers there. The
+branches overlap across most of the tile's height, so a branch that crosses a
+band edge is split there, and the chains stay balanced bands. About 30 hops
+between branches remain in each ``clk`` chain, and hold repair covers them
+without lockup latches. Each tile has four chains on ``clk`` and one on
+``ring_clk``. The top has three chains of its own on ``clk`` and one on
 ``ring_clk`` beside the 80 tile chains that it brings out. No chain exceeds
 2,000 flops or mixes clocks. In shift mode both clocks run at 100 MHz with
 ``scan_en`` held high.

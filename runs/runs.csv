@@ -95,3 +95,6 @@ release-03 tile,ptr_tile,signoff run --release on the power-02 tile (SIGNOFF PAS
 flat-09,ptr_top,flat timing across the hierarchy with the tighter top tree (SS setup; FF hold),18.8,0.0,7.8,,,,,,02da606,release-03.rst
 release-03 top,ptr_top,signoff run --release with the tighter tree (SIGNOFF PASS),19.4,0.0,25.3,8,0,5916.8,,,2f801a4,release-03.rst
 release-03 clean,ptr_top,make signoff in a clean clone of 2f801a4 (tile SIGNOFF PASS; own checks and hand-off pass; top sign-off run again alone after an out-of-memory kill: SIGNOFF PASS),19.4,0.0,25.3,8,0,5916.8,,,2f801a4,release-03.rst
+tile-scan-01,ptr_tile,clock tree with the chains by clock branch (883 hold buffers; 3046 in 2.0),21.5,0.0,9.9,,,5081.9,24.6,8.3,9879158,tile-scan-01.rst
+tile-scan-01,ptr_tile,global route with the chains by clock branch,19.0,0.0,10.0,0,,5106.1,24.4,8.2,9879158,tile-scan-01.rst
+tile-scan-01,ptr_tile,final (1095 hold buffers; 3547 in 2.0),25.2,0.0,9.0,0,0,5106.1,24.4,8.2,9879158,tile-scan-01.rst
