@@ -110,8 +110,8 @@ proc branch_stripes {part} {
   return [expr {max(2, 2 * round($best / 2.0))}]
 }
 
-# In branch order a band is walked one clock branch at a time, so that neighbours on the chain share
-# their clock's last buffer. The parts go east by their west ends and the walk turns north and south
+# In branch order a band is walked one clock branch at a time, so that neighbours on the chain differ
+# only by the leaf skew within their branch. The parts go east by their west ends and the walk turns north and south
 # in turn, so that a hop runs along the band's edge from one part's end to the next part's start. The
 # part with the second westmost end comes last, to bring the chain back to the west edge.
 proc walk_branches {members} {
