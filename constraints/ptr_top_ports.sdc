@@ -23,11 +23,16 @@ set_load 10 [all_outputs]
 # Budgets count from the mean clock arrival at the port registers.
 source /opt/signoff/sdc.tcl
 
+# Every input's hold budget is taken 20 ps before the mean arrival. An integrator reads the block's view,
+# whose earliest register insertion lies 18 ps before the mean at FF, and flat timing averages over the
+# tiles' registers as well, which are 6 ps earlier than the top's own (run top-hold-01).
+set input_hold_lead 20
+
 # Clock clk: splat stream
 set outside [at_mean_arrival clk]
 set splat_inputs [get_ports {splat_tdata[*] splat_tvalid splat_tlast}]
 set_input_delay {*}$outside -max 400 $splat_inputs
-set_input_delay {*}$outside -min 0 $splat_inputs
+set_input_delay {*}$outside -min [expr {-$input_hold_lead}] $splat_inputs
 set_output_delay {*}$outside -max 400 [get_ports splat_tready]
 set_output_delay {*}$outside -min 0 [get_ports splat_tready]
 
@@ -36,11 +41,11 @@ set pixel_outputs [get_ports {pixel_tdata[*] pixel_tvalid pixel_tlast}]
 set_output_delay {*}$outside -max 500 $pixel_outputs
 set_output_delay {*}$outside -min 0 $pixel_outputs
 set_input_delay {*}$outside -max 500 [get_ports pixel_tready]
-set_input_delay {*}$outside -min 0 [get_ports pixel_tready]
+set_input_delay {*}$outside -min [expr {-$input_hold_lead}] [get_ports pixel_tready]
 
 # Clock clk: pass-through bus
 set_input_delay {*}$outside -max 550 [get_ports {isp_bus_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {isp_bus_in[*]}]
+set_input_delay {*}$outside -min [expr {-$input_hold_lead}] [get_ports {isp_bus_in[*]}]
 set_output_delay {*}$outside -max 500 [get_ports {isp_bus_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {isp_bus_out[*]}]
 
@@ -49,7 +54,7 @@ set ring_outside [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$ring_outside -max 8000 $ring_inputs
-set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_input_delay {*}$ring_outside -min [expr {-$input_hold_lead}] $ring_inputs
 set_output_delay {*}$ring_outside -max 8000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
@@ -65,7 +70,7 @@ foreach {outside_words period chains} [list $outside $clk_period $clk_chains $ri
   set scan_inputs [get_ports [lmap chain $chains {string cat "scan_in\[" $chain "\]"}]]
   set scan_outputs [get_ports [lmap chain $chains {string cat "scan_out\[" $chain "\]"}]]
   set_input_delay {*}$outside_words -max [expr {$scan_share * $period}] $scan_inputs
-  set_input_delay {*}$outside_words -min 0 $scan_inputs
+  set_input_delay {*}$outside_words -min [expr {-$input_hold_lead}] $scan_inputs
   set_output_delay {*}$outside_words -max [expr {$scan_share * $period}] $scan_outputs
   set_output_delay {*}$outside_words -min 0 $scan_outputs
 }

@@ -9,11 +9,6 @@ read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design $::env(FLAT_TOP)
 
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 # Every copy of the tile takes the tile's parasitics under its own instance path.
 set tiles [get_cells -filter "ref_name == $::env(FLAT_TILE)" *]
@@ -32,6 +27,13 @@ foreach tile $tiles {
 proc level_of {path} {
   return [expr {[dict exists $::tile_names [string range $path 0 [string first / $path]-1]] ? "tile" : "top"}]
 }
+
+# CONSTRAINTS
+# Read after the parasitics, as sign-off reads them, because the reference register of the port budgets is
+# chosen by its arrival when the constraints are read.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
 
 # A driver without parasitics counts only where it has a net with a load: the unread carry outputs of
 # adders have none. A name that cannot be found counts.

@@ -22,10 +22,6 @@ set tree [expr {[info exists ::env(STAGE_TREE)] && $::env(STAGE_TREE)}]
 if {$tree} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(STAGE_SDC)
-if {$tree} {
-  set_propagated_clock [all_clocks]
-}
 
 # PARASITICS
 source [file dirname [info script]]/set_rc.tcl
@@ -38,6 +34,14 @@ if {$parasitics eq "placement"} {
   foreach corner {slow fast} {
     read_spef -corner $corner $parasitics
   }
+}
+
+# CONSTRAINTS
+# Read after the parasitics, because the reference register of the port budgets is chosen by its
+# arrival when the constraints are read.
+read_sdc $::env(STAGE_SDC)
+if {$tree} {
+  set_propagated_clock [all_clocks]
 }
 
 # REPORTS

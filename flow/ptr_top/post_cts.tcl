@@ -56,9 +56,10 @@ global_connect
 
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival, which exists only once the tree is built,
-# so the constraints are read again before timing repair.
+# so the constraints are read again before timing repair. The parasitics come first, because the
+# reference register of the budgets is chosen by its arrival when the constraints are read.
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+read_sdc $::env(TOP_SDC)
 repair_timing_helper
 detailed_placement

@@ -19,10 +19,6 @@ foreach {corner tag libs} [list slow SS $::env(TOP_LIBS) fast FF $::env(TOP_FAST
 # Once the tree is built, the clocks are propagated and the port budgets count from the mean clock arrival.
 read_db $::env(STAGE_DB)
 set ::clock_tree_built [info exists ::env(STAGE_CLOCK_TREE)]
-read_sdc $::env(STAGE_SDC)
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
 set ::env(PLATFORM_DIR) $platform
 source [file join [file dirname [info script]] set_rc.tcl]
 
@@ -36,6 +32,14 @@ if {$parasitics eq "placement"} {
   foreach corner {slow fast} {
     read_spef -corner $corner $parasitics
   }
+}
+
+# CONSTRAINTS
+# Read after the parasitics, because the reference register of the port budgets is chosen by its
+# arrival when the constraints are read.
+read_sdc $::env(STAGE_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 # SUMMARY
