@@ -23,10 +23,11 @@ set_load 10 [all_outputs]
 # Budgets count from the mean clock arrival at the port registers.
 source /opt/signoff/sdc.tcl
 
-# Every input's hold budget is taken 20 ps before the mean arrival. An integrator reads the block's view,
+# Every input's hold budget is taken 25 ps before the mean arrival. An integrator reads the block's view,
 # whose earliest register insertion lies 18 ps before the mean at FF, and flat timing averages over the
-# tiles' registers as well, which are 6 ps earlier than the top's own (run top-hold-01).
-set input_hold_lead 20
+# tiles' registers as well, which are 6 ps earlier than the top's own on clk; at a lead of 20 ps a ring
+# chain's input held by 0.3 ps flat (run top-hold-01).
+set input_hold_lead 25
 
 # Clock clk: splat stream
 set outside [at_mean_arrival clk]

@@ -192,3 +192,47 @@ marker by 3 cycles and the next bin's first write by 4. On back-to-back hits,
 the enable of cycle k gates the edge that ends cycle k. Every new enable comes
 from registers that are reset, and the reset term holds each gate open during
 reset. The ring touches only registers on ``ring_clk``.
+
+Release 2.1: the tape-out base
+------------------------------
+
+The release 2.1 section of the plan (hold buffers recovered at their cause,
+the top's global route, spare cells) was reviewed with the requirements, the
+plan, the 2.0 run records, the scan and flow scripts and the sign-off
+configurations. Five faults were found and fixed in the plan before the work
+began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - medium
+     - A falling-edge lockup latch (DLLx1) at a hop between clock branches. The scan shift check builds its cell models from Liberty and stops on a latch group, the gate check counts the latch as a register behind a gate that is no scan flop, and the netlist's latch rule rejects an unlisted latch.
+     - No lockup latches. The chains walk one clock branch at a time within each band, so that the hops are few (27 to 31 a chain in the tile), and hold repair covers them.
+     - the scan shift and gate checks on the 2.1 layouts, and the hold buffers by endpoint pin before and after (base-01, tile-scan-01)
+   * - T2
+     - medium
+     - Release-03 ties the fall of top setup from +63.9 to +19.4 ps to the 25 ps skew bound, so a lower hold margin alone leaves it near +19 ps, and going back to a 60 ps bound gives the signoff-05 tree. The hand-off check at ``isp_bus_in`` read 13.9 ps (10 ps margin) and 17.6 ps (35 ps margin) below the flow's margin, so a margin under about 18 ps fails it. The 6,189 added cells were never counted by kind.
+     - Count first. Find the 26 ps at its cause, then set the margin and the skew bound from the worst of flat timing, the top's sign-off and the hand-off check. The setup figure to reach is 2.0's.
+     - base-01 (counts before and after), top-hold-01 (the cause, the inputs' own hold lead, and the margin and bound with their figures), flat timing, the hand-off check and the top's sign-off
+   * - T3
+     - medium
+     - Release 1.1 had neither candidate cause and still ended 2 tracks over at the same crossing. An 8 um port move took the count from 2 to 6, and the tree bound alone from 15 to 8, so one run a trial is inside the spread. Ungating the copy registers costs about 0.43 mW and changes the RTL, which 2.1 keeps.
+     - The RTL stays. Trials are in the implementation, include a change at the crossing itself, and are judged against the spread and by the congestion map.
+     - top-grt-04, with the congestion maps of the trials
+   * - T4
+     - high
+     - The chain stitcher traces the clock of every scan flop and stops on one that no scan clock reaches, in the CI step after the first placement. If it skipped them, the timer would report unclocked register pins and unconstrained D, SI and SE endpoints, which CI and the constrained check reject, and a later ECO that uses such a flop would add a register in no chain.
+     - The spare flops of a level sit behind one spare clock gate with its enable tied low and its test enable on ``scan_en``, and are chained. They are timed, cost no clock power in functional mode, and pass the gate check.
+     - the spare-cell check with its fault twin (``make spares-tile spares-top``, ``make fault-spares``), the gate check, the scan shift and CI
+   * - T5
+     - low
+     - 2.0 measured 6.601 mW a tile. The 2,149 extra hold buffers take about 5 uW in all, while a latch or flop on an often-open branch takes about 1.6 uW, so four of them cancel the saving and a bound of "no higher than 6.60 mW" fails on noise.
+     - The figure to reach is 2.0's plus a stated run-to-run tolerance, under the locked 9.5 and 205 mW. No latches (T1).
+     - the power figures of 2.1 at both levels (signoff-06)

@@ -196,17 +196,6 @@ def plan(args):
         box = tuple(round(v, 4) for v in (start, y, start + args.pin_band, y + height))
         partial.append((box, args.pin_band_density))
 
-    # Hard ones over the crossings of the broadcast channels (between rows 0 and 1 and rows 2 and 3) with the
-    # channels between tile columns, reaching a margin into every arm. The copies' repeaters gathered
-    # there, where each bit turns into the west pins of two tiles, and their pins took the tracks at the
-    # tiles' corners, which overflowed in global routing.
-    for upper in range(0, ROWS - 1, 2):
-        south, north = tiles[upper + 1, 0][1] + side, tiles[upper, 0][1]
-        for column in range(COLUMNS - 1):
-            west, east = tiles[upper, column][0] + side, tiles[upper, column + 1][0]
-            hard.append(tuple(round(v, 4) for v in (west - args.crossing_margin, south - args.crossing_margin,
-                                                    east + args.crossing_margin, north + args.crossing_margin)))
-
     # Soft ones over the west ends of the channels between tile rows keep the spine's logic out of them:
     # placed there, it crowds the channel mouths that every east-west wire passes. Repeaters may still go in.
     soft = [tuple(round(v, 4) for v in (array_x - args.halo, tiles[tile_row + 1, 0][1] + side,
@@ -775,8 +764,6 @@ def main():
     layout.add_argument("--margin", type=float, default=10.0, help="north, south and east margins, um")
     layout.add_argument("--core-inset", type=float, default=1.08, help="die edge to core, um")
     layout.add_argument("--halo", type=float, default=2.0, help="keep-out round every macro, um")
-    layout.add_argument("--crossing-margin", type=float, default=3.0,
-                        help="hard keep-out beyond each broadcast crossing, into its four arms, um")
     layout.add_argument("--mouth", type=float, default=30.0, help="soft keep-out at each channel's west end, um")
     layout.add_argument("--pin-band", type=float, default=6.0, help="band in front of memory pins, um")
     layout.add_argument("--pin-band-density", type=float, default=50.0, help="largest density there, %%")

@@ -61,8 +61,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_SCRIPTS)/stitch_chains.tcl
 
 # CLOCK TREE
 # The skew bound holds the tree builder to the specification's 100 ps across tiles and top, with room
-# for routing; unbounded, it spends skew on timing. Across tiles and top, a bound of 60 ps gave the least
-# skew of the bounds tried (25, 40 and 60 ps), and the most setup slack for the tree builder to borrow.
+# for routing; unbounded, it spends skew on timing. With the inputs' own hold lead, bounds of 25 and
+# 60 ps gave 42,713 and 39,020 placed cells, +21.7 and +52.6 ps of setup, and 60 ps the smaller skew
+# across tiles and top (run top-hold-01).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired to 10 ps, as in the tile. The inputs take their own lead in the port budgets, which
