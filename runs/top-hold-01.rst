@@ -92,3 +92,31 @@ Fix
 - With the inputs covered on their own, the top's hold margin returns from
   35 ps to 10 ps, as in the tile, and the skew bound of the top's tree from
   25 ps back to 60 ps.
+
+Margin and bound, step by step
+------------------------------
+
+Each step was laid out from the floorplan to GDS and judged by flat timing at
+SS and FF, the hand-off check and the top's own timing. Runs 1 to 3 still had
+the constraints read before the parasitics in the flow (but not in flat
+timing), runs 4 and 5 had the fix. The run numbers are those of top-grt-04.
+
+=====================  ======  =====  ====  ===============  ==========  =========  =======  ==========
+run                    margin  bound  lead  flat hold, FF    hand-off,   top setup  top      skew SS /
+                       (ps)    (ps)   (ps)                   bus entry   at SS      cells    FF (ps)
+=====================  ======  =====  ====  ===============  ==========  =========  =======  ==========
+2.0 (release-03)       35      25     0     +7.8             +17.4       +19.4      48,733   77.2 / 48.2
+1                      10      25     30    -11.6 scan in    +14.1       +29.7      43,783   77.2 / 65.2
+2                      10      40     30    +7.9             +24.9       +62.3      38,214   84.7 / 53.7
+3                      10      60     30    +7.6             +52.1       +32.4      38,006   58.3 / 35.9
+5                      10      25     20    -13.8 scan in    +8.0        +21.7      42,713   79.6 / 64.7
+4                      10      60     20    +0.3 ring scan   +24.3       +52.6      39,020   52.9 / 42.4
+=====================  ======  =====  ====  ===============  ==========  =========  =======  ==========
+
+The tight bound of 2.0 is what fails: at 25 ps the scan inputs into the tiles
+miss hold flat by 12 to 14 ps, and about 3,400 hold buffers go onto the bus
+exit (base-01 counts 763 there in 2.0). At 60 ps flat timing and the hand-off pass, the skew across
+tiles and top is the lowest of the runs, and setup rises to +52.6 ps, well
+above 2.0's +19.4 ps. The thinnest path of run 4 was a ring chain's scan input
+into a tile, +0.3 ps flat at a 20 ps lead, so the release takes a lead of
+25 ps. The figures of the release itself are in signoff-06.
