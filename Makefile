@@ -37,21 +37,27 @@ TILE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/ptr_tile/config.mk WORK_HO
 
 synth-tile: $(TILE)/synth/ptr_tile.v
 
+# The spare flops and their gate join the netlist after synthesis, from the level's spare settings.
+tile_spare_settings = $(shell grep -E '^export (SPARE_|SCAN_ENABLE)' flow/ptr_tile/config.mk)
+
 $(TILE)/synth/inputs.sha: FORCE
-	$(call input_hash,$(TILE_DESIGN) $(tile_files) $(TILE_SDC) tools/synth.tcl,$(call synth,ptr_tile,,,ptr_pixel_rf,$(SYNTH_DONT_USE),))
+	$(call input_hash,$(TILE_DESIGN) $(tile_files) $(TILE_SDC) tools/synth.tcl flow/spare_netlist.py,$(call synth,ptr_tile,,,ptr_pixel_rf,$(SYNTH_DONT_USE),) \
+		$(tile_spare_settings))
 
 $(TILE)/synth/ptr_tile.v: $(TILE)/synth/inputs.sha
 	rm -rf $(@D)/stages
 	$(call synth,ptr_tile,$(tile_files),constraints/ptr_tile_func.sdc,ptr_pixel_rf,$(SYNTH_DONT_USE),$(@D)) \
 		> $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	$(call synth_summary,$(@D)/synth.log)
+	python3 flow/spare_netlist.py --netlist $@ --top ptr_tile --config flow/ptr_tile/config.mk
 	touch $@
 
 floorplan-tile: $(TILE)/2_floorplan.odb
 
 $(TILE)/floorplan/inputs.sha: $(TILE)/synth/ptr_tile.v FORCE
 	$(call input_hash,$(TILE)/synth/ptr_tile.v $(TILE)/synth/area.rpt $(TILE_SDC) flow/floorplan_tile.py \
-		flow/ptr_tile/config.mk flow/ptr_tile/post_floorplan.tcl flow/ptr_tile/pdn.tcl flow/scan/swap_flops.tcl,$(TILE_FLOW))
+		flow/ptr_tile/config.mk flow/keep_spares.tcl flow/ptr_tile/post_floorplan.tcl flow/ptr_tile/pdn.tcl \
+		flow/scan/swap_flops.tcl,$(TILE_FLOW))
 
 $(TILE)/2_floorplan.odb: $(TILE)/floorplan/inputs.sha
 	python3 flow/floorplan_tile.py --area $(TILE)/synth/area.rpt --netlist $(TILE)/synth/ptr_tile.v --out $(TILE)/floorplan
@@ -67,7 +73,7 @@ place-tile: $(TILE)/3_place.def
 
 $(TILE)/place/inputs.sha: $(TILE)/2_floorplan.odb FORCE
 	$(call input_hash,$(TILE)/2_floorplan.odb $(TILE_SDC) flow/ptr_tile/config.mk flow/scan/stitch_chains.tcl \
-		flow/ptr_tile/report_timing.tcl flow/ptr_tile/set_rc.tcl,$(TILE_FLOW))
+		flow/post_place_skip_io.tcl flow/spares.tcl flow/ptr_tile/report_timing.tcl flow/ptr_tile/set_rc.tcl,$(TILE_FLOW))
 
 $(TILE)/3_place.def: $(TILE)/place/inputs.sha
 	rm -f $(TILE_RESULTS)/3_* $(TILE)/3_*
@@ -245,6 +251,8 @@ include scripts/checks.mk
 
 include scripts/count.mk
 
+include scripts/spares.mk
+
 include scripts/power.mk
 
 include flow/handoff.mk
@@ -287,7 +295,7 @@ record: final-tile views-tile final-top views-top
 # CONTINUOUS INTEGRATION
 .PHONY: check-model ci
 ci: check-model function-top function-tile place-tile check-placed-tile \
-	check-tile gates-placed-tile eq-tile early-tile early-top-synth
+	check-tile gates-placed-tile spares-placed-tile eq-tile early-tile early-top-synth
 
 # The clock gate check on the placed tile, once the placement exists.
 .PHONY: gates-placed-tile
