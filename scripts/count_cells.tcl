@@ -35,6 +35,10 @@ proc kind_of {inst} {
   if {[string match BLOCK* $type]} {
     return block
   }
+  # The spare clusters, their ties and their gate count apart from the cells in use.
+  if {[regexp {^spare_} [lindex [split [plain [$inst getName]] /] end]]} {
+    return spare
+  }
   if {$type in {CORE_TIEHIGH CORE_TIELOW} || [regexp {^TIE(HI|LO)} $cell]} {
     return tie
   }
@@ -279,7 +283,7 @@ foreach gate [lsort [array names gate_parent]] {
   puts $record "gate $gate $gate_parent($gate) [domain_of $gate]"
 }
 foreach inst [$block getInsts] {
-  if {$kind_of_inst($inst) eq "register" && [$inst findITerm SI] ne "NULL"} {
+  if {$kind_of_inst($inst) in {register spare} && [$inst findITerm SI] ne "NULL"} {
     puts $record "flop [plain [$inst getName]] [branch_of_net [clock_input $inst]]"
   }
 }

@@ -13,6 +13,7 @@ PLACED_KINDS = [
     ("hold", "hold buffers"),
     ("repair_buffer", "repair buffers"),
     ("rebuilt_logic", "rebuilt logic"),
+    ("spare", "spare cells"),
     ("port_buffer", "port buffers"),
     ("tie", "ties"),
     ("unknown", "unknown"),
