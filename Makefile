@@ -67,7 +67,7 @@ place-tile: $(TILE)/3_place.def
 
 $(TILE)/place/inputs.sha: $(TILE)/2_floorplan.odb FORCE
 	$(call input_hash,$(TILE)/2_floorplan.odb $(TILE_SDC) flow/ptr_tile/config.mk flow/scan/stitch_chains.tcl \
-		flow/ptr_tile/report_timing.tcl flow/ptr_tile/set_rc.tcl,$(TILE_FLOW))
+		flow/post_place_skip_io.tcl flow/spares.tcl flow/ptr_tile/report_timing.tcl flow/ptr_tile/set_rc.tcl,$(TILE_FLOW))
 
 $(TILE)/3_place.def: $(TILE)/place/inputs.sha
 	rm -f $(TILE_RESULTS)/3_* $(TILE)/3_*

@@ -41,7 +41,23 @@ export SCAN_PLACE_DENSITY = 0.6
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_SCRIPTS)/stitch_chains.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/../post_place_skip_io.tcl
+
+# SPARE CELLS
+# About 1% of the placed cells: 28 clusters of 13 cells and the spare clock gate with its tie. The
+# evaluators, the resolve unit and the register file are the most likely to change, so their
+# registers weigh more. The feedthrough flops sit in their fence and get none.
+export SPARE_PREFIX = spare_tile
+export SPARE_CLUSTERS = 28
+export SPARE_WEIGHTS = g_evaluator* 6 u_resolve 2 u_pixel_rf 2 u_feedthrough 0 * 1
+export SPARE_CELLS = INVx2 2 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 XOR2x1 1 BUFx2 1 SDFHx1 1
+export SPARE_MASTER_SUFFIX = _ASAP7_75t_L
+export SPARE_TIE_LOW = TIELOx1 L
+export SPARE_TIE_HIGH = TIEHIx1 H
+export SPARE_GATE = ICGx1
+export SPARE_CLOCK = clk
+export SPARE_KEEP_OUT_MASTERS =
+export SPARE_RECORD = $(TILE_BUILD)/place/spares.tsv
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
