@@ -37,21 +37,27 @@ TILE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/ptr_tile/config.mk WORK_HO
 
 synth-tile: $(TILE)/synth/ptr_tile.v
 
+# The spare flops and their gate join the netlist after synthesis, from the level's spare settings.
+tile_spare_settings = $(shell grep -E '^export (SPARE_|SCAN_ENABLE)' flow/ptr_tile/config.mk)
+
 $(TILE)/synth/inputs.sha: FORCE
-	$(call input_hash,$(TILE_DESIGN) $(tile_files) $(TILE_SDC) tools/synth.tcl,$(call synth,ptr_tile,,,ptr_pixel_rf,$(SYNTH_DONT_USE),))
+	$(call input_hash,$(TILE_DESIGN) $(tile_files) $(TILE_SDC) tools/synth.tcl flow/spare_netlist.py,$(call synth,ptr_tile,,,ptr_pixel_rf,$(SYNTH_DONT_USE),) \
+		$(tile_spare_settings))
 
 $(TILE)/synth/ptr_tile.v: $(TILE)/synth/inputs.sha
 	rm -rf $(@D)/stages
 	$(call synth,ptr_tile,$(tile_files),constraints/ptr_tile_func.sdc,ptr_pixel_rf,$(SYNTH_DONT_USE),$(@D)) \
 		> $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	$(call synth_summary,$(@D)/synth.log)
+	python3 flow/spare_netlist.py --netlist $@ --top ptr_tile --config flow/ptr_tile/config.mk
 	touch $@
 
 floorplan-tile: $(TILE)/2_floorplan.odb
 
 $(TILE)/floorplan/inputs.sha: $(TILE)/synth/ptr_tile.v FORCE
 	$(call input_hash,$(TILE)/synth/ptr_tile.v $(TILE)/synth/area.rpt $(TILE_SDC) flow/floorplan_tile.py \
-		flow/ptr_tile/config.mk flow/ptr_tile/post_floorplan.tcl flow/ptr_tile/pdn.tcl flow/scan/swap_flops.tcl,$(TILE_FLOW))
+		flow/ptr_tile/config.mk flow/keep_spares.tcl flow/ptr_tile/post_floorplan.tcl flow/ptr_tile/pdn.tcl \
+		flow/scan/swap_flops.tcl,$(TILE_FLOW))
 
 $(TILE)/2_floorplan.odb: $(TILE)/floorplan/inputs.sha
 	python3 flow/floorplan_tile.py --area $(TILE)/synth/area.rpt --netlist $(TILE)/synth/ptr_tile.v --out $(TILE)/floorplan

@@ -225,32 +225,25 @@ proc find_master {name} {
   return $found
 }
 
-proc port_net {block name} {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    error "no net on port $name for the spares"
+proc find_inst {block name} {
+  set found [$block findInst $name]
+  if {$found eq "NULL"} {
+    error "no spare cell $name in the netlist"
   }
-  return [$bterm getNet]
+  return $found
 }
 
 # SPARE CLOCK GATE
-# One gate on the core clock for every spare flop, held shut by its enable. In shift, scan_en opens
-# it, so the spare flops shift with their chains and are timed, and in functional mode their clock
-# is still.
-set scan_enable [port_net $block $::env(SCAN_ENABLE)]
+# Synthesis adds the gate, its tie and each cluster's flop and low tie, all kept through the dead-logic
+# removal of the floorplan. The gate sits on the core clock with its enable tied low and its test enable
+# on scan_en, so the spare flops shift with their chains and their clock is still in functional mode.
 lassign $::env(SPARE_TIE_LOW) tie_low_master tie_low_pin
 lassign $::env(SPARE_TIE_HIGH) tie_high_master tie_high_pin
-set gate [odb::dbInst_create $block [find_master $::env(SPARE_GATE)$suffix] ${prefix}_gate]
-set gate_tie [odb::dbInst_create $block [find_master $tie_low_master$suffix] ${prefix}_gate_tielo]
-set gate_enable [odb::dbNet_create $block ${prefix}_gate_enable]
-set spare_clock [odb::dbNet_create $block ${prefix}_clock]
-[$gate_tie findITerm $tie_low_pin] connect $gate_enable
-[$gate findITerm ENA] connect $gate_enable
-[$gate findITerm SE] connect $scan_enable
-[$gate findITerm CLK] connect [port_net $block $::env(SPARE_CLOCK)]
-[$gate findITerm GCLK] connect $spare_clock
+set gate [find_inst $block ${prefix}_gate]
+set gate_tie [find_inst $block ${prefix}_gate_tielo]
+set spare_clock [[$gate findITerm GCLK] getNet]
 set kept [list ${prefix}_gate_tielo]
-set kept_nets [list ${prefix}_gate_enable]
+set kept_nets [list [[[$gate_tie findITerm $tie_low_pin] getNet] getName]]
 
 # CLUSTERS
 # NAND and AOI inputs are tied high and all others low, so that both constants stay in every cluster
@@ -260,30 +253,29 @@ puts $record "cluster\tregion\tunit\trow\tx_um\ty_um\tcells"
 set units [$block getDbUnitsPerMicron]
 set index 0
 set cluster_places {}
+set flops {}
 foreach target $targets {
   lassign $target region x y unit
   set name [format %s_%02d $prefix $index]
-  set low [odb::dbNet_create $block ${name}_low]
+  set tie_low [find_inst $block ${name}_tielo]
+  set low [[$tie_low findITerm $tie_low_pin] getNet]
   set high [odb::dbNet_create $block ${name}_high]
-  set tie_low [odb::dbInst_create $block [find_master $tie_low_master$suffix] ${name}_tielo]
   set tie_high [odb::dbInst_create $block [find_master $tie_high_master$suffix] ${name}_tiehi]
-  [$tie_low findITerm $tie_low_pin] connect $low
   [$tie_high findITerm $tie_high_pin] connect $high
   set insts [list $tie_low]
   lappend kept ${name}_tielo ${name}_tiehi
-  lappend kept_nets ${name}_low ${name}_high
+  lappend kept_nets [$low getName] ${name}_high
 
   foreach {cell count} $::env(SPARE_CELLS) {
     regexp {^[A-Z]+[0-9]*} $cell kind
     set kind [string tolower $kind]
     for {set copy 0} {$copy < $count} {incr copy} {
       set inst_name ${name}_$kind[expr {$count > 1 ? "_$copy" : ""}]
-      set inst [odb::dbInst_create $block [find_master $cell$suffix] $inst_name]
-      if {[[$inst getMaster] isSequential]} {
-        [$inst findITerm D] connect $low
-        [$inst findITerm SE] connect $scan_enable
-        [$inst findITerm CLK] connect $spare_clock
+      if {[[find_master $cell$suffix] isSequential]} {
+        set inst [find_inst $block $inst_name]
+        lappend flops $inst_name
       } else {
+        set inst [odb::dbInst_create $block [find_master $cell$suffix] $inst_name]
         set tie [expr {[regexp {^(NAND|AOI)} $cell] ? $high : $low}]
         foreach iterm [$inst getITerms] {
           if {[$iterm isInputSignal]} {
@@ -315,8 +307,10 @@ puts $record [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%d" ${prefix}_gate - - $row [e
 close $record
 
 # KEEP
-# The flops and the gate stay free, because the tree builder cannot hang a kept cell on its tree
-# (ODB-0370). Their places are still fixed.
+# The flops, the gate and the spare clock net go free again, because the tree builder cannot hang kept
+# cells on its tree (ODB-0370). Their places stay fixed.
+unset_dont_touch [get_cells [list ${prefix}_gate {*}$flops]]
+unset_dont_touch [get_nets [$spare_clock getName]]
 set_dont_touch [get_cells $kept]
 set_dont_touch [get_nets $kept_nets]
 global_connect

@@ -21,6 +21,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 include $(TILE_BUILD)/floorplan/floorplan.mk
 export FOOTPRINT_TCL = $(TILE_BUILD)/floorplan/pins.tcl
 export TILE_FENCE_TCL = $(TILE_BUILD)/floorplan/fence.tcl
+export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/../keep_spares.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/post_floorplan.tcl
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2

@@ -6,8 +6,8 @@ if {$scan_enable eq "NULL"} {
 }
 
 # SWAP
-# Every DFFHQN becomes the SDFH of its drive and flavour, under its own name, place and group. SDFH
-# has only QN, so DFFHQN is the only flop that synthesis may use.
+# Every DFFHQN becomes the SDFH of its drive and flavour, under its own name, place, group and
+# dont_touch. SDFH has only QN, so DFFHQN is the only flop that synthesis may use.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
   set location [$inst getLocation]
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
 
   set flop [odb::dbInst_create $block $twin $name]
@@ -42,6 +44,7 @@ foreach inst [$block getInsts] {
   $flop setOrient $orient
   $flop setLocation {*}$location
   $flop setPlacementStatus $status
+  $flop setDoNotTouch $kept
   incr swapped
 }
 
