@@ -249,6 +249,8 @@ include flow/checks/placed.mk
 
 include scripts/checks.mk
 
+include scripts/spares.mk
+
 include scripts/power.mk
 
 include flow/handoff.mk
@@ -291,7 +293,7 @@ record: final-tile views-tile final-top views-top
 # CONTINUOUS INTEGRATION
 .PHONY: check-model ci
 ci: check-model function-top function-tile place-tile check-placed-tile \
-	check-tile gates-placed-tile eq-tile early-tile early-top-synth
+	check-tile gates-placed-tile spares-placed-tile eq-tile early-tile early-top-synth
 
 # The clock gate check on the placed tile, once the placement exists.
 .PHONY: gates-placed-tile

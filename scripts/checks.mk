@@ -8,9 +8,9 @@ CHECK_CELL_LEFS = $(foreach vt,L SL R,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)
 
 .PHONY: checks scan-shift-tile scan-shift-top gates-tile gates-top xcheck-top targets-tile targets-top flat-timing skew \
 	fault-scan-shift-tile fault-scan-shift-top fault-gates fault-xcheck-top fault-targets-tile fault-targets-top fault-vt-top fault-floorplan-tile \
-	fault-flat-timing fault-skew
+	fault-flat-timing fault-skew spares-tile spares-top fault-spares
 
-checks: scan-shift-tile scan-shift-top gates-tile gates-top xcheck-top targets-tile targets-top flat-timing skew
+checks: scan-shift-tile scan-shift-top gates-tile gates-top spares-tile spares-top xcheck-top targets-tile targets-top flat-timing skew
 
 # SCAN SHIFT
 # The routed netlist once there is one, else the placed one. The cell models come from the Liberty
