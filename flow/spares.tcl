@@ -93,7 +93,8 @@ dict for {region count} $counts {
 }
 
 # ROWS
-set rows [lsort -integer -index 1 [lmap row [$block getRows] {list $row {*}[$row getOrigin]}]]
+# Rows are single height, and macros cut one row line into several rows, so keep-outs are kept by line.
+set rows [lsort -integer -index 2 [lmap row [$block getRows] {list $row {*}[$row getOrigin]}]]
 set row_y0 [lindex $rows 0 2]
 set row_height [[[lindex $rows 0 0] getSite] getHeight]
 set site_width [[[lindex $rows 0 0] getSite] getWidth]
@@ -103,14 +104,15 @@ foreach item $rows {
     error "row [$row getName] is off the single-height grid"
   }
 }
-set blocked [lrepeat [llength $rows] {}]
+set lines [expr {([lindex $rows end 2] - $row_y0) / $row_height + 1}]
+set blocked [lrepeat $lines {}]
 
 proc block_box {x1 y1 x2 y2} {
-  upvar rows rows row_y0 row_y0 row_height row_height blocked blocked
+  upvar lines lines row_y0 row_y0 row_height row_height blocked blocked
   set first [expr {max(0, ($y1 - $row_y0) / $row_height)}]
-  set last [expr {min([llength $rows] - 1, ($y2 - $row_y0 - 1) / $row_height)}]
-  for {set index $first} {$index <= $last} {incr index} {
-    lset blocked $index [linsert [lindex $blocked $index] end [list $x1 $x2]]
+  set last [expr {min($lines - 1, ($y2 - $row_y0 - 1) / $row_height)}]
+  for {set line $first} {$line <= $last} {incr line} {
+    lset blocked $line [linsert [lindex $blocked $line] end [list $x1 $x2]]
   }
 }
 
@@ -164,19 +166,18 @@ if {[llength $array]} {
 # The row run nearest to a target, by x and y distance together, that holds the whole width between
 # keep-outs, on the site grid.
 proc find_run {x y width} {
-  upvar rows rows blocked blocked row_height row_height site_width site_width
+  upvar rows rows blocked blocked row_y0 row_y0 row_height row_height site_width site_width
   set best {}
-  set index -1
-  foreach item $rows spans $blocked {
-    incr index
+  foreach item $rows {
     lassign $item row row_x row_y
     set distance_y [expr {abs($row_y + $row_height / 2 - $y)}]
     if {[llength $best] && $distance_y >= [lindex $best 0]} {
       continue
     }
+    set line [expr {($row_y - $row_y0) / $row_height}]
     set row_end [expr {$row_x + [$row getSiteCount] * $site_width}]
     set start $row_x
-    foreach span [concat [lsort -integer -index 0 $spans] [list [list $row_end $row_end]]] {
+    foreach span [concat [lsort -integer -index 0 [lindex $blocked $line]] [list [list $row_end $row_end]]] {
       lassign $span span_x1 span_x2
       set end [expr {min($span_x1, $row_end)}]
       set low [expr {$row_x + (($start - $row_x + $site_width - 1) / $site_width) * $site_width}]
@@ -186,7 +187,7 @@ proc find_run {x y width} {
         set place [expr {min(max($wanted, $low), $high)}]
         set distance [expr {$distance_y + abs($place + $width / 2 - $x)}]
         if {![llength $best] || $distance < [lindex $best 0]} {
-          set best [list $distance $index $place]
+          set best [list $distance $row $place]
         }
       }
       set start [expr {max($start, $span_x2)}]
@@ -200,14 +201,15 @@ proc find_run {x y width} {
 
 # Cells of one run go side by side from the west end, in the row's orientation, and are fixed.
 proc place_run {insts x y} {
-  upvar rows rows blocked blocked row_height row_height site_width site_width
+  upvar rows rows blocked blocked row_y0 row_y0 row_height row_height site_width site_width
   set width 0
   foreach inst $insts {
     incr width [[$inst getMaster] getWidth]
   }
-  lassign [find_run $x $y $width] index place
-  lassign [lindex $rows $index] row row_x row_y
-  lset blocked $index [linsert [lindex $blocked $index] end [list $place [expr {$place + $width}]]]
+  lassign [find_run $x $y $width] row place
+  set row_y [lindex [$row getOrigin] 1]
+  set line [expr {($row_y - $row_y0) / $row_height}]
+  lset blocked $line [linsert [lindex $blocked $line] end [list $place [expr {$place + $width}]]]
   foreach inst $insts {
     $inst setOrient [$row getOrient]
     $inst setLocation $place $row_y
