@@ -55,7 +55,7 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to 
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # SPARE CLOCK GATE
-# The layout adds the spare cells after the first placement, so the netlists before that have no gate.
+# Synthesis reads this file before the spare gate joins the netlist, so the query may find nothing.
 set spare_gate_enable [get_pins -quiet spare_tile_gate/ENA]
 if {[llength $spare_gate_enable]} {
   # The timer takes the tie on the spare gate's enable as a stopped clock in every mode, also in shift,
