@@ -95,3 +95,14 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # clk to ring_clk: hold has no meaning between the unrelated clocks, and the bound above stays in force.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# SPARE CLOCK GATE
+# Synthesis reads this file before the spare gate joins the netlist, so the query may find nothing.
+set spare_gate_enable [get_pins -quiet spare_top_gate/ENA]
+if {[llength $spare_gate_enable]} {
+  # The timer takes the tie on the spare gate's enable as a stopped clock in every mode, also in shift,
+  # where scan_en opens the gate, and then times neither the spare flops nor the chain stage after each.
+  # Taken as high, the enable lets every spare flop be timed as an ECO will use it. This adds paths and
+  # removes none, and in functional mode none of them switches.
+  set_case_analysis 1 $spare_gate_enable
+}

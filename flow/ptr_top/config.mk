@@ -36,6 +36,7 @@ export ADDITIONAL_LIBS = $(TILE_SLOW_LIB) $(MEMORY_LIBS)
 export FOOTPRINT_TCL = $(TOP_BUILD)/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_BUILD)/floorplan/macros.tcl
 export PDN_TCL = $(TOP_BUILD)/floorplan/pdn.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_ROOT)/flow/keep_spares.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 
@@ -56,7 +57,24 @@ export SCAN_PLACE_DENSITY = $(PLACE_DENSITY)
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_SCRIPTS)/stitch_chains.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/post_place_skip_io.tcl
+
+# SPARE CELLS
+# About 1% of the placed cells: 37 clusters of 13 cells and the spare clock gate with its tie. Setup,
+# the splat input and the pixel output are the most likely to change, so their registers weigh more.
+# The broadcast registers sit in their regions at the channel mouths and get none, and no spare goes
+# into the tile array or its channels.
+export SPARE_PREFIX = spare_top
+export SPARE_CLUSTERS = 37
+export SPARE_WEIGHTS = u_setup 2 u_splat_in 4 u_pixel_out 2 u_broadcast 0 * 1
+export SPARE_CELLS = INVx2 2 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 XOR2x1 1 BUFx2 1 SDFHx1 1
+export SPARE_MASTER_SUFFIX = _ASAP7_75t_L
+export SPARE_TIE_LOW = TIELOx1 L
+export SPARE_TIE_HIGH = TIEHIx1 H
+export SPARE_GATE = ICGx1
+export SPARE_CLOCK = clk
+export SPARE_KEEP_OUT_MASTERS = ptr_tile
+export SPARE_RECORD = $(TOP_BUILD)/place/spares.tsv
 
 # CLOCK TREE
 # The skew bound holds the tree builder to the specification's 100 ps across tiles and top, with room

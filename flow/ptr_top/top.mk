@@ -40,9 +40,12 @@ synth-top: $(TOP)/synth/ptr_top.v
 
 top_synth_views = $(wildcard $(TOP_TILE_SLOW_LIB) $(TOP_TILE_LEF))
 
+# The spare flops and their gate join the netlist after synthesis, from the level's spare settings.
+top_spare_settings = $(shell grep -E '^export (SPARE_|SCAN_ENABLE)' flow/ptr_top/config.mk)
+
 $(TOP)/synth/inputs.sha: FORCE
-	$(call input_hash,$(TOP_DESIGN) $(top_files) $(TOP_SDC) $(top_synth_views) tools/synth.tcl,$(SYNTH) \
-		$(SYNTH_DONT_USE) $(top_synth_views))
+	$(call input_hash,$(TOP_DESIGN) $(top_files) $(TOP_SDC) $(top_synth_views) tools/synth.tcl flow/spare_netlist.py,$(SYNTH) \
+		$(SYNTH_DONT_USE) $(top_synth_views) $(top_spare_settings))
 
 $(TOP)/synth/ptr_top.v: $(TOP)/synth/inputs.sha
 	rm -rf $(@D)/stages
@@ -50,6 +53,7 @@ $(TOP)/synth/ptr_top.v: $(TOP)/synth/inputs.sha
 		-libs "$(wildcard $(TOP_TILE_SLOW_LIB)) $(TOP_MEMORY_LIBS)" -lefs "$(wildcard $(TOP_TILE_LEF)) $(TOP_MEMORY_LEFS)" \
 		-dont_use "$(SYNTH_DONT_USE)" -out $(@D) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	$(call synth_summary,$(@D)/synth.log)
+	python3 flow/spare_netlist.py --netlist $@ --top ptr_top --config flow/ptr_top/config.mk
 	touch $@
 
 # FLOORPLAN
@@ -57,7 +61,7 @@ floorplan-top: $(TOP)/2_floorplan.def
 
 $(TOP)/floorplan/inputs.sha: $(TOP)/synth/ptr_top.v FORCE
 	$(call input_hash,$(TOP)/synth/ptr_top.v $(TOP_SDC) $(TOP_VIEWS) signoff/ptr_top.limits.toml flow/floorplan_top.py \
-		flow/ptr_top/config.mk flow/ptr_top/set_rc.tcl flow/ptr_top/post_floorplan.tcl flow/ptr_top/tapcell.tcl \
+		flow/ptr_top/config.mk flow/ptr_top/set_rc.tcl flow/keep_spares.tcl flow/ptr_top/post_floorplan.tcl flow/ptr_top/tapcell.tcl \
 		flow/ptr_top/write_def.tcl flow/scan/swap_flops.tcl,$(TOP_FLOW) $(TOP_FLOORPLAN) $(TOP_PLAN_OPTIONS))
 
 $(TOP)/2_floorplan.def: $(TOP)/floorplan/inputs.sha
@@ -85,7 +89,7 @@ place-top: $(TOP)/3_place.def
 
 $(TOP)/place/inputs.sha: $(TOP)/2_floorplan.def FORCE
 	$(call input_hash,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_VIEWS) flow/ptr_top/config.mk flow/ptr_top/set_rc.tcl \
-		flow/scan/stitch_chains.tcl flow/ptr_top/report_timing.tcl flow/ptr_top/write_def.tcl \
+		flow/scan/stitch_chains.tcl flow/post_place_skip_io.tcl flow/spares.tcl flow/ptr_top/report_timing.tcl flow/ptr_top/write_def.tcl \
 		flow/ptr_top/route_estimate.tcl,$(TOP_FLOW))
 
 $(TOP)/3_place.def: $(TOP)/place/inputs.sha
