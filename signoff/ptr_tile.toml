@@ -33,6 +33,9 @@ scheme = "static"
 from = ["tile_row", "tile_col"]
 reason = "position straps, tied at the top"
 
+# The spare cells need no [[allow]]. Their outputs are open, so structure finds no constant output among
+# them, and an entry that matches no finding fails.
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -17,6 +17,9 @@ sdc = ["constraints/ptr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/ptr_top_shift.sdc"]
 
+# The spare cells need no [[allow]]. Their outputs are open, so structure finds no constant output among
+# them, and an entry that matches no finding fails.
+
 # PORTS
 # The specification's budgets bind the functional ports in functional mode. The entries below cover the
 # clock, reset and scan ports, and every port in shift mode, where the functional budgets stay as written.
