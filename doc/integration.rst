@@ -5,7 +5,8 @@ Integration notes
 two instances of it, one for each eye. It has no I/O cells, one supply pair and
 two clocks. Its ports, formats and register map are in the interface
 specification. These notes give what the chip around the block must provide and
-what it receives in release 1.0, and what changed in releases 1.1 and 2.0.
+what it receives in release 1.0, and what changed in releases 1.1 and 2.0 and
+with the spare cells of 2.1.
 
 Every figure names the run that made it. The layout figures come from run
 signoff-03 (``make signoff`` in a clean clone of commit 772f51f, SIGNOFF PASS at
@@ -408,3 +409,33 @@ are. The insertion ranges under Clocks, the port slacks under Port timing, the
 chain lengths under Scan, the top's IR drop under Power and the runs of the
 hand-off folder table are those of 1.0, and no 2.0 figure of them is recorded
 here yet.
+
+Spare cells
+-----------
+
+Release 2.1 adds spare cells to both levels for later metal-only changes: 28
+clusters and a spare clock gate in each tile (366 cells) and 37 clusters and a
+gate in the top (483 cells), each cluster of 13 LVT cells with its own tie
+cells (plan, section Spare cells). Their names start with ``spare_tile_`` and
+``spare_top_``.
+
+For the integrator:
+
+- Nothing changes at the pins, and the spares are not seen at the ports. Every
+  spare input is tied and every spare output but the flops' is open.
+- The spare flops are scan flops in the chains, behind a gate that ``scan_en``
+  opens, so the tester's procedure under Scan holds. The chains grow by their
+  spare flops, and the 1,630 shift cycles of ``clk`` become 1,642.
+- The top's SDC takes its spare gate's enable as high by case analysis, so that
+  the spare flops are timed in both modes, and the tile's views were written
+  the same way. The spare clock is still in functional mode whatever the SDC
+  says.
+
+========================  =====================  ========  =============================
+chains (spares-01)        scan ports             clock     flops, spare flops among them
+========================  =====================  ========  =============================
+tile t, chains 0 to 3     ``5*t`` to ``5*t+3``   clk       1,542, 1,543, 1,542 and 1,543; 7, 5, 7 and 9
+tile t, chain 4           ``5*t+4``              ring_clk  211; none
+top, chains 80 to 82      80 to 82               clk       1,642 each; 16, 11 and 10
+top, chain 83             83                     ring_clk  161; none
+========================  =====================  ========  =============================

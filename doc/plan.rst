@@ -569,3 +569,78 @@ lies within it (47.3 to 48.7 mW). The largest falls are in the snapshot banks
 (``u_resolve``), the clock tree, the register file and the queue. The block figure
 includes the memories' typical-only views and the specification's 6 and 7 mW
 for them, so it is an estimate.
+
+Spare cells
+-----------
+
+Release 2.1 gives each level a reserve of spare cells, about 1% of its placed
+cells, so that a later fix can be made in the metal layers alone. The spares
+sit in clusters of 13 LVT cells, spread over the placed logic by unit and
+weighted toward the units most likely to change.
+
+=================  =========  =============================================
+cell               a cluster  inputs
+=================  =========  =============================================
+``TIELOx1``        1          drives the other inputs and the flop's ``D``
+``TIEHIx1``        1          drives the NAND and AOI inputs
+``INVx2``          2          tied low
+``NAND2x1``        2          tied high
+``NOR2x1``         2          tied low
+``AOI21x1``        1          tied high
+``OAI21x1``        1          tied low
+``XOR2x1``         1          tied low
+``BUFx2``          1          tied low
+``SDFHx1``         1          ``D`` tied low, ``SE`` on ``scan_en``, in a chain
+=================  =========  =============================================
+
+Every output but the flop's is open. Cells are named
+``spare_LEVEL_NN_KIND`` (``spare_tile_03_nand2_1``, ``spare_top_12_sdfh``).
+
+The spare flops of a level are clocked from ``clk`` through one spare clock
+gate (``spare_tile_gate``, ``spare_top_gate``, an ``ICGx1``) whose ``ENA`` is
+tied low and whose ``SE`` is on ``scan_en``. The gate keeps their clock still
+in functional mode and opens in shift, so the spare flops shift with their
+chains and need no lockup latch. A change that uses a spare flop also drives
+the gate's enable or moves the flop to a functional clock. The timer reads the
+tied enable as a stopped clock in shift too, so both modes' constraints take
+the enable as high, and the spare flops and the chain stage after each are
+timed as a change will use them.
+
+Placement
+~~~~~~~~~
+
+The spare flops, their low ties and the gate join the netlist right after
+synthesis, so that the equivalence check pairs each of them. The floorplan
+keeps them through its dead-logic removal. After the first placement without
+timing, ``flow/spares.tcl`` takes each unit's registers by their instance
+names, shares the clusters out by weight times register count, and cuts each
+unit's region in two across its longer side until every part holds one
+cluster. Each cluster goes to the part's median, on the nearest free row run,
+and is fixed there before the main placement. Spares stay out of fixed cells,
+every blockage and every region (the tile's feedthrough fence, the top's
+broadcast and drain regions) and, at the top, out of the box of the tile array
+with its channels. Logic and ties are kept from repair. The flops and the gate
+are not, because the tree builder could not hang them on its tree, but their
+places stay fixed.
+
+==================================  ======  ========  ========  ======
+level                               weight  clusters  cells     share
+==================================  ======  ========  ========  ======
+tile: evaluators                    6       10
+tile: ``u_resolve``                 2       9
+tile: ``u_pixel_rf``                2       5
+tile: other units                   1       4
+tile: ``u_feedthrough``             0       0
+tile, with the gate and its tie             28        366       1.0%
+top: ``u_setup``                    2       19
+top: ``u_pixel_out``                2       8
+top: ``u_splat_in``                 4       6
+top: other units                    1       4
+top: ``u_broadcast``                0       0
+top, with the gate and its tie              37        483       1.0%
+==================================  ======  ========  ========  ======
+
+The other units' clusters went to ``u_queue`` (3) and ``u_cover`` (1) in the
+tile and to ``u_collect`` (4) in the top. The shares are of the final cells
+(36,466 in the tile and 50,433 in the top, spares-01). The own check ``make spares-tile spares-top`` counts the spares by
+type and cluster and holds them to this section.

@@ -95,3 +95,6 @@ release-03 tile,ptr_tile,signoff run --release on the power-02 tile (SIGNOFF PAS
 flat-09,ptr_top,flat timing across the hierarchy with the tighter top tree (SS setup; FF hold),18.8,0.0,7.8,,,,,,02da606,release-03.rst
 release-03 top,ptr_top,signoff run --release with the tighter tree (SIGNOFF PASS),19.4,0.0,25.3,8,0,5916.8,,,2f801a4,release-03.rst
 release-03 clean,ptr_top,make signoff in a clean clone of 2f801a4 (tile SIGNOFF PASS; own checks and hand-off pass; top sign-off run again alone after an out-of-memory kill: SIGNOFF PASS),19.4,0.0,25.3,8,0,5916.8,,,2f801a4,release-03.rst
+spares-01 tile,ptr_tile,final with spare cells (flow's report),31.1,0.0,8.0,0,0,5364.2,23.4,7.8,5ab1862,spares-01.rst
+spares-01 tile sign-off,ptr_tile,signoff run --only timing and layout groups with spare cells (all passed),36.9,0.0,7.6,,,5364.2,,,5ab1862,spares-01.rst
+spares-01 top,ptr_top,final with spare cells (flow's report),38.0,0.0,18.1,15,0,6134.0,,4.6,5ab1862,spares-01.rst

@@ -136,16 +136,16 @@ The test command, which CI runs (`.ci/run`):
 
 It runs the model's tests and the vector check, the testbench and its mutants
 on the RTL at both levels, the tile's flow through placement with the placed
-design checks, the floorplan and scan target check and the clock gate check,
-the equivalence proof of the placed tile netlist, and the early sign-off of
-both levels.
+design checks, the floorplan and scan target check, the clock gate check and
+the spare-cell check, the equivalence proof of the placed tile netlist, and the
+early sign-off of both levels.
 
 Other targets: the stages of each level (`synth-`, `floorplan-`, `place-`,
 `cts-`, `route-`, `final-tile` and `-top`, `views-tile`, `views-top`), `eq-tile`,
 `early-tile`, `early-top`, the own checks (`scan-shift-tile`, `scan-shift-top`,
 `xcheck-top`, `targets-tile`, `targets-top`, `flat-timing`, `skew`, `gates-tile`,
-`gates-top`, each with a `fault-` twin that shows it failing on a bad input),
-the power measurements (`gate-activity`, `clock-branches`, `power-by-unit`), `handoff`,
+`gates-top`, `spares-tile`, `spares-top`, each with a `fault-` twin that shows
+it failing on a bad input), the power measurements (`gate-activity`, `clock-branches`, `power-by-unit`), `handoff`,
 `check-handoff`, `record`, `bench` and `clean`. `make signoff` builds both
 levels to GDS with their views, runs the sign-off command at the tile and then
 at the top, judges the figures against runs/signoff.csv, and then runs the own
