@@ -98,3 +98,6 @@ release-03 clean,ptr_top,make signoff in a clean clone of 2f801a4 (tile SIGNOFF 
 tile-scan-01,ptr_tile,clock tree with the chains by clock branch (883 hold buffers; 3046 in 2.0),21.5,0.0,9.9,,,5081.9,24.6,8.3,9879158,tile-scan-01.rst
 tile-scan-01,ptr_tile,global route with the chains by clock branch,19.0,0.0,10.0,0,,5106.1,24.4,8.2,9879158,tile-scan-01.rst
 tile-scan-01,ptr_tile,final (1095 hold buffers; 3547 in 2.0),25.2,0.0,9.0,0,0,5106.1,24.4,8.2,9879158,tile-scan-01.rst
+spares-01 tile,ptr_tile,final with spare cells (flow's report),31.1,0.0,8.0,0,0,5364.2,23.4,7.8,5ab1862,spares-01.rst
+spares-01 tile sign-off,ptr_tile,signoff run --only timing and layout groups with spare cells (all passed),36.9,0.0,7.6,,,5364.2,,,5ab1862,spares-01.rst
+spares-01 top,ptr_top,final with spare cells (flow's report),38.0,0.0,18.1,15,0,6134.0,,4.6,5ab1862,spares-01.rst
