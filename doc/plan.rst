@@ -578,6 +578,78 @@ lies within it (47.3 to 48.7 mW). The largest falls are in the snapshot banks
 includes the memories' typical-only views and the specification's 6 and 7 mW
 for them, so it is an estimate.
 
+Release 2.1: the tape-out base
+------------------------------
+
+Release 2.1 keeps the function and RTL of 2.0, every pin, both outlines and
+floorplans, the clocks, the modes, the port budgets, the locked limits and the
+power goals. Only the implementation of both levels changes, in four places:
+the order of the scan chains, the top's clock tree and hold repair with the
+inputs' hold budget, the top's global route (still open), and a reserve of
+spare cells at both levels for a later metal-only change. The cells of 2.0
+were counted by kind first (base-01).
+
+Scan chains by clock branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels now stitch each band one clock branch at a time (section Scan).
+In 2.0 the tile's chains hopped between branches 825 to 1,042 times each, and
+2,757 of the tile's 3,547 hold buffers sat on those hops. In 2.1 the ``clk``
+chains of the tile hop 27 to 31 times each, and hold repair covers the hops
+without lockup latches, whose latch models the scan shift check and the gate
+check would not accept. The chain count, the length bound, the ports and the
+bands stay as they were.
+
+Port budgets, hold margin and the top's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the registers. The SDC picks
+the register nearest that mean when it is read and sets the delays against its
+arrival, so the register depends on the parasitics loaded at that moment. The
+flow's repair after the clock tree, the stage reports and the flat timing
+session read the constraints before the parasitics, and in flat timing at FF
+the register chosen was a tile register 21 ps before the mean. That made most
+of the 26 ps by which flat timing read the bus entry worse than the top's own
+timing in 2.0 (run top-hold-01). Every session now reads the parasitics first,
+as sign-off does.
+
+Two differences remain, and both concern the inputs alone. Through the tiles'
+views the mean covers only the top's own registers, which are clocked 6 ps
+later than the tiles' at FF, and an integrator who reads the block's Liberty
+view times the inputs against its earliest register insertion, 18 ps before
+the mean. Every input's hold budget therefore leads the mean by 25 ps (a ring
+chain's scan input held by 0.3 ps flat at 20 ps). The lead only tightens the
+specification's budget, and it adds hold buffers on the input paths alone.
+
+With the inputs covered on their own, the top's hold margin returns from 35 to
+10 ps, the tile's value, and the skew bound of the top's tree from 25 to 60 ps.
+Of the bounds tried (25, 40 and 60 ps), 60 ps gave the fewest cells, the most
+setup slack and the least skew across tiles and top, while at 25 ps flat
+timing missed hold on the scan inputs into the tiles.
+
+Global route of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The broadcast channels carry about 2.5 wires for each of the 130 broadcast
+bits, because the buffering made at placement splits each bit's net into
+parallel trunks for the two tile rows that it feeds. M2, M4 and M6 of both
+channels are 85 to 100% taken from the spine to tile column 2, and the
+overflow sits at the column-1 crossings, where each bit also turns into the
+west pins of two tiles. Across the layouts of top-grt-04 the count moved
+between 3 and 26 tracks with the tree alone, keep-outs at the crossings piled
+the repeaters at their edges, and keeping the broadcast nets as placed left
+the count where it was. The detailed router ends with no violation. The item
+stays open in the pending list, and a broadcast distribution built by a
+script of its own, one trunk a bit with a branch at every column, is the
+change that the count points to.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level has a reserve of spare cells, about 1% of its placed cells, in
+clusters spread over its units and fixed before the main placement (section
+Spare cells).
+
 Spare cells
 -----------
 
