@@ -263,7 +263,7 @@ flat_top_spef = $(if $(FLAT_FINAL_TOP),$(call flat_spef,ptr_top,$(1)),none)
 define flat_session
 	env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=ptr_top FLAT_TILE=ptr_tile FLAT_TILE_COUNT=16 \
 		FLAT_LIBS="$(call flat_libs,$(2))" FLAT_SDC=$(or $(3),constraints/ptr_top_$(1).sdc) \
-		FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(call flat_spef,ptr_tile,$(2)) \
+		FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPARE_GATE=spare_tile_gate FLAT_TILE_SPEF=$(call flat_spef,ptr_tile,$(2)) \
 		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
 		FLAT_SKEW_CLOCK=$(if $(filter func,$(1)),clk) FLAT_REPORT=$(FLAT)/$(1)_$(2).txt \
 		$(PNR) scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2).log 2>&1 || { tail -5 $(FLAT)/$(1)_$(2).log; false; }

@@ -35,6 +35,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# The tile's own constraints take its spare gate's enable as high, so that its spare flops are timed. The
+# top's constraints see the tiles as views and cannot say so, so the session does it for every copy.
+set spare_gates [get_pins -quiet */$::env(FLAT_TILE_SPARE_GATE)/ENA]
+if {[llength $spare_gates] != [llength $tiles]} {
+  error "found [llength $spare_gates] spare gates $::env(FLAT_TILE_SPARE_GATE) in [llength $tiles] tiles"
+}
+set_case_analysis 1 $spare_gates
+
 # A driver without parasitics counts only where it has a net with a load: the unread carry outputs of
 # adders have none. A name that cannot be found counts.
 sta::redirect_string_begin
