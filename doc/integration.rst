@@ -410,6 +410,25 @@ chain lengths under Scan, the top's IR drop under Power and the runs of the
 hand-off folder table are those of 1.0, and no 2.0 figure of them is recorded
 here yet.
 
+Release 2.1
+-----------
+
+Release 2.1 changes nothing at the pins, in the interface specification or in
+the block's function. The views of 2.1 come from its own layouts (signoff-06),
+and three things in them differ from 2.0:
+
+- The top's tree is bounded to 60 ps of skew (2.0: 25 ps) and hold is repaired
+  to 10 ps (2.0: 35 ps), so the top has fewer cells (40,127 placed, 483 of them
+  spares, against 48,733) and more setup slack.
+- Every input's hold budget is met with a lead of 25 ps before the mean clock
+  arrival, because an integrator times the inputs against the view's earliest
+  register insertion. The hand-off check reads the bus entry's hold at FF with
+  +37.8 ps of slack (2.0: +17.4 ps), in the working build of signoff-06.
+- Both levels carry spare cells (section Spare cells below).
+
+The top's global route still ends with overflow before detailed routing, which
+the detailed router clears (top-grt-04).
+
 Spare cells
 -----------
 

@@ -101,3 +101,13 @@ tile-scan-01,ptr_tile,final (1095 hold buffers; 3547 in 2.0),25.2,0.0,9.0,0,0,51
 spares-01 tile,ptr_tile,final with spare cells (flow's report),31.1,0.0,8.0,0,0,5364.2,23.4,7.8,5ab1862,spares-01.rst
 spares-01 tile sign-off,ptr_tile,signoff run --only timing and layout groups with spare cells (all passed),36.9,0.0,7.6,,,5364.2,,,5ab1862,spares-01.rst
 spares-01 top,ptr_top,final with spare cells (flow's report),38.0,0.0,18.1,15,0,6134.0,,4.6,5ab1862,spares-01.rst
+base-01 tile,ptr_tile,2.0 final counted by kind (35832 placed; 3547 hold buffers; 2795 on scan inputs),28.3,0.0,7.8,,,5292.3,23.6,8.4,4bbf61c,base-01.rst
+base-01 top,ptr_top,2.0 final counted by kind (48733 placed; 15923 hold buffers; 11739 on scan inputs),19.4,0.0,25.3,8,0,5916.8,,2.9,4bbf61c,base-01.rst
+top-hold-01 s05,ptr_top,signoff-05 top laid out again: flat hold at FF from the bus entry (256 failing endpoints),57.5,0.0,-10.3,15,,,,,f3a56d1,top-hold-01.rst
+top-grt-04 run 1,ptr_top,bound 25 ps margin 10 ps input lead 30 ps (flow final; flat hold -11.6),29.7,0.0,9.6,3,0,,,,dd5297e,top-grt-04.rst
+top-grt-04 run 2,ptr_top,bound 40 ps margin 10 ps input lead 30 ps,62.3,0.0,7.9,7,0,,,,dd5297e,top-grt-04.rst
+top-grt-04 run 3,ptr_top,bound 60 ps margin 10 ps input lead 30 ps,32.4,0.0,9.8,15,0,,,,dd5297e,top-grt-04.rst
+top-grt-04 run 4,ptr_top,bound 60 ps input lead 20 ps parasitics first (adopted settings),52.6,0.0,9.6,23,0,,,,f03202a,top-grt-04.rst
+top-grt-04 run 5,ptr_top,bound 25 ps input lead 20 ps parasitics first (flat hold -13.8),21.7,0.0,6.2,8,,,,,f03202a,top-grt-04.rst
+top-grt-04 run 7,ptr_top,run 4 with rows cut at the broadcast crossings (global route only),,,,1596,,,,,f03202a,top-grt-04.rst
+top-grt-04 run 8,ptr_top,run 4 with the broadcast nets kept after the tree,7.1,0.0,8.1,11,,,,,f03202a,top-grt-04.rst

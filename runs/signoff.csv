@@ -3,19 +3,19 @@ ptr_tile,bench_bin_overhead_cycles,32
 ptr_tile,bench_bus_latency_cycles,4
 ptr_tile,bench_bus_latency_spread_cycles,0
 ptr_tile,bench_empty_bin_interval_cycles,32
-ptr_tile,cell_area_um2,5292.29
+ptr_tile,cell_area_um2,5149.17
 ptr_tile,core_area_um2,8230.12
 ptr_tile,die_area_um2,8626.69
 ptr_tile,excepted_endpoints,1472
-ptr_tile,exceptions,6
-ptr_tile,hold_slack_ns,0.00775
+ptr_tile,exceptions,7
+ptr_tile,hold_slack_ns,0.008124
 ptr_tile,max_delays_ns,11
 ptr_tile,period_ns,1
-ptr_tile,power_mw,6.60132
-ptr_tile,setup_slack_ns,0.028267
-ptr_tile,synth_cells,29918
-ptr_tile,timed_endpoints,25842
-ptr_tile,wire_length_um,204316
+ptr_tile,power_mw,6.29748
+ptr_tile,setup_slack_ns,0.035848
+ptr_tile,synth_cells,29976
+ptr_tile,timed_endpoints,25898
+ptr_tile,wire_length_um,205297
 ptr_top,bench_bin_overhead_cycles,32
 ptr_top,bench_bus_latency_cycles,4
 ptr_top,bench_bus_latency_spread_cycles,0

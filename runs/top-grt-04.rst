@@ -75,7 +75,14 @@ Outcome
 
 None of the three attempts reached zero, so the row ``top_global_route`` stays
 in the pending list with the figure of the release's own run and the cause
-above. The detailed router has ended with no violation in every run since
+above. The release's run (run 4's settings with the spare cells, commit
+473e9d5 and later) ended its first global route 8 tracks over and the stage
+1 track over, at (171.0, 311.2) um, the same crossing:
+
+.. image:: ../doc/images/ptr_top_congestion_2p1.png
+
+The map is drawn by ``flow/ptr_top/congestion_map.tcl`` from that run's global
+route (``STAGE_LAYERS="M2 M7" STAGE_AREA="140 280 210 350"``). The detailed router has ended with no violation in every run since
 top-grt-02. Run 4's settings were adopted for their timing and cell count
 (top-hold-01), and runs 6 to 8 were not. A fix at the cause would give each
 broadcast bit one trunk that branches at every column, built by a script of

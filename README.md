@@ -11,46 +11,52 @@ stream interfaces, four SRAMs and the splat setup.
 
 ![placed top](doc/images/ptr_top_layout.png)
 
-**Status: release 2.0, signed off.** Release 2.0 keeps 1.1's function, pins,
-outlines, floorplans, clocks, modes and port budgets, and lowers the power on
-the sustained workload by gating the clocks of the register banks that hold:
-6.60 mW a tile against the goal of 9.5 (1.1: 12.48) and 153.67 mW for the
-block against 205 (1.1: 251.06). `make signoff THREADS=8` from a clean clone of
-commit 2f801a4, with the locked limits beside it, gave SIGNOFF PASS at
-`ptr_tile` and `ptr_top` with lock, goals (power and outline included) and
-record judged, and every own check and the hand-off check passed. The top's
-sign-off in that run was killed by the kernel for want of memory, because other
-runs shared the machine, and was run again alone in the same clone and build,
-where it passed. `signoff run --release` passed at both levels on the same
-layouts (runs release-03 and power-02). One item is open: the top's global
-route ends with 8 tracks over the router's adjusted capacity, which the
-detailed router clears (tb/pending). Paths and power that touch the SRAMs rest
-on their typical-only black-box views and are estimates. Release 1.1 is commit
-d180a68. The tile's layout is in doc/images/ptr_tile_layout.png.
+**Status: release 2.1 in progress; release 2.0 is the signed-off release.**
+Release 2.1 is the tape-out base: it keeps 2.0's function, RTL, pins,
+outlines, floorplans, clocks, modes, port budgets and power goals, and changes
+only the implementation of both levels. Its layouts pass the sign-off command
+at both levels in the working build (signoff-06), and the clean-clone rebuild
+and the release bars of 2.1 have not run yet. One item is open: the top's
+global route ends with overflow before detailed routing, which the detailed
+router clears (tb/pending, top-grt-04). Release 2.0 is commit 4bbf61c, whose
+layouts are those of the clean-clone rebuild of 2f801a4 (SIGNOFF PASS at both
+levels and `--release` passed, release-03). Paths and power that touch the
+SRAMs rest on their typical-only black-box views and are estimates. The tile's
+layout is in doc/images/ptr_tile_layout.png.
+
+## Release 2.1
+
+- **Scan chains by clock branch.** Each chain walks one clock branch at a time
+  (the ungated clock or one gate's output) within its north-to-south band, so
+  the tile's chains hop between branches 26 to 32 times instead of 825 to
+  1,042. The tile's hold buffers fell from 3,547 to 1,025 (tile-scan-01,
+  base-01). No lockup latches are used.
+- **Port budgets and the top's hold margin.** The 26 ps by which flat timing
+  read the bus entry worse than the top's own timing in 2.0 came from the
+  budgets' reference register, which the flow and flat timing chose before the
+  parasitics were read (top-hold-01). Every session now reads the parasitics
+  first, every input's hold budget leads the mean clock arrival by 25 ps, and
+  the top's hold margin returns from 35 to 10 ps and its tree's skew bound from
+  25 to 60 ps. The top has 40,127 placed cells, 483 of them spares (2.0:
+  48,733).
+- **Spare cells.** 28 clusters in each tile and 37 in the top, each of 13 LVT
+  cells with its own ties and a scan flop behind a shut spare clock gate, about
+  1% of each level, placed by unit and fixed before the main placement
+  (spares-01, plan section Spare cells). `make spares-tile spares-top` checks
+  them, and CI runs it on the placed tile.
+- **Counts.** `make count-tile count-top` counts the placed cells by kind and
+  the hold buffers by endpoint pin and path class (base-01).
 
 ## Release 2.0
 
 Release 2.0 adds 45 clock gates, 27 in each tile and 18 in the top, each
 written in the RTL through `ptr_clock_gate` with the scan enable as its test
 enable and the reset term in its enable, and each keyed to the load of its own
-registers:
-
-- tile: one gate per snapshot bank, per register-file entry (on the registered
-  select bits, so no gate enters the one-cycle loop), per queue entry, and for
-  the queue head, the two cover stages and the issue register;
-- top: the staging beat and skid registers, setup's pipeline stages and FIFO
-  entries, and the two broadcast copies.
-
-Every register behind a gate keeps its own enable, so a gate held open changes
-no output and the synthesized area stays where it was. The tile keeps 1.1's
-core of 90.72 um and its pins. The plan (doc/plan.rst) lists every gate with its
+registers. Every register behind a gate keeps its own enable, so a gate held
+open changes no output. The plan (doc/plan.rst) lists every gate with its
 enable and registers and the power by unit before and after (power-01 and
-power-02). The new own check `make gates-tile gates-top` holds every gate's
-test enable to `scan_en` and every register behind a gate to a scan chain.
-
-Release 1.1 is folded into the mainline: its RTL, model, vectors and testbench
-are now those of rtl/, model/, tests/ and tb/, and its patch copy and ECO
-configurations have left. flow/eco/ stays as the ECO flow for a later change.
+power-02). `make gates-tile gates-top` holds every gate's test enable to
+`scan_en` and every register behind a gate to a scan chain.
 
 ## Targets and results
 
@@ -92,15 +98,17 @@ standard cells without taps and fillers.
 
 ## Releases
 
-Release 1.0 is commit 772f51f and release 1.1 is commit d180a68. Each is
-rebuilt from a checkout of its commit with `make signoff THREADS=8`, beside
-the locked limits of its time (1.1's run builds 1.0 and then its ECO, in
-1 h 24 min 44 s, signoff-04). Release 2.0 is rebuilt from the mainline with
-`make signoff THREADS=8`, which builds both levels to GDS with their views,
-runs the sign-off command at the tile and then at the top, the own checks and
-the hand-off check, and collects the top's GDS, LEF, Liberty at SS and FF,
+Release 1.0 is commit 772f51f, release 1.1 is commit d180a68 and release 2.0
+is commit 4bbf61c. Each is rebuilt from a checkout of its commit with
+`make signoff THREADS=8`, beside the locked limits of its time (1.1's run
+builds 1.0 and then its ECO, in 1 h 24 min 44 s, signoff-04; 2.0's took
+38 min 42 s, release-03). Release 2.1 is rebuilt from the mainline the same
+way. `make signoff` builds both levels to GDS with their views, runs the
+sign-off command at the tile and then at the top, the own checks and the
+hand-off check, and collects the top's GDS, LEF, Liberty at SS and FF,
 netlist, SPEF and SDC for each mode, the tile's abstract, the floorplans and
-the run records into build/handoff/ (signoff-05 took 47 min 46 s and 13.1 GB).
+the run records into build/handoff/. Start it alone on the machine: a top
+sign-off needs about 13 GB in one process.
 doc/integration.rst lists every file and what changed for the integrator.
 `make record` writes new sign-off figures after a change that moves them.
 
@@ -155,14 +163,16 @@ checks and the hand-off check.
 
 ## Open items
 
-- `top_global_route` in tb/pending: 8 tracks over the adjusted capacity at
-  the end of the top's global route, most at the crossing of the upper
-  broadcast channel with the channel between tile columns 0 and 1
-  (runs/top-grt-03.rst, runs/signoff-05.rst). The detailed router ends with no
-  violation.
-- The clean-clone rebuild of release-03 needed its top sign-off run a second
-  time, alone, after an out-of-memory kill; a full sign-off needs about 13 GB
-  in one process, so run one at a time.
+- Release 2.1 has passed the sign-off command at both levels in the working
+  build (signoff-06), but its clean-clone rebuild and its release bars
+  (`signoff run --release`) have not run yet, so 2.0 stays the signed-off
+  release.
+- `top_global_route` in tb/pending: the top's global route ends with overflow
+  before detailed routing at the crossing of the upper broadcast channel with
+  the channel between tile columns 0 and 1 (1 track in the 2.1 build, 1 to 26
+  over the trials). The broadcast channels carry about 2.5 wires a bit, and
+  three attempts at the crossing missed (runs/top-grt-04.rst). The detailed
+  router ends with no violation.
 - The SRAM views are typical-only black boxes, so the top's paths into them,
   their power and the IR drop near them are estimates, and their layouts are
   not in the GDS. No test patterns exist for the scan chains.
