@@ -20,16 +20,16 @@ ptr_top,bench_bin_overhead_cycles,32
 ptr_top,bench_bus_latency_cycles,4
 ptr_top,bench_bus_latency_spread_cycles,0
 ptr_top,bench_empty_bin_interval_cycles,32
-ptr_top,cell_area_um2,5916.83
+ptr_top,cell_area_um2,5307.03
 ptr_top,core_area_um2,201029
 ptr_top,die_area_um2,203100
 ptr_top,excepted_endpoints,80
-ptr_top,exceptions,10
-ptr_top,hold_slack_ns,0.025276
+ptr_top,exceptions,11
+ptr_top,hold_slack_ns,0.007774
 ptr_top,max_delays_ns,11
 ptr_top,period_ns,1
-ptr_top,power_mw,153.667
-ptr_top,setup_slack_ns,0.019402
-ptr_top,synth_cells,19574
-ptr_top,timed_endpoints,34518
-ptr_top,wire_length_um,904792
+ptr_top,power_mw,148.955
+ptr_top,setup_slack_ns,0.050591
+ptr_top,synth_cells,19624
+ptr_top,timed_endpoints,34592
+ptr_top,wire_length_um,889896
