@@ -111,3 +111,6 @@ top-grt-04 run 4,ptr_top,bound 60 ps input lead 20 ps parasitics first (adopted 
 top-grt-04 run 5,ptr_top,bound 25 ps input lead 20 ps parasitics first (flat hold -13.8),21.7,0.0,6.2,8,,,,,f03202a,top-grt-04.rst
 top-grt-04 run 7,ptr_top,run 4 with rows cut at the broadcast crossings (global route only),,,,1596,,,,,f03202a,top-grt-04.rst
 top-grt-04 run 8,ptr_top,run 4 with the broadcast nets kept after the tree,7.1,0.0,8.1,11,,,,,f03202a,top-grt-04.rst
+signoff-06 tile,ptr_tile,signoff run --record in the working build (SIGNOFF PASS),35.8,0.0,8.1,0,0,5149.2,24.3,3.7,473e9d5,signoff-06.rst
+signoff-06 top,ptr_top,signoff run --record in the working build (SIGNOFF PASS),50.6,0.0,7.8,1,0,,,2.8,473e9d5,signoff-06.rst
+flat-10,ptr_top,flat timing across the hierarchy of 2.1 (SS setup; FF hold),27.4,0.0,9.4,,,,,,b37a790,signoff-06.rst

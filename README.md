@@ -60,37 +60,38 @@ power-02). `make gates-tile gates-top` holds every gate's test enable to
 
 ## Targets and results
 
-The 1.1 column is from signoff-04 (commit d180a68). The 2.0 column is from the
-clean-clone rebuild of commit 2f801a4 and the sign-off runs of power-02 and
-release-03 on the same layouts; runs/ has the records.
+The 2.0 column is from the clean-clone rebuild of commit 2f801a4 and the
+sign-off runs of power-02 and release-03 on the same layouts. The 2.1 column is
+from the sign-off runs and own checks of signoff-06 in the working build, not
+yet from a clean clone. runs/ has the records.
 
-| target | specification | 1.1 (signoff-04) | 2.0 | run |
+| target | specification | 2.0 | 2.1 | run |
 |---|---|---|---|---|
-| power on the workload at TT, tile | at most 9.5 mW (2.0) | 12.48 mW | 6.60 mW | sign-off, power-02 |
-| power on the workload at TT, block | at most 205 mW (2.0) | 251.06 mW | 153.67 mW | sign-off, release-03 |
-| core clock at SS, 0.63 V, 100 C, tile | 1.0 GHz | setup +40.7 ps, hold +9.0 ps at FF | setup +28.3 ps, hold +7.8 ps at FF | sign-off |
-| core clock at SS, top | 1.0 GHz | setup +37.1 ps, hold +17.9 ps at FF | setup +19.4 ps, hold +25.3 ps at FF | sign-off |
-| flat timing across the hierarchy | met at SS and FF | setup +36.2 ps at SS, hold +9.0 ps at FF | setup +18.8 ps at SS, hold +7.8 ps at FF, both modes | `make flat-timing` |
-| clock skew across tiles and top | 100 ps | 41.6 ps at SS, 41.7 ps at FF | 77.2 ps at SS, 48.2 ps at FF | `make skew` |
-| port budgets (splat 400 ps, bus entry 550 ps, outputs 500 ps, ring 8 ns) | met | all met | all met, closest bus entry hold +17.4 ps at FF | `make check-handoff` |
+| power on the workload at TT, tile | at most 9.5 mW | 6.60 mW | 6.30 mW | sign-off |
+| power on the workload at TT, block | at most 205 mW | 153.67 mW | 148.95 mW | sign-off |
+| core clock at SS, 0.63 V, 100 C, tile | 1.0 GHz | setup +28.3 ps, hold +7.8 ps at FF | setup +35.8 ps, hold +8.1 ps at FF | sign-off |
+| core clock at SS, top | 1.0 GHz | setup +19.4 ps, hold +25.3 ps at FF | setup +50.6 ps, hold +7.8 ps at FF | sign-off |
+| flat timing across the hierarchy | met at SS and FF | setup +18.8 ps at SS, hold +7.8 ps at FF, both modes | setup +27.4 ps at SS, hold +9.4 ps at FF, both modes | `make flat-timing` |
+| clock skew across tiles and top | 100 ps | 77.2 ps at SS, 48.2 ps at FF | 81.6 ps at SS, 49.4 ps at FF | `make skew` |
+| port budgets (splat 400 ps, bus entry 550 ps, outputs 500 ps, ring 8 ns) | met | all met, closest bus entry hold +17.4 ps at FF | all met, closest bus entry hold +37.8 ps at FF | `make check-handoff` |
 | bin time, E = 3 | 6N + 40 cycles | overhead 32 cycles | 32 cycles | bench `+test=workload` |
 | bus latency, pin to pin | at most 5, equal on every bit | 4, spread 0 | 4, spread 0 | bench `+test=workload` |
-| tile cells | about 29,000 | 28,943 synthesized | 29,918 synthesized | sign-off |
-| top cells | about 17,000 | 20,253 | 19,574 | sign-off |
-| cells placed, 16 tiles and the top | about 480,000 | 556,838 | 622,045 (16 x 35,832 and 48,733) | `make targets-top` |
+| tile cells | about 29,000 | 29,918 synthesized | 29,976 synthesized with the spare flops | sign-off |
+| cells placed, 16 tiles and the top | about 480,000 | 622,045 (16 x 35,832 and 48,733) | 578,927 (16 x 33,675 and 40,127, spares included) | `make targets-top`, `make count-tile count-top` |
+| tile hold buffers | fewer than 2.0 | 3,547 | 1,025 | `make count-tile` |
+| spare cells | about 1% of each level | none | 366 a tile, 483 at the top | `make spares-tile spares-top` |
 | tile outline | 8,540 to 8,720 um2, square | 92.88 um square, 8,626.7 um2 | unchanged | sign-off goals |
 | top outline | at most 205,000 um2 | 481.92 x 421.44 um, 203,100 um2 | unchanged | sign-off goals |
-| register file share of tile cell area | under 50% | 24.4% | 23.6% | `make targets-tile` |
-| SLVT share of cells | at most 32% | tile 5.6%, top 2.8%, all 5.4% | tile 8.4%, top 2.9%, all 7.9% | `make targets-tile targets-top` |
-| tile starting utilization | 52% | 51.5% synthesized, 57.1% after the scan swap | 52.0% synthesized, 57.6% after the scan swap | floorplan check |
+| register file share of tile cell area | under 50% | 23.6% | 24.3% | `make targets-tile` |
+| SLVT share of cells | at most 32% | tile 8.4%, top 2.9%, all 7.9% | tile 3.7%, top 2.8%, all 3.6% | `make targets-tile targets-top` |
 | channels between tiles | at most 10 um | 9.84 um | 9.84 um | `make targets-top` |
-| static IR drop, tile | 1.0% | 0.35% | 0.32% | sign-off |
-| static IR drop, top | 2.0% | 0.94% VDD, 1.59% VSS | 0.95% VDD, 1.58% VSS | sign-off |
-| scan chains | 5 a tile, at most 2,000 flops | every chain shifted, longest 1,630 | every chain shifted, longest 1,536 | `make scan-shift-tile scan-shift-top` |
-| clock gates on the scan enable, registers in chains | every gate | | 31 a tile, 18 at the top | `make gates-tile gates-top` |
-| coverage, lines and branches | 90% | 100% and 100% | tile 100% and 100%, top 100% and 99.4% | sign-off |
-| mutants, all and control | 26 of 30, 14 of 20 | top 27 and 18, tile 29 and 19 | top 30 and 18; tile 28 and 19 by the top bench alone at the release | sign-off |
-| top global route overflow | none before detailed routing | 2 tracks, detailed route clean | 8 tracks, detailed route clean | top-grt-03 (open) |
+| static IR drop, tile | 1.0% | 0.32% | 0.33% | sign-off |
+| static IR drop, top | 2.0% | 0.95% VDD, 1.58% VSS | 1.02% VDD, 1.58% VSS | sign-off |
+| scan chains | 5 a tile, at most 2,000 flops | every chain shifted, longest 1,536 | every chain shifted, longest 1,642 | `make scan-shift-tile scan-shift-top` |
+| clock gates on the scan enable, registers in chains | every gate | 31 a tile, 18 at the top | 32 a tile, 19 at the top, spare gates included | `make gates-tile gates-top` |
+| coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.4% | tile 100% and 100%, top 100% and 99.4% | sign-off |
+| mutants, all and control | 26 of 30, 14 of 20 | top 30 and 18; tile 28 and 19 by the top bench alone at the release | top 30 and 18, tile 29 and 19 in the record runs (tile 28 by its own bench) | sign-off (not yet at the release bars for 2.1) |
+| top global route overflow | none before detailed routing | 8 tracks, detailed route clean | 1 track, detailed route clean | top-grt-04 (open) |
 
 The port row reads the block's Liberty views in a wrapper, against the budgets
 from the mean clock arrival at the port registers. The placed count holds the
