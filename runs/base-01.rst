@@ -92,3 +92,47 @@ top global route                   8 tracks    top-grt-03
 power, tile                        6.60 mW     power-02
 power, block                       153.67 mW   release-03
 =================================  ==========  =================
+
+After: release 2.1
+------------------
+
+The same count on the 2.1 layouts of signoff-06 (``make count-tile
+count-top``, final stage). Spare cells are a kind of their own, and the spare
+flops count as chain members.
+
+==============  ==========  ==========  ==========  ==========
+kind            tile 2.0    tile 2.1    top 2.0     top 2.1
+==============  ==========  ==========  ==========  ==========
+logic           23,354      23,017      14,414      14,474
+registers       6,353       6,353       5,050       5,050
+clock gates     31          31          18          18
+clock tree      316         260         337         426
+hold buffers    3,547       1,025       15,923      6,855
+repair buffers  1,696       1,628       11,233      11,122
+rebuilt logic   0           460         84          0
+spare cells     0           366         0           483
+port buffers    532         532         1,610       1,635
+ties            3           3           64          64
+placed cells    35,832      33,675      48,733      40,127
+==============  ==========  ==========  ==========  ==========
+
+==========================  ==========  ==========
+hold buffers by class       2.0         2.1
+==========================  ==========  ==========
+tile: scan inputs           2,795       131
+tile: bus entry             232         260
+tile: other input ports     435         501
+tile: ring inputs           66          67
+tile: between branches      19          66
+top: scan inputs            11,739      270
+top: bus entry              1,014       2,578
+top: bus exit               763         0
+top: ring                   73          271
+top: other                  2,334       3,736
+==========================  ==========  ==========
+
+The tile lost 2,522 hold buffers on scan hops with the chains by clock branch.
+The top lost 11,469 on scan inputs with the 10 ps margin and the branch order,
+and gained 1,564 at the bus entry with the inputs' 25 ps lead. The tile's
+rebuilt logic (460 cells) comes from the repair after placement, which took
+another path with the spare clusters fixed in the rows.
