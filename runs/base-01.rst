@@ -133,6 +133,6 @@ top: other                  2,334       3,736
 
 The tile lost 2,522 hold buffers on scan hops with the chains by clock branch.
 The top lost 11,469 on scan inputs with the 10 ps margin and the branch order,
-and gained 1,564 at the bus entry with the inputs' 25 ps lead. The tile's
-rebuilt logic (460 cells) comes from the repair after placement, which took
-another path with the spare clusters fixed in the rows.
+and gained 1,564 at the bus entry with the inputs' 25 ps lead. In the 2.1
+tile the repair rebuilt 460 cells of logic (``remap`` cells), where 2.0's had
+none; why it took that path was not looked into.
