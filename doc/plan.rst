@@ -648,19 +648,19 @@ Figures
 
 From signoff-06 and its own checks, in the working build:
 
-====================================  ==============  ==============
-figure                                2.0             2.1
-====================================  ==============  ==============
-tile power on the workload, TT        6.60 mW         6.30 mW
-block power on the workload, TT       153.67 mW       148.95 mW
-tile setup at SS / hold at FF         +28.3 / +7.8    +35.8 / +8.1
-top setup at SS / hold at FF          +19.4 / +25.3   +50.6 / +7.8
-flat setup at SS / hold at FF         +18.8 / +7.8    +27.4 / +9.4
-skew across tiles and top, SS / FF    77.2 / 48.2     81.6 / 49.4
-tile placed cells / hold buffers      35,832 / 3,547  33,675 / 1,025
-top placed cells / hold buffers       48,733 / 15,923 40,127 / 6,855
-top global route overflow             8 tracks        1 track
-====================================  ==============  ==============
+====================================  ================  ================
+figure                                2.0               2.1
+====================================  ================  ================
+tile power on the workload, TT        6.60 mW           6.30 mW
+block power on the workload, TT       153.67 mW         148.95 mW
+tile setup at SS / hold at FF         +28.3 / +7.8      +35.8 / +8.1
+top setup at SS / hold at FF          +19.4 / +25.3     +50.6 / +7.8
+flat setup at SS / hold at FF         +18.8 / +7.8      +27.4 / +9.4
+skew across tiles and top, SS / FF    77.2 / 48.2       81.6 / 49.4
+tile placed cells / hold buffers      35,832 / 3,547    33,675 / 1,025
+top placed cells / hold buffers       48,733 / 15,923   40,127 / 6,855
+top global route overflow             8 tracks          1 track
+====================================  ================  ================
 
 Spare cells
 ~~~~~~~~~~~

@@ -23,20 +23,20 @@ failing on a renamed hold buffer and on a missing stage.
 Cells by kind
 -------------
 
-==============  =========  =========  =========  =========
-kind            tile CTS   tile final top CTS    top final
-==============  =========  =========  =========  =========
-logic           23,354     23,354     14,420     14,414
-registers       6,353      6,353      5,050      5,050
-clock gates     31         31         18         18
-clock tree      316        316        337        337
-hold buffers    3,046      3,547      7,589      15,923
-repair buffers  1,696      1,696      11,193     11,233
-rebuilt logic   0          0          78         84
-port buffers    532        532        1,610      1,610
-ties            3          3          64         64
-placed cells    35,331     35,832     40,359     48,733
-==============  =========  =========  =========  =========
+==============  ==========  ==========  ==========  ==========
+kind            tile CTS    tile final  top CTS     top final
+==============  ==========  ==========  ==========  ==========
+logic           23,354      23,354      14,420      14,414
+registers       6,353       6,353       5,050       5,050
+clock gates     31          31          18          18
+clock tree      316         316         337         337
+hold buffers    3,046       3,547       7,589       15,923
+repair buffers  1,696       1,696       11,193      11,233
+rebuilt logic   0           0           78          84
+port buffers    532         532         1,610       1,610
+ties            3           3           64          64
+placed cells    35,331      35,832      40,359      48,733
+==============  ==========  ==========  ==========  ==========
 
 Hold buffers
 ------------
@@ -58,7 +58,7 @@ between clock branches      19         0.5%
 top, final                  buffers    share
 ==========================  =========  =========
 scan inputs alone           3,823      24.0%
-scan and data through logic 7,916      49.7%
+scan and data, via logic   7,916      49.7%
 bus entry                   1,014      6.4%
 bus exit                    763        4.8%
 ring                        73         0.5%
