@@ -58,7 +58,7 @@ between clock branches      19         0.5%
 top, final                  buffers    share
 ==========================  =========  =========
 scan inputs alone           3,823      24.0%
-scan and data, via logic   7,916      49.7%
+scan and data, via logic    7,916      49.7%
 bus entry                   1,014      6.4%
 bus exit                    763        4.8%
 ring                        73         0.5%
