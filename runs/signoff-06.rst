@@ -100,6 +100,15 @@ buffers, so the run-to-run tolerance of T5 was not needed at either level.
 The top's sign-off hold fell from +25.3 to +7.8 ps because its hold margin
 went from 35 to 10 ps (top-hold-01).
 
+CI
+--
+
+``bash .ci/run`` in a fresh clone of commit 834f349, with an empty HOME and
+CI=true, ended with exit status 0 after 18 min 46 s, while the top's sign-off
+ran beside it. Later commits change records, documents and runs/signoff.csv
+only, which CI does not read. The placed tile's clock gate and spare-cell
+checks and its equivalence proof passed in it.
+
 Not run
 -------
 

@@ -31,10 +31,10 @@ layout is in doc/images/ptr_tile_layout.png.
   the tile's chains hop between branches 26 to 32 times instead of 825 to
   1,042. The tile's hold buffers fell from 3,547 to 1,025 (tile-scan-01,
   base-01). No lockup latches are used.
-- **Port budgets and the top's hold margin.** The 26 ps by which flat timing
-  read the bus entry worse than the top's own timing in 2.0 came from the
-  budgets' reference register, which the flow and flat timing chose before the
-  parasitics were read (top-hold-01). Every session now reads the parasitics
+- **Port budgets and the top's hold margin.** Most of the 26 ps by which flat
+  timing read the bus entry worse than the top's own timing in 2.0 came from
+  the budgets' reference register, which the flow and flat timing chose before
+  the parasitics were read (top-hold-01). Every session now reads the parasitics
   first, every input's hold budget leads the mean clock arrival by 25 ps, and
   the top's hold margin returns from 35 to 10 ps and its tree's skew bound from
   25 to 60 ps. The top has 40,127 placed cells, 483 of them spares (2.0:
