@@ -114,3 +114,4 @@ top-grt-04 run 8,ptr_top,run 4 with the broadcast nets kept after the tree,7.1,0
 signoff-06 tile,ptr_tile,signoff run --record in the working build (SIGNOFF PASS),35.8,0.0,8.1,0,0,5149.2,24.3,3.7,473e9d5,signoff-06.rst
 signoff-06 top,ptr_top,signoff run --record in the working build (SIGNOFF PASS),50.6,0.0,7.8,1,0,,,2.8,473e9d5,signoff-06.rst
 flat-10,ptr_top,flat timing across the hierarchy of 2.1 (SS setup; FF hold),27.4,0.0,9.4,,,,,,b37a790,signoff-06.rst
+signoff-06 release tile,ptr_tile,signoff run --release on the 2.1 tile (SIGNOFF PASS; mutants 28 of 30 and 19 of 20),35.8,0.0,8.1,0,0,5149.2,24.3,3.7,473e9d5,signoff-06.rst

@@ -100,6 +100,21 @@ buffers, so the run-to-run tolerance of T5 was not needed at either level.
 The top's sign-off hold fell from +25.3 to +7.8 ps because its hold margin
 went from 35 to 10 ps (top-hold-01).
 
+Tile release bars
+-----------------
+
+``signoff run signoff/ptr_tile.toml --release`` then ran on the same tile
+layout, with the record judged, in 31 min:
+
+.. code-block:: text
+
+   all 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   control 95 % (at least 70), 19 of 20 caught (4 others proved equivalent)
+   SIGNOFF PASS ptr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The survivors are those of tb/README.rst (a bus bit inverted in every tile, an
+evaluator gate's enable stuck at 1, the bank release condition).
+
 CI
 --
 
@@ -112,6 +127,6 @@ checks and its equivalence proof passed in it.
 Not run
 -------
 
-The clean-clone ``make signoff`` of 2.1 and ``signoff run --release`` at
-either level were not run in this session, so 2.1 is not yet signed off, and
-2.0 stays the signed-off release.
+The clean-clone ``make signoff`` of 2.1 and ``signoff run --release`` at the
+top were not run, so 2.1 is not yet signed off, and 2.0 stays the signed-off
+release.

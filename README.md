@@ -15,8 +15,9 @@ stream interfaces, four SRAMs and the splat setup.
 Release 2.1 is the tape-out base: it keeps 2.0's function, RTL, pins,
 outlines, floorplans, clocks, modes, port budgets and power goals, and changes
 only the implementation of both levels. Its layouts pass the sign-off command
-at both levels in the working build (signoff-06), and the clean-clone rebuild
-and the release bars of 2.1 have not run yet. One item is open: the top's
+at both levels in the working build (signoff-06), and the tile's release bars
+passed there; the clean-clone rebuild and the top's release bars of 2.1 have
+not run yet. One item is open: the top's
 global route ends with overflow before detailed routing, which the detailed
 router clears (tb/pending, top-grt-04). Release 2.0 is commit 4bbf61c, whose
 layouts are those of the clean-clone rebuild of 2f801a4 (SIGNOFF PASS at both
@@ -165,9 +166,9 @@ checks and the hand-off check.
 ## Open items
 
 - Release 2.1 has passed the sign-off command at both levels in the working
-  build (signoff-06), but its clean-clone rebuild and its release bars
-  (`signoff run --release`) have not run yet, so 2.0 stays the signed-off
-  release.
+  build, and `signoff run --release` at the tile (signoff-06), but its
+  clean-clone rebuild and the top's release bars have not run yet, so 2.0
+  stays the signed-off release.
 - `top_global_route` in tb/pending: the top's global route ends with overflow
   before detailed routing at the crossing of the upper broadcast channel with
   the channel between tile columns 0 and 1 (1 track in the 2.1 build, 1 to 26
