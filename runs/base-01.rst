@@ -135,4 +135,18 @@ The tile lost 2,522 hold buffers on scan hops with the chains by clock branch.
 The top lost 11,469 on scan inputs with the 10 ps margin and the branch order,
 and gained 1,564 at the bus entry with the inputs' 25 ps lead. In the 2.1
 tile the repair rebuilt 460 cells of logic (``remap`` cells), where 2.0's had
-none; why it took that path was not looked into.
+none. They come from the repair after the clock tree. Its sizing pass left 8
+endpoints failing by up to 9.1 ps in 2.1 (the worst on the ring node's scan
+enable), so the buffering and logic rebuild passes that followed were kept:
+
+.. code-block:: text
+
+   1s |  0 |    0 |   0 | ... |  -9.054 | -53.5 | 8 | u_ring_node.word\[0\]$_DFF_P_/SE
+   2b | 377 | 3170 | 334 | ... |  10.683 | -12.0 | 3 | u_pixel_rf/g_entry\[14\].u_entry_gate.u_cell/SE
+   3r | 377 | 4349 | 334 | ... |  14.960 |  -0.0 | 1 | u_cover.stage1_q\[19\]$_DFFE_PP_/D
+
+In 2.0 the same passes gained nothing over the starting point and were taken
+back (row ``back`` of its log), so no rebuilt cell stayed. The rebuilt logic
+is part of the final netlist that the sign-off command's equivalence check
+proves against the RTL. This reading comes from the two stage logs
+(``cts/flow.log`` of each build); no run was made for it.
