@@ -235,4 +235,4 @@ began.
      - low
      - 2.0 measured 6.601 mW a tile. The 2,149 extra hold buffers take about 5 uW in all, while a latch or flop on an often-open branch takes about 1.6 uW, so four of them cancel the saving and a bound of "no higher than 6.60 mW" fails on noise.
      - The figure to reach is 2.0's plus a stated run-to-run tolerance, under the locked 9.5 and 205 mW. No latches (T1).
-     - the power figures of 2.1 at both levels (signoff-06)
+     - the power figures of 2.1 at both levels against 2.0's plus 1% (plan, Release 2.1 figures; release-04)

@@ -82,7 +82,7 @@ nominal 0.70 V is a supply current of 359 mA for each instance and 717 mA for
 the two. The 16 tiles count 12.48 mW each. The memories count their
 typical-only views' power plus the specification's 6 mW (256x128) and 7 mW
 (64x256), which makes the figure an estimate. Release 2.0 lowers it by clock
-gating:
+gating, and 2.1 a little further with fewer hold buffers:
 
 =======  ===========  ============  ==============  =================  ===========
 release  tile, mW     block, mW     one instance    two instances      run
@@ -90,6 +90,7 @@ release  tile, mW     block, mW     one instance    two instances      run
 1.0      12.48        251.0         359 mA          717 mA             signoff-03
 1.1      12.48        251.06        359 mA          717 mA             signoff-04
 2.0      6.60         153.67        220 mA          439 mA             release-03
+2.1      6.30         148.95        213 mA          426 mA             release-04
 =======  ===========  ============  ==============  =================  ===========
 
 The currents are at 0.70 V, and every block figure is an estimate for the
@@ -414,7 +415,7 @@ Release 2.1
 -----------
 
 Release 2.1 changes nothing at the pins, in the interface specification or in
-the block's function. The views of 2.1 come from its own layouts (signoff-06),
+the block's function. The views of 2.1 come from its own layouts (release-04),
 and three things in them differ from 2.0:
 
 - The top's tree is bounded to 60 ps of skew (2.0: 25 ps) and hold is repaired
@@ -423,7 +424,7 @@ and three things in them differ from 2.0:
 - Every input's hold budget is met with a lead of 25 ps before the mean clock
   arrival, because an integrator times the inputs against the view's earliest
   register insertion. The hand-off check reads the bus entry's hold at FF with
-  +37.8 ps of slack (2.0: +17.4 ps), in the working build of signoff-06.
+  +37.8 ps of slack (2.0: +17.4 ps), in the clean-clone rebuild of release-04.
 - Both levels carry spare cells (section Spare cells below).
 
 The top's global route still ends with overflow before detailed routing, which

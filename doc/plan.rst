@@ -646,7 +646,8 @@ change that the count points to.
 Figures
 ~~~~~~~
 
-From signoff-06 and its own checks, in the working build:
+From the clean-clone rebuild of release-04 and its own checks, with the cell
+counts of base-01:
 
 ====================================  ================  ================
 figure                                2.0               2.1
@@ -655,12 +656,19 @@ tile power on the workload, TT        6.60 mW           6.30 mW
 block power on the workload, TT       153.67 mW         148.95 mW
 tile setup at SS / hold at FF         +28.3 / +7.8      +35.8 / +8.1
 top setup at SS / hold at FF          +19.4 / +25.3     +50.6 / +7.8
-flat setup at SS / hold at FF         +18.8 / +7.8      +27.4 / +9.4
-skew across tiles and top, SS / FF    77.2 / 48.2       81.6 / 49.4
+flat setup at SS / hold at FF         +18.8 / +7.8      +31.6 / +5.6
+skew across tiles and top, SS / FF    77.2 / 48.2       80.9 / 53.3
 tile placed cells / hold buffers      35,832 / 3,547    33,675 / 1,025
 top placed cells / hold buffers       48,733 / 15,923   40,127 / 6,855
 top global route overflow             8 tracks          1 track
 ====================================  ================  ================
+
+The power of 2.1 is judged against 2.0's with a tolerance of 1%, so at most
+6.67 mW a tile and 155.2 mW for the block, both far under the specification's
+9.5 and 205 mW. The workload and its activity are fixed, and two 2.0 layouts
+of one RTL (signoff-05 and release-03) differed by 0.23 mW at the block
+(0.15%), so 1% is several times the noise that we have seen. Both levels of
+2.1 came out below 2.0 itself, at 6.30 and 148.95 mW.
 
 Spare cells
 ~~~~~~~~~~~

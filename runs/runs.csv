@@ -115,3 +115,8 @@ signoff-06 tile,ptr_tile,signoff run --record in the working build (SIGNOFF PASS
 signoff-06 top,ptr_top,signoff run --record in the working build (SIGNOFF PASS),50.6,0.0,7.8,1,0,,,2.8,473e9d5,signoff-06.rst
 flat-10,ptr_top,flat timing across the hierarchy of 2.1 (SS setup; FF hold),27.4,0.0,9.4,,,,,,b37a790,signoff-06.rst
 signoff-06 release tile,ptr_tile,signoff run --release on the 2.1 tile (SIGNOFF PASS; mutants 28 of 30 and 19 of 20),35.8,0.0,8.1,0,0,5149.2,24.3,3.7,473e9d5,signoff-06.rst
+release-04 tile,ptr_tile,make signoff in a clean clone (SIGNOFF PASS),35.8,0.0,8.1,0,0,5149.2,24.3,3.7,4f2b05a,release-04.rst
+release-04 top,ptr_top,make signoff in a clean clone (SIGNOFF PASS),50.6,0.0,7.8,1,0,,,2.8,4f2b05a,release-04.rst
+flat-11,ptr_top,flat timing of 2.1 in the clean clone on the sign-off netlists and parasitics (SS setup; FF hold),31.6,0.0,5.6,,,,,,4f2b05a,release-04.rst
+release-04 release top,ptr_top,signoff run --release in the clean clone (SIGNOFF PASS; mutants 30 of 30 and 18 of 20),50.6,0.0,7.8,1,0,,,2.8,4f2b05a,release-04.rst
+release-04 release tile,ptr_tile,signoff run --release in the clean clone (SIGNOFF PASS; mutants 28 of 30 and 19 of 20),35.8,0.0,8.1,0,0,5149.2,24.3,3.7,4f2b05a,release-04.rst

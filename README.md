@@ -11,19 +11,17 @@ stream interfaces, four SRAMs and the splat setup.
 
 ![placed top](doc/images/ptr_top_layout.png)
 
-**Status: release 2.1 in progress; release 2.0 is the signed-off release.**
-Release 2.1 is the tape-out base: it keeps 2.0's function, RTL, pins,
-outlines, floorplans, clocks, modes, port budgets and power goals, and changes
-only the implementation of both levels. Its layouts pass the sign-off command
-at both levels in the working build (signoff-06), and the tile's release bars
-passed there; the clean-clone rebuild and the top's release bars of 2.1 have
-not run yet. One item is open: the top's
-global route ends with overflow before detailed routing, which the detailed
-router clears (tb/pending, top-grt-04). Release 2.0 is commit 4bbf61c, whose
-layouts are those of the clean-clone rebuild of 2f801a4 (SIGNOFF PASS at both
-levels and `--release` passed, release-03). Paths and power that touch the
-SRAMs rest on their typical-only black-box views and are estimates. The tile's
-layout is in doc/images/ptr_tile_layout.png.
+**Status: release 2.1 is signed off.** Release 2.1 is the tape-out base: it
+keeps 2.0's function, RTL, pins, outlines, floorplans, clocks, modes, port
+budgets and power goals, and changes only the implementation of both levels.
+A clean-clone `make signoff THREADS=8` of commit 4f2b05a gave SIGNOFF PASS at
+both levels with lock, goals and record judged, every own check and the
+hand-off check passed, and `signoff run --release` passed at both levels on
+those layouts (release-04). One item stays open: the top's global route ends
+1 track over before detailed routing, which the detailed router clears
+(tb/pending, top-grt-04). Paths and power that touch the SRAMs rest on their
+typical-only black-box views and are estimates. The tile's layout is in
+doc/images/ptr_tile_layout.png.
 
 ## Release 2.1
 
@@ -63,8 +61,8 @@ power-02). `make gates-tile gates-top` holds every gate's test enable to
 
 The 2.0 column is from the clean-clone rebuild of commit 2f801a4 and the
 sign-off runs of power-02 and release-03 on the same layouts. The 2.1 column is
-from the sign-off runs and own checks of signoff-06 in the working build, not
-yet from a clean clone. runs/ has the records.
+from the clean-clone rebuild of commit 4f2b05a and the release runs on its
+layouts (release-04), with the cell counts of base-01. runs/ has the records.
 
 | target | specification | 2.0 | 2.1 | run |
 |---|---|---|---|---|
@@ -72,8 +70,8 @@ yet from a clean clone. runs/ has the records.
 | power on the workload at TT, block | at most 205 mW | 153.67 mW | 148.95 mW | sign-off |
 | core clock at SS, 0.63 V, 100 C, tile | 1.0 GHz | setup +28.3 ps, hold +7.8 ps at FF | setup +35.8 ps, hold +8.1 ps at FF | sign-off |
 | core clock at SS, top | 1.0 GHz | setup +19.4 ps, hold +25.3 ps at FF | setup +50.6 ps, hold +7.8 ps at FF | sign-off |
-| flat timing across the hierarchy | met at SS and FF | setup +18.8 ps at SS, hold +7.8 ps at FF, both modes | setup +27.4 ps at SS, hold +9.4 ps at FF, both modes | `make flat-timing` |
-| clock skew across tiles and top | 100 ps | 77.2 ps at SS, 48.2 ps at FF | 81.6 ps at SS, 49.4 ps at FF | `make skew` |
+| flat timing across the hierarchy | met at SS and FF | setup +18.8 ps at SS, hold +7.8 ps at FF, both modes | setup +31.6 ps at SS, hold +5.6 ps at FF, both modes | `make flat-timing` |
+| clock skew across tiles and top | 100 ps | 77.2 ps at SS, 48.2 ps at FF | 80.9 ps at SS, 53.3 ps at FF | `make skew` |
 | port budgets (splat 400 ps, bus entry 550 ps, outputs 500 ps, ring 8 ns) | met | all met, closest bus entry hold +17.4 ps at FF | all met, closest bus entry hold +37.8 ps at FF | `make check-handoff` |
 | bin time, E = 3 | 6N + 40 cycles | overhead 32 cycles | 32 cycles | bench `+test=workload` |
 | bus latency, pin to pin | at most 5, equal on every bit | 4, spread 0 | 4, spread 0 | bench `+test=workload` |
@@ -91,7 +89,7 @@ yet from a clean clone. runs/ has the records.
 | scan chains | 5 a tile, at most 2,000 flops | every chain shifted, longest 1,536 | every chain shifted, longest 1,642 | `make scan-shift-tile scan-shift-top` |
 | clock gates on the scan enable, registers in chains | every gate | 31 a tile, 18 at the top | 32 a tile, 19 at the top, spare gates included | `make gates-tile gates-top` |
 | coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.4% | tile 100% and 100%, top 100% and 99.4% | sign-off |
-| mutants, all and control | 26 of 30, 14 of 20 | top 30 and 18; tile 28 and 19 by the top bench alone at the release | top 30 and 18, tile 29 and 19 in the record runs (tile 28 by its own bench) | sign-off (not yet at the release bars for 2.1) |
+| mutants, all and control | 26 of 30, 14 of 20 | top 30 and 18; tile 28 and 19 by the top bench alone at the release | top 30 and 18; tile 28 and 19 by the top bench alone at the release | sign-off `--release` |
 | top global route overflow | none before detailed routing | 8 tracks, detailed route clean | 1 track, detailed route clean | top-grt-04 (open) |
 
 The port row reads the block's Liberty views in a wrapper, against the budgets
@@ -100,12 +98,12 @@ standard cells without taps and fillers.
 
 ## Releases
 
-Release 1.0 is commit 772f51f, release 1.1 is commit d180a68 and release 2.0
-is commit 4bbf61c. Each is rebuilt from a checkout of its commit with
-`make signoff THREADS=8`, beside the locked limits of its time (1.1's run
-builds 1.0 and then its ECO, in 1 h 24 min 44 s, signoff-04; 2.0's took
-38 min 42 s, release-03). Release 2.1 is rebuilt from the mainline the same
-way. `make signoff` builds both levels to GDS with their views, runs the
+Release 1.0 is commit 772f51f, release 1.1 is commit d180a68, release 2.0
+is commit 4bbf61c and release 2.1 is commit 4f2b05a. Each is rebuilt from a
+checkout of its commit with `make signoff THREADS=8`, beside the locked limits
+of its time (1.1's run builds 1.0 and then its ECO, in 1 h 24 min 44 s,
+signoff-04; 2.0's took 38 min 42 s, release-03; 2.1's took 1 h 45 min 12 s,
+release-04). Later commits on the mainline add records and documents only. `make signoff` builds both levels to GDS with their views, runs the
 sign-off command at the tile and then at the top, the own checks and the
 hand-off check, and collects the top's GDS, LEF, Liberty at SS and FF,
 netlist, SPEF and SDC for each mode, the tile's abstract, the floorplans and
@@ -165,10 +163,6 @@ checks and the hand-off check.
 
 ## Open items
 
-- Release 2.1 has passed the sign-off command at both levels in the working
-  build, and `signoff run --release` at the tile (signoff-06), but its
-  clean-clone rebuild and the top's release bars have not run yet, so 2.0
-  stays the signed-off release.
 - `top_global_route` in tb/pending: the top's global route ends with overflow
   before detailed routing at the crossing of the upper broadcast channel with
   the channel between tile columns 0 and 1 (1 track in the 2.1 build, 1 to 26
