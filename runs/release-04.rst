@@ -114,6 +114,12 @@ only the tile bench sees), 17 (an evaluator gate's enable stuck at 1, power
 only) and 104 (the equivalent bank release condition). tb/README.rst lists the
 survivors of both levels with their reasons.
 
+CI
+--
+
+``bash .ci/run`` in a fresh clone of commit d6e36e5, with an empty HOME and
+CI=true and nothing else running, ended with exit status 0 after 13 min 22 s.
+
 Figures against 2.0
 -------------------
 
