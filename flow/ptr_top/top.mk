@@ -59,7 +59,7 @@ $(TOP)/synth/ptr_top.v: $(TOP)/synth/inputs.sha
 # FLOORPLAN
 floorplan-top: $(TOP)/2_floorplan.def
 
-$(TOP)/floorplan/inputs.sha: $(TOP)/synth/ptr_top.v FORCE
+$(TOP)/floorplan/inputs.sha: $(TOP)/synth/ptr_top.v $(TOP_TILE_VIEWS)/ptr_tile.lef FORCE
 	$(call input_hash,$(TOP)/synth/ptr_top.v $(TOP_SDC) $(TOP_VIEWS) signoff/ptr_top.limits.toml flow/floorplan_top.py \
 		flow/ptr_top/config.mk flow/ptr_top/set_rc.tcl flow/keep_spares.tcl flow/ptr_top/post_floorplan.tcl flow/ptr_top/tapcell.tcl \
 		flow/ptr_top/write_def.tcl flow/scan/swap_flops.tcl,$(TOP_FLOW) $(TOP_FLOORPLAN) $(TOP_PLAN_OPTIONS))
