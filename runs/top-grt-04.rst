@@ -48,6 +48,8 @@ run     change                                      overflow     tightest at (um
 6       run 4, hard keep-outs at the crossings      stopped      (placement)
 7       run 4, rows cut at the crossings            1,282/1,596  174.4, 313.5
 8       run 4, broadcast nets kept after the tree   13 / 11      45.6, 118.6        +7.1      39,215
+9       2.1, no buffers kept from timing-driven     27 / 17      45.6, 118.6        +52.9
+        placement
 ======  ==========================================  ===========  =================  ========  ========
 
 Runs 1 to 3 set the parameters of the recovered tree and hold buffers before
@@ -73,7 +75,23 @@ final stage. Each attempt at the crossing had its own reason:
 Outcome
 -------
 
-None of the three attempts reached zero, so the row ``top_global_route`` stays
+A fourth attempt (run 9) came after the release, from commit 4f2b05a with
+``GPL_KEEP_OVERFLOW = 0`` in the top's settings, to global route only. The
+final layout holds 9,766 ``rebuffer`` cells, and all of them already stand in
+the placed database. They come from the timing-driven passes of global
+placement, whose first buffering ran near an overflow of 0.3, before the
+cells had reached their places, and added 27.5% to the movable area. Keeping none of those buffers took the
+``rebuffer`` cells at placement from 10,266 to 0. The repair after placement
+then made 10,088 ``load_slew`` buffers in their place (1,170 before), on the
+same broadcast nets. The overflow rose to 27 tracks after the first route and
+17 at the end of the stage, with the tightest gcells at the spine by the lower
+pixel memory (45.6, 118.6) um, as in runs 1 and 8. Setup at the stage was
++52.9 ps. So the number of wires a bit does not come from when the buffers
+are made. It comes from buffering each 16-load bit for slew at all, and the
+cure is still a distribution with one trunk a bit. Run 9 was not routed
+further, and its map was not drawn.
+
+None of the attempts reached zero, so the row ``top_global_route`` stays
 in the pending list with the figure of the release's own run and the cause
 above. The release's run (run 4's settings with the spare cells, commit
 473e9d5 and later) ended its first global route 8 tracks over and the stage
