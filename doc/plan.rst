@@ -638,7 +638,9 @@ overflow sits at the column-1 crossings, where each bit also turns into the
 west pins of two tiles. Across the layouts of top-grt-04 the count moved
 between 3 and 26 tracks with the tree alone, keep-outs at the crossings piled
 the repeaters at their edges, and keeping the broadcast nets as placed left
-the count where it was. The detailed router ends with no violation. The item
+the count where it was. Keeping none of the buffers that timing-driven
+placement makes only moved the same buffering to the repair after placement,
+and the count rose to 17 tracks. The detailed router ends with no violation. The item
 stays open in the pending list, and a broadcast distribution built by a
 script of its own, one trunk a bit with a branch at every column, is the
 change that the count points to.

@@ -167,7 +167,7 @@ checks and the hand-off check.
   before detailed routing at the crossing of the upper broadcast channel with
   the channel between tile columns 0 and 1 (1 track in the 2.1 build, 1 to 26
   over the trials). The broadcast channels carry about 2.5 wires a bit, and
-  three attempts at the crossing missed (runs/top-grt-04.rst). The detailed
+  four attempts at the crossing missed (runs/top-grt-04.rst). The detailed
   router ends with no violation.
 - The SRAM views are typical-only black boxes, so the top's paths into them,
   their power and the IR drop near them are estimates, and their layouts are
