@@ -82,7 +82,8 @@ nominal 0.70 V is a supply current of 359 mA for each instance and 717 mA for
 the two. The 16 tiles count 12.48 mW each. The memories count their
 typical-only views' power plus the specification's 6 mW (256x128) and 7 mW
 (64x256), which makes the figure an estimate. Release 2.0 lowers it by clock
-gating, and 2.1 a little further with fewer hold buffers:
+gating, 2.1 a little further with fewer hold buffers, and 2.2 keeps 2.1's
+figure within 0.01 mW:
 
 =======  ===========  ============  ==============  =================  ===========
 release  tile, mW     block, mW     one instance    two instances      run
@@ -91,6 +92,7 @@ release  tile, mW     block, mW     one instance    two instances      run
 1.1      12.48        251.06        359 mA          717 mA             signoff-04
 2.0      6.60         153.67        220 mA          439 mA             release-03
 2.1      6.30         148.95        213 mA          426 mA             release-04
+2.2      6.30         148.96        213 mA          426 mA             release-05
 =======  ===========  ============  ==============  =================  ===========
 
 The currents are at 0.70 V, and every block figure is an estimate for the
@@ -500,6 +502,7 @@ For the integrator:
 ========================================  ==============================================  ===========================
 
 ``make signoff`` collects the 2.2 folder into ``build/handoff-eco2/`` and
-checks it with ``make check-handoff`` as it does the 2.1 folder. A spare of
+checks it with ``make check-handoff`` as it does the 2.1 folder. Both passed in
+the clean-clone rebuild of release-05. A spare of
 cluster 19 of every tile (its tie-high cell) is now in use. The other spare
 cells of both levels are as in 2.1 and stay available for later changes.

@@ -124,3 +124,8 @@ top-grt-04 run 9,ptr_top,2.1 with no buffers kept from timing-driven placement (
 eco2-tile-01,ptr_tile,metal-only ECO 2 on the routed 2.1 tile (3 pins re-tied, 4 nets routed again),35.9,0.0,7.6,,0,5149.2,24.3,3.7,3798cb3,eco2-tile-01.rst
 signoff-07 tile,ptr_tile,signoff run ptr_tile_eco2 --record in the working build (SIGNOFF PASS),35.9,0.0,7.6,,0,5149.2,24.3,3.7,3798cb3,signoff-07.rst
 signoff-07 top,ptr_top,signoff run ptr_top_eco2 --record in the working build (SIGNOFF PASS),50.6,0.0,7.8,,0,,,,3798cb3,signoff-07.rst
+release-05 tile,ptr_tile,make signoff in a clean clone: 2.1 rebuilt (SIGNOFF PASS),35.8,0.0,8.1,0,0,5149.2,24.3,3.7,9014cf0,release-05.rst
+release-05 top,ptr_top,make signoff in a clean clone: 2.1 rebuilt (SIGNOFF PASS),50.6,0.0,7.8,1,0,,,2.8,9014cf0,release-05.rst
+release-05 tile eco2,ptr_tile,make signoff in a clean clone: ECO 2 tile (SIGNOFF PASS),35.9,0.0,7.6,,0,5149.2,24.3,3.7,9014cf0,release-05.rst
+release-05 top eco2,ptr_top,make signoff in a clean clone: ECO 2 top (SIGNOFF PASS),50.6,0.0,7.8,,0,,,2.8,9014cf0,release-05.rst
+flat-12,ptr_top,flat timing of 2.2 in the clean clone on the ECO sign-off netlists and parasitics (SS setup; FF hold),32.5,0.0,5.6,,,,,,9014cf0,release-05.rst
