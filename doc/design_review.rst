@@ -257,17 +257,17 @@ the work began.
      - medium
      - ECO 1's stage routed 36 nets again while the frozen check counted 39, because the detailed router mended neighbouring nets. ECO 2 edits about four nets, so one spacing repair on a neighbour breaks a bound of four and the goals fail.
      - Rerouted nets are recorded without a bound. Added, removed, resized and moved cells are bounded at 0, and the run record names every net routed again outside the edit list.
-     - the tile's ECO sign-off (frozen and goals) and eco2-tile-01 (4 nets routed again, none outside the edit list)
+     - the tile's ECO sign-off (frozen and goals) and eco2-tile-01 (4 nets routed again, none outside the edit list), repeated in the clean-clone rebuild of release-05
    * - M2
      - medium
      - The 2.1 flow sets dont_touch on every spare logic cell, both ties of each cluster and their nets. In the routed database the flag is still set, so connecting a pin to a spare tie net stops with ODB-0373, and taking a spare gate's input off its tie stops with ODB-0370.
      - The ECO stage releases dont_touch on exactly the spare cells and nets of its edit list, after checking that each was set, and sets it again after routing. The spare-cell check reads the same list.
-     - the ECO stage's log (no error), ``make spares-tile`` with the edit list and its twin ``make fault-spares-eco``
+     - the ECO stage's log (no error), ``make spares-tile`` with the edit list and its twin ``make fault-spares-eco`` (release-05)
    * - M3
      - medium
      - The tile's straps are on M5 and M6 and signals route on M2 to M6. A router that takes a changed net's whole wire away and routes it over the full range can add or drop a segment on M5 or M6, and a frozen layer check on those layers fails.
      - The ECO routes its changed nets on M2 to M4. The layers of every touched net in 2.1 are listed before the edit. M5, V5 and M6 are frozen. The touched nets would go under ``except`` with a reason, but none had wire on M5 or M6 before or after, and the command refuses an exception that matches no change, so the table has none.
-     - the frozen check of the tile's ECO configuration, and the layers before and after in eco2-tile-01
+     - the frozen check of the tile's ECO configuration (release-05), and the layers before and after in eco2-tile-01
    * - M4
      - low
      - If synthesis gave W[2:0] a gate of their own in the zero detect, tying all three inputs would make that gate a constant driver with a load, which the structure check reports.

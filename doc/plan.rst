@@ -830,3 +830,26 @@ patched copy and the ECO layouts, and freeze them against 2.1: at the tile the
 base layers, pins, pin order, outline and the straps' layers M5, V5 and M6,
 at the top everything. Cells added, removed, moved and resized are goals at 0,
 and rerouted nets are recorded without a bound.
+
+Figures
+~~~~~~~
+
+From the clean-clone rebuild of release-05 and its own checks:
+
+====================================  ================  ================
+figure                                2.1               2.2
+====================================  ================  ================
+tile power on the workload, TT        6.2975 mW         6.2976 mW
+block power on the workload, TT       148.955 mW        148.96 mW
+tile setup at SS / hold at FF         +35.8 / +8.1      +35.9 / +7.6
+top setup at SS / hold at FF          +50.6 / +7.8      +50.6 / +7.8
+flat setup at SS / hold at FF         +31.6 / +5.6      +32.5 / +5.6
+skew across tiles and top, SS / FF    80.9 / 53.3       80.9 / 53.3
+cells changed, tile and top           n/a               0 and 0
+nets routed again, tile and top       n/a               4 and 0
+====================================  ================  ================
+
+The record check judged every figure of both ECO configurations against
+those written at signoff-07 (19 of 19 items at each level). The tile's hold
+moved by 0.6 ps on the same path, through the reference register
+of its input budget alone (eco2-tile-01).

@@ -107,8 +107,42 @@ skew and the port figures did not move.
 Release bars
 ------------
 
-The release runs of both ECO configurations follow this rebuild in the same
-clone and are recorded here when they end.
+``signoff run signoff/ptr_tile_eco2.toml --release`` then ran in the same
+clone on the same layouts, with its own ``--out`` so that the sign-off outputs
+that the flat timing reads stayed in place. It passed in 33 min. At the
+release the tile's mutants rest on the top bench alone:
+
+.. code-block:: text
+
+   lines     100 % (at least 90), 415 of 415 covered
+   branches  100 % (at least 90), 129 of 129 covered
+   all       93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   control   95 % (at least 70), 19 of 20 caught (4 others proved equivalent)
+   SIGNOFF PASS ptr_tile_eco2: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The tile's survivors are 8 (a pass-through bit inverted in every tile, which
+only the tile bench sees), 18 (evaluator 1's clock gate enable stuck at 1,
+power only) and 104 (the equivalent bank release condition). The draw is
+taken on the netlist synthesized from the patched RTL, so the numbers moved:
+2.1's survivor 17 is the same mutant of evaluator 1's gate.
+
+``signoff run signoff/ptr_top_eco2.toml --release`` ran last, in the same
+clone, and passed in 62 min, most of it in the DRC deck (3,721 s):
+
+.. code-block:: text
+
+   lines     100 % (at least 90), 869 of 869 covered
+   branches  99.403 % (at least 90), 333 of 335 covered; not ptr_splat_in.sv:107 (else), ptr_splat_in.sv:113 (else)
+   all       100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+   control   90 % (at least 70), 18 of 20 caught (3 others proved equivalent, 1 set aside)
+   PASS  drc          3 of 3 items passed, 3721 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ptr_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's survivors are 2.1's: 97 (the issue unit's ``splat_load`` stuck at 1
+as the depth register's load condition, equivalent behind the issue gate) and
+106 (``|bank_full`` stuck at 1 in the resolve unit's busy term, power only).
+tb/README.rst lists the survivors of both levels with their reasons.
 
 Figures against 2.1
 -------------------

@@ -129,3 +129,5 @@ release-05 top,ptr_top,make signoff in a clean clone: 2.1 rebuilt (SIGNOFF PASS)
 release-05 tile eco2,ptr_tile,make signoff in a clean clone: ECO 2 tile (SIGNOFF PASS),35.9,0.0,7.6,,0,5149.2,24.3,3.7,9014cf0,release-05.rst
 release-05 top eco2,ptr_top,make signoff in a clean clone: ECO 2 top (SIGNOFF PASS),50.6,0.0,7.8,,0,,,2.8,9014cf0,release-05.rst
 flat-12,ptr_top,flat timing of 2.2 in the clean clone on the ECO sign-off netlists and parasitics (SS setup; FF hold),32.5,0.0,5.6,,,,,,9014cf0,release-05.rst
+release-05 release tile eco2,ptr_tile,signoff run ptr_tile_eco2 --release in the clean clone (SIGNOFF PASS; mutants 28 of 30 and 19 of 20),35.9,0.0,7.6,,0,5149.2,24.3,3.7,9014cf0,release-05.rst
+release-05 release top eco2,ptr_top,signoff run ptr_top_eco2 --release in the clean clone (SIGNOFF PASS; mutants 30 of 30 and 18 of 20),50.6,0.0,7.8,,0,,,2.8,9014cf0,release-05.rst

@@ -11,45 +11,50 @@ stream interfaces, four SRAMs and the splat setup.
 
 ![placed top](doc/images/ptr_top_layout.png)
 
-**Status: release 2.1, at commit 4f2b05a, is the signed-off release.**
-Release 2.2 (ECO 2: a valid pixel with a weight sum of 1 to 7 leaves as the
-empty pixel) is made in the metal layers of the 2.1 tile alone and is in
-progress. In the working build both of its configurations gave SIGNOFF PASS
-with lock, goals and record judged (signoff-07), but the clean-clone
-`make signoff`, the release bars (`signoff run --release`), the own checks
-and the hand-off check on the 2.2 layouts have not been run yet.
+**Status: release 2.2, at commit 9014cf0, is the signed-off release.**
+Release 2.2 (ECO 2) changes one rule of the resolve unit: a valid pixel with a
+weight sum of 1 to 7 now leaves as the empty pixel, 0x00000000, as an invalid
+one does. The change is made in the metal layers of the 2.1 tile alone. No
+cell was added, removed, resized or moved at either level, and the top keeps
+its 2.1 layout with the new tile merged in. A clean-clone
+`make signoff THREADS=8` of commit 9014cf0 rebuilt release 2.1 and then
+ECO 2, and gave SIGNOFF PASS for the two 2.1 and the two ECO 2 configurations
+with lock, goals and record judged. Every own check and the hand-off check
+passed on both releases, and `signoff run --release` passed on both ECO 2
+configurations (release-05). One item stays open from 2.1: the top's global
+route ends 1 track over before detailed routing, which the detailed router
+clears (tb/pending, top-grt-04). Paths and power that touch the SRAMs rest on
+their typical-only black-box views and are estimates. The tile's layout is in
+doc/images/ptr_tile_layout.png and the nets that ECO 2 touched are in
+doc/images/ptr_tile_eco2_nets.png.
 
-Release 2.1 keeps 2.0's function, RTL, pins, outlines, floorplans, clocks,
-modes, port budgets and power goals, and changes only the implementation of
-both levels. A clean-clone `make signoff THREADS=8` of commit 4f2b05a gave
-SIGNOFF PASS at both levels with lock, goals and record judged, every own
-check and the hand-off check passed, and `signoff run --release` passed at
-both levels on those layouts (release-04). One item stays open: the top's
-global route ends 1 track over before detailed routing, which the detailed
-router clears (tb/pending, top-grt-04). Paths and power that touch the SRAMs
-rest on their typical-only black-box views and are estimates. The tile's
-layout is in doc/images/ptr_tile_layout.png.
-
-## Release 2.2 (in progress)
+## Release 2.2
 
 - **The change.** `eco/eco2/` holds the RTL patch and the patch of the model,
   the bench's reference and the saturation vectors, which make applies to a
   copy, so the 2.1 sources and databases stay as they are. The saturation run
   gains pixels at W = 1, 7 and 8 beside an invalid one: it fails on the 2.1 RTL
   (28 errors) and passes on the patched RTL, as do the other 11 runs
-  (eco2-bench-01).
+  (eco2-bench-01). The sign-off command runs the same bench on the ECO netlist.
 - **The ECO stage.** `make eco2-tile` finds the blank term in 2.1's routed
   netlist by its function, ties three inputs of its zero detect to the tie
   cell of the nearest resolve cluster and routes the four touched nets again
   on M2 to M4. No cell was added, removed, resized or moved, and no net outside
   the edit list was touched (eco2-tile-01). The top keeps its 2.1 layout, with
-  its GDS and views made again around the new tile.
-- **Sign-off in the working build (signoff-07).** `ptr_tile_eco2`: setup
-  +35.9 ps, hold +7.6 ps at FF, 6.298 mW, frozen and equivalence pass.
-  `ptr_top_eco2`: setup +50.6 ps, hold +7.8 ps at FF, 148.96 mW, frozen pass.
-  The picture of the touched nets is doc/images/ptr_tile_eco2_nets.png.
+  its GDS and views made again around the new tile (`make eco2-top`).
+- **Hand-off.** `make eco2-handoff` collects the 2.2 views into
+  build/handoff-eco2/. The tile's GDS, LEF, Liberty and netlist change for all
+  16 instances, and the top's GDS and views are merged again. Nothing changes
+  at the pins (doc/integration.rst, section Release 2.2).
 
 ## Release 2.1
+
+Release 2.1 keeps 2.0's function, RTL, pins, outlines, floorplans, clocks,
+modes, port budgets and power goals, and changes only the implementation of
+both levels. A clean-clone `make signoff THREADS=8` of commit 4f2b05a gave
+SIGNOFF PASS at both levels with lock, goals and record judged, every own
+check and the hand-off check passed, and `signoff run --release` passed at
+both levels on those layouts (release-04).
 
 - **Scan chains by clock branch.** Each chain walks one clock branch at a time
   (the ungated clock or one gate's output) within its north-to-south band, so
@@ -88,35 +93,37 @@ power-02). `make gates-tile gates-top` holds every gate's test enable to
 The 2.0 column is from the clean-clone rebuild of commit 2f801a4 and the
 sign-off runs of power-02 and release-03 on the same layouts. The 2.1 column is
 from the clean-clone rebuild of commit 4f2b05a and the release runs on its
-layouts (release-04), with the cell counts of base-01. runs/ has the records.
+layouts (release-04), with the cell counts of base-01. The 2.2 column is from
+the clean-clone rebuild of commit 9014cf0 and the release runs on its ECO
+layouts (release-05). runs/ has the records.
 
-| target | specification | 2.0 | 2.1 | run |
-|---|---|---|---|---|
-| power on the workload at TT, tile | at most 9.5 mW | 6.60 mW | 6.30 mW | sign-off |
-| power on the workload at TT, block | at most 205 mW | 153.67 mW | 148.95 mW | sign-off |
-| core clock at SS, 0.63 V, 100 C, tile | 1.0 GHz | setup +28.3 ps, hold +7.8 ps at FF | setup +35.8 ps, hold +8.1 ps at FF | sign-off |
-| core clock at SS, top | 1.0 GHz | setup +19.4 ps, hold +25.3 ps at FF | setup +50.6 ps, hold +7.8 ps at FF | sign-off |
-| flat timing across the hierarchy | met at SS and FF | setup +18.8 ps at SS, hold +7.8 ps at FF, both modes | setup +31.6 ps at SS, hold +5.6 ps at FF, both modes | `make flat-timing` |
-| clock skew across tiles and top | 100 ps | 77.2 ps at SS, 48.2 ps at FF | 80.9 ps at SS, 53.3 ps at FF | `make skew` |
-| port budgets (splat 400 ps, bus entry 550 ps, outputs 500 ps, ring 8 ns) | met | all met, closest bus entry hold +17.4 ps at FF | all met, closest bus entry hold +37.8 ps at FF | `make check-handoff` |
-| bin time, E = 3 | 6N + 40 cycles | overhead 32 cycles | 32 cycles | bench `+test=workload` |
-| bus latency, pin to pin | at most 5, equal on every bit | 4, spread 0 | 4, spread 0 | bench `+test=workload` |
-| tile cells | about 29,000 | 29,918 synthesized | 29,976 synthesized with the spare flops | sign-off |
-| cells placed, 16 tiles and the top | about 480,000 | 622,045 (16 x 35,832 and 48,733) | 578,927 (16 x 33,675 and 40,127, spares included) | `make targets-top`, `make count-tile count-top` |
-| tile hold buffers | fewer than 2.0 | 3,547 | 1,025 | `make count-tile` |
-| spare cells | about 1% of each level | none | 366 a tile, 483 at the top | `make spares-tile spares-top` |
-| tile outline | 8,540 to 8,720 um2, square | 92.88 um square, 8,626.7 um2 | unchanged | sign-off goals |
-| top outline | at most 205,000 um2 | 481.92 x 421.44 um, 203,100 um2 | unchanged | sign-off goals |
-| register file share of tile cell area | under 50% | 23.6% | 24.3% | `make targets-tile` |
-| SLVT share of cells | at most 32% | tile 8.4%, top 2.9%, all 7.9% | tile 3.7%, top 2.8%, all 3.6% | `make targets-tile targets-top` |
-| channels between tiles | at most 10 um | 9.84 um | 9.84 um | `make targets-top` |
-| static IR drop, tile | 1.0% | 0.32% | 0.33% | sign-off |
-| static IR drop, top | 2.0% | 0.95% VDD, 1.58% VSS | 1.02% VDD, 1.58% VSS | sign-off |
-| scan chains | 5 a tile, at most 2,000 flops | every chain shifted, longest 1,536 | every chain shifted, longest 1,642 | `make scan-shift-tile scan-shift-top` |
-| clock gates on the scan enable, registers in chains | every gate | 31 a tile, 18 at the top | 32 a tile, 19 at the top, spare gates included | `make gates-tile gates-top` |
-| coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.4% | tile 100% and 100%, top 100% and 99.4% | sign-off |
-| mutants, all and control | 26 of 30, 14 of 20 | top 30 and 18; tile 28 and 19 by the top bench alone at the release | top 30 and 18; tile 28 and 19 by the top bench alone at the release | sign-off `--release` |
-| top global route overflow | none before detailed routing | 8 tracks, detailed route clean | 1 track, detailed route clean | top-grt-04 (open) |
+| target | specification | 2.0 | 2.1 | 2.2 | run |
+|---|---|---|---|---|---|
+| power on the workload at TT, tile | at most 9.5 mW | 6.60 mW | 6.30 mW | 6.30 mW | sign-off |
+| power on the workload at TT, block | at most 205 mW | 153.67 mW | 148.95 mW | 148.96 mW | sign-off |
+| core clock at SS, 0.63 V, 100 C, tile | 1.0 GHz | setup +28.3 ps, hold +7.8 ps at FF | setup +35.8 ps, hold +8.1 ps at FF | setup +35.9 ps, hold +7.6 ps at FF | sign-off |
+| core clock at SS, top | 1.0 GHz | setup +19.4 ps, hold +25.3 ps at FF | setup +50.6 ps, hold +7.8 ps at FF | setup +50.6 ps, hold +7.8 ps at FF | sign-off |
+| flat timing across the hierarchy | met at SS and FF | setup +18.8 ps at SS, hold +7.8 ps at FF, both modes | setup +31.6 ps at SS, hold +5.6 ps at FF, both modes | setup +32.5 ps at SS, hold +5.6 ps at FF, both modes | `make flat-timing` |
+| clock skew across tiles and top | 100 ps | 77.2 ps at SS, 48.2 ps at FF | 80.9 ps at SS, 53.3 ps at FF | 80.9 ps at SS, 53.3 ps at FF | `make skew` |
+| port budgets (splat 400 ps, bus entry 550 ps, outputs 500 ps, ring 8 ns) | met | all met, closest bus entry hold +17.4 ps at FF | all met, closest bus entry hold +37.8 ps at FF | all met, closest bus entry hold +37.8 ps at FF | `make check-handoff` |
+| bin time, E = 3 | 6N + 40 cycles | overhead 32 cycles | 32 cycles | 32 cycles | bench `+test=workload` |
+| bus latency, pin to pin | at most 5, equal on every bit | 4, spread 0 | 4, spread 0 | 4, spread 0 | bench `+test=workload` |
+| tile cells | about 29,000 | 29,918 synthesized | 29,976 synthesized with the spare flops | 2.1 layout; 29,823 synthesized from the patched RTL for the proof | sign-off |
+| cells placed, 16 tiles and the top | about 480,000 | 622,045 (16 x 35,832 and 48,733) | 578,927 (16 x 33,675 and 40,127, spares included) | unchanged | `make targets-top`, `make count-tile count-top` |
+| tile hold buffers | fewer than 2.0 | 3,547 | 1,025 | unchanged | `make count-tile` |
+| spare cells | about 1% of each level | none | 366 a tile, 483 at the top | 1 tie cell of a tile used, the others as in 2.1 | `make spares-tile spares-top` |
+| tile outline | 8,540 to 8,720 um2, square | 92.88 um square, 8,626.7 um2 | unchanged | unchanged | sign-off goals |
+| top outline | at most 205,000 um2 | 481.92 x 421.44 um, 203,100 um2 | unchanged | unchanged | sign-off goals |
+| register file share of tile cell area | under 50% | 23.6% | 24.3% | 24.3% | `make targets-tile` |
+| SLVT share of cells | at most 32% | tile 8.4%, top 2.9%, all 7.9% | tile 3.7%, top 2.8%, all 3.6% | unchanged | `make targets-tile targets-top` |
+| channels between tiles | at most 10 um | 9.84 um | 9.84 um | 9.84 um | `make targets-top` |
+| static IR drop, tile | 1.0% | 0.32% | 0.33% | 0.33% | sign-off |
+| static IR drop, top | 2.0% | 0.95% VDD, 1.58% VSS | 1.02% VDD, 1.58% VSS | 1.02% VDD, 1.58% VSS | sign-off |
+| scan chains | 5 a tile, at most 2,000 flops | every chain shifted, longest 1,536 | every chain shifted, longest 1,642 | every chain shifted, as in 2.1 | `make scan-shift-tile scan-shift-top` |
+| clock gates on the scan enable, registers in chains | every gate | 31 a tile, 18 at the top | 32 a tile, 19 at the top, spare gates included | as in 2.1 | `make gates-tile gates-top` |
+| coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.4% | tile 100% and 100%, top 100% and 99.4% | tile 100% and 100%, top 100% and 99.4% | sign-off |
+| mutants, all and control | 26 of 30, 14 of 20 | top 30 and 18; tile 28 and 19 by the top bench alone at the release | top 30 and 18; tile 28 and 19 by the top bench alone at the release | top 30 and 18; tile 28 and 19 by the top bench alone at the release | sign-off `--release` |
+| top global route overflow | none before detailed routing | 8 tracks, detailed route clean | 1 track, detailed route clean | top not routed again | top-grt-04 (open) |
 
 The port row reads the block's Liberty views in a wrapper, against the budgets
 from the mean clock arrival at the port registers. The placed count holds the
@@ -125,16 +132,21 @@ standard cells without taps and fillers.
 ## Releases
 
 Release 1.0 is commit 772f51f, release 1.1 is commit d180a68, release 2.0
-is commit 4bbf61c and release 2.1 is commit 4f2b05a. Each is rebuilt from a
-checkout of its commit with `make signoff THREADS=8`, beside the locked limits
-of its time (1.1's run builds 1.0 and then its ECO, in 1 h 24 min 44 s,
-signoff-04; 2.0's took 38 min 42 s, release-03; 2.1's took 1 h 45 min 12 s,
-release-04). Later commits on the mainline add records and documents only. `make signoff` builds both levels to GDS with their views, runs the
-sign-off command at the tile and then at the top, the own checks and the
-hand-off check, and collects the top's GDS, LEF, Liberty at SS and FF,
-netlist, SPEF and SDC for each mode, the tile's abstract, the floorplans and
-the run records into build/handoff/. Start it alone on the machine: a top
-sign-off needs about 13 GB in one process.
+is commit 4bbf61c, release 2.1 is commit 4f2b05a and release 2.2 is commit
+9014cf0. Each is rebuilt from a checkout of its commit with
+`make signoff THREADS=8`, beside the locked limits of its time. 1.1's run
+builds 1.0 and then its ECO, in 1 h 24 min 44 s (signoff-04). 2.0's took
+38 min 42 s (release-03) and 2.1's 1 h 45 min 12 s (release-04). 2.2's builds
+2.1 and then ECO 2, in 3 h 35 min 37 s (release-05). Later commits on the
+mainline add records and documents only.
+
+`make signoff` builds both levels to GDS with their views, runs the sign-off
+command at the tile and then at the top, the own checks and the hand-off
+check, and collects the top's GDS, LEF, Liberty at SS and FF, netlist, SPEF
+and SDC for each mode, the tile's abstract, the floorplans and the run records
+into build/handoff/. It then makes ECO 2 on the routed tile and does the same
+for both ECO configurations, with the 2.2 views in build/handoff-eco2/. Start
+it alone on the machine: a top sign-off needs about 13 GB in one process.
 doc/integration.rst lists every file and what changed for the integrator.
 `make record` writes new sign-off figures after a change that moves them.
 
@@ -172,7 +184,11 @@ It runs the model's tests and the vector check, the testbench and its mutants
 on the RTL at both levels, the tile's flow through placement with the placed
 design checks, the floorplan and scan target check, the clock gate check and
 the spare-cell check, the equivalence proof of the placed tile netlist, and the
-early sign-off of both levels.
+early sign-off of both levels. For ECO 2 it checks the patched model and the
+ECO top configuration, runs the saturation case on the patched RTL, where it
+must pass, and on the 2.1 RTL, where it must fail, and runs the bench, coverage
+and mutants of both ECO configurations. CI on the landing of 9014cf0 took
+1,185 s.
 
 Other targets: the stages of each level (`synth-`, `floorplan-`, `place-`,
 `cts-`, `route-`, `final-tile` and `-top`, `views-tile`, `views-top`), `eq-tile`,
@@ -182,10 +198,10 @@ Other targets: the stages of each level (`synth-`, `floorplan-`, `place-`,
 it failing on a bad input), the counts of placed cells by kind and of hold
 buffers by endpoint and path class (`count-tile`, `count-top`, with
 `fault-count`), the power measurements (`gate-activity`, `clock-branches`, `power-by-unit`), `handoff`,
-`check-handoff`, `record`, `bench` and `clean`. `make signoff` builds both
-levels to GDS with their views, runs the sign-off command at the tile and then
-at the top, judges the figures against runs/signoff.csv, and then runs the own
-checks and the hand-off check.
+`check-handoff`, `record`, `bench` and `clean`. ECO 2 has `eco2-source`,
+`eco2-tile`, `eco2-top`, `eco2-views-tile`, `eco2-views-top`, `eco2-report`,
+`eco2-image`, `eco2-checks`, `eco2-handoff`, `signoff-eco2` and
+`record-eco2`. `make signoff` judges the figures against runs/signoff.csv.
 
 ## Open items
 
@@ -199,7 +215,8 @@ checks and the hand-off check.
   their power and the IR drop near them are estimates, and their layouts are
   not in the GDS. No test patterns exist for the scan chains.
 - The surviving mutants are listed in tb/README.rst with the reason that no run
-  catches each. The resolve unit's blanking term for W = 0 is dead since 1.1
-  and stays in the RTL.
+  catches each. In 2.1 the resolve unit's blanking term for W = 0 is dead
+  (no valid state has W = 0 since 1.1). ECO 2 turns it into the live term for
+  W below 8.
 
 Open sign-off items stand in tb/pending with their figures.
