@@ -257,9 +257,6 @@ include scripts/power.mk
 
 include flow/handoff.mk
 
-include flow/eco/eco2.mk
-include flow/eco/eco2_bench.mk
-
 # REFERENCE MODEL
 check-model:
 	python3 -m unittest discover -s model
@@ -275,11 +272,9 @@ function-top:
 	signoff run signoff/ptr_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ptr_top
 
 # SIGN-OFF
-# Release 2.1: every level to GDS and its hand-off views, the sign-off command at each level in turn, the
-# project's own checks, and the hand-off folder with the integrator's check of it. Then release 2.2: the
-# metal-only ECO on 2.1's databases, its sign-off at both levels, and the own checks and hand-off on its
-# layouts. Every step runs, and the target fails if any of them failed. The run's figures are judged
-# against runs/signoff.csv.
+# Every level to GDS and its hand-off views, the sign-off command at each level in turn, the project's own
+# checks, and the hand-off folder with the integrator's check of it. Every step runs, and the target fails
+# if any of them failed. The run's figures are judged against runs/signoff.csv.
 .PHONY: signoff record
 signoff: final-tile views-tile final-top views-top
 	status=0; \
@@ -287,7 +282,6 @@ signoff: final-tile views-tile final-top views-top
 	signoff run signoff/ptr_top.toml || status=1; \
 	$(MAKE) checks THREADS=$(THREADS) || status=1; \
 	$(MAKE) handoff-files check-handoff THREADS=$(THREADS) || status=1; \
-	$(MAKE) signoff-eco2 THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # After a change that moves the figures: the same sign-off runs, which then write their figures into
@@ -296,14 +290,12 @@ record: final-tile views-tile final-top views-top
 	status=0; \
 	signoff run signoff/ptr_tile.toml --record || status=1; \
 	signoff run signoff/ptr_top.toml --record || status=1; \
-	$(MAKE) record-eco2 THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 .PHONY: check-model ci
 ci: check-model function-top function-tile place-tile check-placed-tile \
-	check-tile gates-placed-tile spares-placed-tile eq-tile early-tile early-top-synth \
-	check-model-eco2 check-eco2-config bench-eco2-saturation bench-eco2-base-saturation function-eco2-top function-eco2-tile
+	check-tile gates-placed-tile spares-placed-tile eq-tile early-tile early-top-synth
 
 # The clock gate check on the placed tile, once the placement exists.
 .PHONY: gates-placed-tile

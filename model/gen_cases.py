@@ -58,6 +58,11 @@ def between(bin_x, bin_y, px, py, depth, **fields):
     return splat._replace(cx=splat.cx + 8)
 
 
+def above(bin_x, bin_y, px, k, depth, **fields):
+    # One pixel north of (px, 0): that pixel alone at q = 256*k + 128, for k of 4 or more
+    return at_pixel(bin_x, bin_y, px, -1, depth=depth, a=4095, c=256 * k + 128, **fields)
+
+
 def covers_bin(splat, bin_x, bin_y):
     # The covered region of a positive-definite conic is convex, so the four corner pixels suffice.
     probe = PtrModel()
@@ -209,6 +214,19 @@ def saturation():
                       rim(59, 60, 8, 11, 4950, r=250, g=250, bl=250),
                       between(59, 60, 7, 11, 5080, r=20, g=20, bl=220),
                       whole(59, 60, 5090, r=20, g=200, bl=20)])
+
+    # Pixels 0 to 3 of tile 0 at W = 1, W = 4 + 2 + 1 = 7, W = 4 + 2 + 1 + 1 = 8 and invalid. Each pixel's hits
+    # lie within DW of each other, so every hit after the first accumulates.
+    dim = {"r": 200, "g": 120, "bl": 40}
+    cyan = {"r": 60, "g": 180, "bl": 250}
+    case.add(60, 60, [above(60, 60, 0, 14, 6000, **dim),
+                      above(60, 60, 1, 12, 6000, **cyan),
+                      above(60, 60, 1, 13, 6030, **cyan),
+                      above(60, 60, 1, 14, 6060, **cyan),
+                      above(60, 60, 2, 12, 6000, **cyan),
+                      above(60, 60, 2, 13, 6030, **cyan),
+                      above(60, 60, 2, 14, 6060, **cyan),
+                      above(60, 60, 2, 14, 5990, **cyan)])
     return case
 
 

@@ -14,6 +14,7 @@ WEIGHT_MAX = 4095
 SUM_MAX = 65535
 DEPTH_MAX = 65535
 COUNTER_MAX = 65535
+TRANSPARENT_WEIGHT_MAX = 7
 
 # RESET VALUES
 RESET_CURVE = tuple(255 - 16 * k for k in range(16))
@@ -109,7 +110,7 @@ BRANCHES = (
     + ("depth below 0", "depth above 65535", "color tie")
     + ("zero weight unchanged", "reset invalid", "reset nearer", "reject", "accumulate", "accumulate nearer")
     + ("weight saturated", "red saturated", "green saturated", "blue saturated")
-    + ("empty pixel", "alpha tie", "alpha clamped", "division tie", "channel clamped")
+    + ("empty pixel", "transparent pixel", "alpha tie", "alpha clamped", "division tie", "channel clamped")
 )
 
 
@@ -358,13 +359,13 @@ class PtrModel:
         if state is None:
             self.events["empty pixel"] += 1
             return 0
+        # A valid state with A = 0 leaves as the empty pixel, like an invalid one.
+        if state.w <= TRANSPARENT_WEIGHT_MAX:
+            self.events["transparent pixel"] += 1
+            return 0
         alpha = self._saturate(self._round(state.w, 4, "alpha"), 255, "alpha clamped")
-        # No update gives a valid state W = 0, but the resolve unit still blanks it, and so does the model.
-        if state.w == 0:
-            red = green = blue = 0
-        else:
-            red, green, blue = (self._saturate(self._divide(total, state.w), 255, "channel clamped")
-                                for total in state[2:])
+        red, green, blue = (self._saturate(self._divide(total, state.w), 255, "channel clamped")
+                            for total in state[2:])
         return alpha << 24 | blue << 16 | green << 8 | red
 
     # WHOLE BINS

@@ -130,16 +130,32 @@ class ResolveTest(unittest.TestCase):
     def test_division_rounding(self):
         model = PtrModel()
         self.assertEqual(model.resolve(PixelState(0, 32, 1, 3, 5)), 0x02030201)
-        self.assertEqual(model.resolve(PixelState(0, 3, 1, 2, 0)), 0x00000B05)
+        self.assertEqual(model.resolve(PixelState(0, 12, 1, 2, 0)), 0x01000301)
         self.assertEqual(model.resolve(PixelState(0, 24, 0, 0, 0)), 0x02000000)
 
     def test_clamps(self):
         model = PtrModel()
-        self.assertEqual(model.resolve(PixelState(0, 1, 16, 8, 0)), 0x000080FF)
+        self.assertEqual(model.resolve(PixelState(0, 8, 128, 64, 0)), 0x010080FF)
         self.assertEqual(model.resolve(PixelState(0, 4087, 0, 0, 0)), 0xFF000000)
         self.assertEqual(model.resolve(PixelState(0, 4088, 0, 0, 0)), 0xFF000000)
         self.assertEqual(model.events["alpha clamped"], 1)
         self.assertEqual(model.resolve(PixelState(0, 4095, 65535, 65535, 65535)), 0xFFFFFFFF)
+
+    def test_transparent_pixel(self):
+        # W = 1 to 7 give A = 0 and leave as the empty pixel whatever the sums. W = 8 keeps its colors.
+        model = PtrModel()
+        for weight in range(1, 8):
+            self.assertEqual(model.resolve(PixelState(0, weight, 16, 32, 65535)), 0, weight)
+        self.assertEqual(model.resolve(PixelState(0, 1, 1, 2, 0)), 0)
+        self.assertEqual(model.resolve(PixelState(0, 8, 1, 2, 0)), 0x01000402)
+        self.assertEqual(model.events["transparent pixel"], 8)
+        self.assertEqual(model.events["empty pixel"], 0)
+
+        # One hit of weight 7 leaves the pixel empty, and a second one inside the window shows it.
+        model.ring(ring_word(NODE_ALL_TILES, 0, 7))
+        splat = Splat(cx=8, cy=8, r=255, g=255, bl=255)
+        self.assertEqual(model.render(0, 0, [splat])[0], 0)
+        self.assertEqual(model.render(0, 0, [splat, splat])[0], 0x01FFFFFF)
 
     def test_invalid_pixel(self):
         model = PtrModel()

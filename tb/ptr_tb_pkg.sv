@@ -10,6 +10,7 @@ package ptr_tb_pkg;
   localparam int REG_DROPS = 8'h01;
   localparam int REG_BINS = 8'h02;
   localparam int HOLD_TIMEOUT = 1024;       // ring cycles
+  localparam int TRANSPARENT_WEIGHT_MAX = 7;
 
   // SPLAT KINDS
   localparam int KIND_TINY = 0;             // about one pixel
@@ -168,22 +169,17 @@ package ptr_tb_pkg;
     return value;
   endfunction
 
+  // A valid state with W up to 7 has A = 0 and leaves as the empty pixel, like an invalid one.
   function automatic logic [31:0] resolve(pixel_state_t state);
     int alpha;
     int red;
     int green;
     int blue;
-    if (!state.valid) return 32'h0000_0000;
+    if (!state.valid || state.weight <= TRANSPARENT_WEIGHT_MAX) return 32'h0000_0000;
     alpha = clamp((state.weight + 8) >> 4, 0, 255);
-    if (state.weight == 0) begin
-      red = 0;
-      green = 0;
-      blue = 0;
-    end else begin
-      red = clamp((32 * state.sum_red + state.weight) / (2 * state.weight), 0, 255);
-      green = clamp((32 * state.sum_green + state.weight) / (2 * state.weight), 0, 255);
-      blue = clamp((32 * state.sum_blue + state.weight) / (2 * state.weight), 0, 255);
-    end
+    red = clamp((32 * state.sum_red + state.weight) / (2 * state.weight), 0, 255);
+    green = clamp((32 * state.sum_green + state.weight) / (2 * state.weight), 0, 255);
+    blue = clamp((32 * state.sum_blue + state.weight) / (2 * state.weight), 0, 255);
     return {alpha[7:0], blue[7:0], green[7:0], red[7:0]};
   endfunction
 
