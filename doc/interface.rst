@@ -8,14 +8,16 @@ array of ``ptr_tile`` partitions. Tile ``t = 4*row + col`` owns the 4x4 pixels
 of the bin at x ``4*col .. 4*col+3`` and y ``4*row .. 4*row+3``. Row 0 is the
 north row and column 0 the west column.
 
-This document states what is seen at the ports and registers of release 2.2.
-Releases 1.1, 2.0 and 2.1 are the same except in one row of the resolve rule
-(section Resolve and pixel format), and 2.0 and 2.1 add only clock gates that
-change no value (section Clock gates). Every rule here is exact: the reference
-model and the testbench implement it bit for bit. The mainline model, testbench
-and vectors are those of 2.1, and the ECO copy of release 2.2 patches them.
-Release 1.0 differs only in the zero-weight row of the depth window table, and
-its model and testbench are those of 1.0. Sizes and field positions are also
+This document states what is seen at the ports and registers of release 2.3.
+Release 2.2 differs at three rules of the ports: a splat past the 256th of its
+bin can wait behind kept splats with ``splat_tready`` low, ``splat_tready`` and
+``pixel_tvalid`` fall a cycle after the core reset takes effect, and a node 0
+access under the hold is not held back by a core reset. Releases 1.1, 2.0 and
+2.1 also differ in one row of the resolve rule (section Resolve and pixel
+format), and 2.0 and 2.1 add only clock gates that change no value (section
+Clock gates). Release 1.0 differs further in the zero-weight row of the depth
+window table. Every rule here is exact: the reference model and the testbench
+implement it bit for bit. Sizes and field positions are also
 in ``rtl/ptr_pkg.sv``.
 
 Ports of ptr_top
@@ -245,8 +247,8 @@ Within a tile, a splat that covers ``k`` of the tile's 16 pixels takes
 ``ceil(k/E)`` cycles and at least one, where E is the number of evaluators
 (``EVALUATORS``, 3). A bin-end marker takes one cycle. With the input offered
 without gaps and ``pixel_tready`` held high, the interval between the
-``pixel_tlast`` beats of consecutive bins is at most ``ceil(16/E)*N + 40``
-cycles for a bin of N kept splats, and every stage of the pipeline works on the
+``pixel_tlast`` beats of consecutive bins is at most ``ceil(16/E)*N + D + 40``
+cycles for a bin of N kept and D dropped splats, and every stage of the pipeline works on the
 next bin while the current one drains, so back-to-back empty bins run at the
 drain rate of 32 cycles a bin.
 
@@ -267,8 +269,11 @@ tile 15 (nodes 1 to 16) and back to the top. The master offers one 32-bit word
 a cycle on ``ring_in_valid`` and ``ring_in_data``; a word is taken in a cycle
 where ``ring_in_valid`` and ``ring_in_ready`` are both high. Every taken word
 returns exactly once on ``ring_out_valid`` and ``ring_out_data``, in the order
-taken, about 40 ring cycles later, unless a ring reset clears it first. The
-master must send a word with bits 30 and 24 low.
+taken, unless a ring reset clears it first. A word returns 35 ring cycles after
+it enters the ring, which is the cycle in which it is taken, or for a word that
+waits for the hold, the cycle in which the grant lets it in. A word may be
+withdrawn or changed until it is taken. The master must send a word with bits
+30 and 24 low.
 
 ============  ==========  ==========================================================
 bits          field       meaning
@@ -313,7 +318,7 @@ Write hold
 
 The core reads the configuration registers as static values, so the ring may
 change them only while the core is held idle. Every write (to any node) and
-every access to node 0 takes the hold; reads of tile registers do not.
+every access to node 0 takes the hold, and no other word does.
 
 1. When such a word is taken and no hold is granted, the top node keeps the word
    and asks the core to hold, and ``ring_in_ready`` stays low.
@@ -322,7 +327,9 @@ every access to node 0 takes the hold; reads of tile registers do not.
    Once every bin taken has left on the pixel stream, the core is idle and
    grants the hold.
 3. On the grant the kept word enters the ring and ``ring_in_ready`` rises.
-   While the hold is granted, every word taken enters the ring at once.
+   While the hold is granted, every word taken enters the ring at once. Once
+   the synchronized grant has fallen under the hold (a core reset), the next
+   word that takes the hold is kept as in step 1 until the core grants again.
 4. The top node counts the words that entered under the hold and are still in
    the ring. When the count reaches zero it withdraws the request, and
    ``ring_in_ready`` stays low until the core has seen the withdrawal and
@@ -332,7 +339,9 @@ every access to node 0 takes the hold; reads of tile registers do not.
    ``ring_in_ready`` stays low until the grant is seen low. A refused word
    returns with refused set, done low and its data unchanged.
 
-Counters read under the hold are static, because the core is idle.
+Counters read under the hold are static, because the core is idle. A core
+reset under the hold clears them, so a read that meets the reset returns the
+count or 0.
 
 Resets
 ------
@@ -343,14 +352,15 @@ Core reset alone (``rst_n`` low):
   tile queues, the evaluators, every pixel state, both snapshot banks, the
   pixel staging pointers, the output stage and the top's counters
 - keeps every configuration register and every ring word in flight
-- drives ``splat_tready`` and ``pixel_tvalid`` low from at most 3 cycles after
-  ``rst_n`` falls, while in reset and for 4 cycles after the reset has ended
-  past the synchronizer, so that the tiles and the hold synchronizers have left
-  reset and refilled; ``splat_tready`` then rises (6 or 7 cycles after
+- drives ``splat_tready`` and ``pixel_tvalid`` low from the cycle in which the
+  reset takes effect, which follows the second ``clk`` edge at which ``rst_n``
+  is low, so no beat is transferred at an edge at which the core is in reset.
+  Both stay low while in reset and for 4 cycles after the reset has ended past
+  the synchronizer, so that the tiles and the hold synchronizers have left
+  reset and refilled. ``splat_tready`` then rises (6 or 7 cycles after
   ``rst_n`` rises) unless a hold request is pending, in which case the core
-  grants the hold at once and stays held. A beat taken in the cycles between
-  ``rst_n`` falling and ``splat_tready`` falling is lost with the bin it
-  belongs to.
+  grants the hold at once and stays held. A beat taken before the reset takes
+  effect is lost with the bin it belongs to.
 - loses every bin in flight: its remaining beats are not sent
 
 Ring reset alone (``ring_rst_n`` low):
@@ -374,7 +384,8 @@ case                                            outcome
 ring write or node 0 access, core busy          waits at the top node for the hold, refused after 1024 ring cycles
 ring word in flight when the hold is withdrawn  never: the hold is withdrawn only when none remains
 core reset while the hold is granted            the core leaves reset held, and stays held until the request is withdrawn
-staging memory read and write in one cycle      the setup read goes first; the write waits a cycle (``splat_tready`` may fall)
+counter read under the hold, core reset         taken before the synchronized grant falls, returns the count or 0; taken after, waits as a write does
+staging memory read and write in one cycle      the setup read goes first; a kept splat's write waits while setup reads that memory (``splat_tready`` may fall), a splat past the 256th never waits
 pixel memory read and write in one cycle        the drain write goes first; the output read waits a cycle
 next bin-end marker, both snapshot banks full   the marker waits in the tile until a drain frees a bank
 next drain, its pixel memory slot not yet read  the drain does not start until the slot has been read out
@@ -457,6 +468,13 @@ Tile protocol:
   ``2*p`` ``drain_data`` is bits 15:0 of pixel ``p``, and in cycle ``2*p + 1``
   bits 31:16. The bank is free after its last drain cycle. A pulse exactly 32
   cycles after the previous one makes the two drains contiguous.
+- The tile resets its pin registers from a registered copy of ``rst_n`` and its
+  ring node from a registered copy of ``ring_rst_n``. It ignores ``bcast_valid``
+  and ``drain_start`` in the cycle in which its ``rst_n`` rises, and
+  ``ring_in_valid`` in the cycle in which its ``ring_rst_n`` rises, and takes
+  them from the next cycle. From the second cycle after either reset falls, its
+  valid and pulse outputs on that clock (``bcast_credit``, ``snap_done`` and
+  ``drain_valid``, or ``ring_out_valid``) are low until new traffic.
 - Drained bin ``n`` (counted from the core reset) goes to pixel memory ``n % 2``
   at addresses ``32*((n/2) % 2) + b`` for beat ``b``. The output reads a bin only
   after its last write.

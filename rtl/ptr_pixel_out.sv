@@ -108,9 +108,10 @@ module ptr_pixel_out
   logic [PIXEL_WIDTH-1:0]                 head_data;
   logic                                   head_last;
   logic                                   output_load;
+  logic                                   output_valid;
 
   assign fifo_valid = fifo_count != '0;
-  assign output_load = ~pixel_tvalid | pixel_tready;
+  assign output_load = ~output_valid | pixel_tready;
   assign pop = output_load & fifo_valid;
 
   always_ff @(posedge clk) begin
@@ -156,11 +157,11 @@ module ptr_pixel_out
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pixel_tvalid <= 1'b0;
+      output_valid <= 1'b0;
       pixel_tlast <= 1'b0;
     end else begin
       if (output_load) begin
-        pixel_tvalid <= fifo_valid;
+        output_valid <= fifo_valid;
       end
       if (pop) begin
         pixel_tlast <= head_last;
@@ -170,6 +171,9 @@ module ptr_pixel_out
       pixel_tdata <= head_data;
     end
   end
+
+  // The pin falls with the reset itself, a cycle before the output register takes it.
+  assign pixel_tvalid = output_valid & rst_n;
 
   assign bin_sent = pixel_tvalid & pixel_tready & pixel_tlast;
 

@@ -80,6 +80,7 @@ module ptr_ring_top
   logic [RING_WIDTH-1:0]   kept;                      // word waiting for the grant
   logic                    take;
   logic                    take_needs_hold;
+  logic                    take_to_wait;
   logic [RING_WIDTH-1:0]   source;
   logic [RING_WIDTH-1:0]   acted;
   logic [15:0]             register_value;
@@ -87,6 +88,10 @@ module ptr_ring_top
   assign take = ring_in_valid & ring_in_ready;
   assign take_needs_hold = ring_in_data[RING_WRITE_BIT] | (ring_in_data[RING_NODE_LSB +: NODE_WIDTH] == NODE_WIDTH'(RING_NODE_TOP));
   assign source = (state == WAIT) ? kept : ring_in_data;
+
+  // A core reset clears the grant while the node is held, and the core's counters with it. A word that
+  // needs the hold then waits, as from IDLE, until the synchronized grant is high again.
+  assign take_to_wait = take & take_needs_hold & ((state == IDLE) | ((state == HELD) & ~grant));
 
   always_comb begin
     case (source[RING_REG_LSB +: ADDRESS_WIDTH])
@@ -122,7 +127,7 @@ module ptr_ring_top
     refuse = 1'b0;
     case (state)
       IDLE: begin
-        if (take & take_needs_hold) begin
+        if (take_to_wait) begin
           state_next = WAIT;
         end else begin
           enter = take;
@@ -139,7 +144,11 @@ module ptr_ring_top
         end
       end
       HELD: begin
-        enter = take;
+        if (take_to_wait) begin
+          state_next = WAIT;
+        end else begin
+          enter = take;
+        end
         if (~take & ((in_ring == '0) | ((in_ring == 6'd1) & rx_valid))) begin
           state_next = RELEASE;
         end
@@ -183,7 +192,7 @@ module ptr_ring_top
   end
 
   always_ff @(posedge ring_clk) begin
-    if (take & take_needs_hold & (state == IDLE)) begin
+    if (take_to_wait) begin
       kept <= ring_in_data;
     end
   end

@@ -37,10 +37,22 @@ module ptr_splat_in
 );
 
   // SKID BUFFER
+  // Splats past the last kept one of a bin are counted and discarded at the port, so they never
+  // wait behind kept splats for a staging write. A dropped last beat leaves the bin end pending.
+  logic                    port_ready;
   logic                    port_take;
   logic                    port_header;                 // next beat on the port opens a bin
   logic                    header_take_now;
   logic                    port_header_next;
+  logic [8:0]              port_count;                  // splats of the bin taken at the port
+  logic [8:0]              port_count_next;
+  logic                    port_full;
+  logic                    port_full_next;
+  logic                    port_drop;
+  logic                    port_push;
+  logic                    end_pending;                 // the bin ended on a dropped splat
+  logic                    end_pending_next;
+  logic                    end_take;
   logic                    beat_valid;
   logic                    beat_last;
   logic [SPLAT_WIDTH-1:0]  beat_data;
@@ -51,26 +63,51 @@ module ptr_splat_in
   logic                    skid_last;
   logic [SPLAT_WIDTH-1:0]  skid_data;
 
+  // The pin falls with the reset itself, a cycle before the port register takes it.
+  assign splat_tready = port_ready & rst_n;
+
   assign port_take = splat_tvalid & splat_tready;
   assign header_take_now = port_take & port_header;
   assign port_header_next = port_take ? splat_tlast : port_header;
+  assign port_full = port_count == 9'(MAX_SPLATS);
+  assign port_drop = port_take & ~port_header & port_full;
+  assign port_push = port_take & ~port_drop;
   assign beat_load = ~beat_valid | beat_take;
-  assign skid_valid_next = ~beat_load & (skid_valid | port_take);
+  assign skid_valid_next = ~beat_load & (skid_valid | port_push);
+  assign end_take = end_pending & ~beat_valid;
+  assign end_pending_next = (end_pending & ~end_take) | (port_drop & splat_tlast);
 
+  always_comb begin
+    port_count_next = port_count;
+    if (header_take_now) begin
+      port_count_next = '0;
+    end else if (port_take & ~port_full) begin
+      port_count_next = port_count + 9'd1;
+    end
+  end
+
+  assign port_full_next = port_count_next == 9'(MAX_SPLATS);
+
+  // A header also waits for a pending bin end, so that the write stage closes the bin first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_header <= 1'b1;
+      port_count <= '0;
+      end_pending <= 1'b0;
       header_taken <= 1'b0;
-      splat_tready <= 1'b0;
+      port_ready <= 1'b0;
       skid_valid <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
       port_header <= port_header_next;
+      port_count <= port_count_next;
+      end_pending <= end_pending_next;
       header_taken <= header_take_now;
-      splat_tready <= ~skid_valid_next & (take_bins | ~port_header_next);
+      port_ready <= (~port_header_next & port_full_next)
+                  | (~skid_valid_next & (~port_header_next | (take_bins & ~end_pending_next)));
       skid_valid <= skid_valid_next;
       if (beat_load) begin
-        beat_valid <= skid_valid | port_take;
+        beat_valid <= skid_valid | port_push;
       end
     end
   end
@@ -119,28 +156,26 @@ module ptr_splat_in
   logic        write_slot;                              // descriptor and memory of the bin being written
   logic        write_header;                            // the next beat to write opens a bin
   logic [8:0]  write_index;
-  logic        write_keep;
   logic        write_request;
-  logic        write_grant;
   logic [1:0]  read_hit;
   logic        header_take;
   logic        splat_take;
+  logic        bin_end;
 
   assign write_index = bin_count[write_slot];
-  assign write_keep = write_index < 9'(MAX_SPLATS);
   assign read_hit[0] = read_enable & ~read_bank;
   assign read_hit[1] = read_enable & read_bank;
-  assign write_request = beat_valid & ~write_header & write_keep;
-  assign write_grant = write_request & ~read_hit[write_slot];
+  assign write_request = beat_valid & ~write_header;
   assign header_take = beat_valid & write_header & ~bin_valid[write_slot];
-  assign splat_take = beat_valid & ~write_header & (write_grant | ~write_keep);
+  assign splat_take = write_request & ~read_hit[write_slot];
   assign beat_take = header_take | splat_take;
+  assign bin_end = (beat_take & beat_last) | end_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= 1'b0;
       write_header <= 1'b1;
-    end else if (beat_take & beat_last) begin
+    end else if (bin_end) begin
       write_slot <= ~write_slot;
       write_header <= 1'b1;
     end else if (header_take) begin
@@ -154,7 +189,7 @@ module ptr_splat_in
     logic written;
 
     assign open = header_take & (write_slot == slot);
-    assign written = splat_take & write_keep & (write_slot == slot);
+    assign written = splat_take & (write_slot == slot);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -176,7 +211,7 @@ module ptr_splat_in
       end
       if (open) begin
         bin_complete[slot] <= beat_last;
-      end else if (splat_take & beat_last & (write_slot == slot)) begin
+      end else if (((splat_take & beat_last) | end_take) & (write_slot == slot)) begin
         bin_complete[slot] <= 1'b1;
       end
     end
@@ -217,7 +252,7 @@ module ptr_splat_in
       drop_count <= '0;
       bin_counter <= '0;
     end else begin
-      if (splat_take & ~write_keep & (drop_count != 16'hffff)) begin
+      if (port_drop & (drop_count != 16'hffff)) begin
         drop_count <= drop_count + 16'd1;
       end
       if (header_taken) begin
