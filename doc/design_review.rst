@@ -273,3 +273,43 @@ the work began.
      - If synthesis gave W[2:0] a gate of their own in the zero detect, tying all three inputs would make that gate a constant driver with a load, which the structure check reports.
      - A gate left with only tied inputs is cut at the next gate instead, whose input is tied, and it is left with an open output and listed as freed.
      - the structure and equivalence checks of the tile's ECO sign-off. In 2.1's netlist W[2:0] enter a five-input AND with two live inputs, so no gate is freed. The cut was run on a probe term that drops W[7:0], where it freed two gates (eco2-tile-01).
+
+Release 2.3: port repairs
+-------------------------
+
+The release 2.3 section of the plan (the three port repairs) was reviewed with
+the requirements, the plan and the interface specification after the repairs
+were first written. The reviewer worked the cases by hand and ran the splat
+input alone over 9,600 random bins of 0 to 900 splats, with gaps, hold changes
+and staging read conflicts, and found the port count and bin-end rule sound.
+One fault and three low cases were fixed in the plan and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - medium
+     - A core reset clears the grant and both counters at one ``clk`` edge, while the grant synchronizer shows a high grant for up to two more ring edges, and a reset of the minimum 4 cycles leaves the grant low for about 6 core cycles, which the ring sees in only about 30% of phases. A node 0 read taken under the grant can then meet the clear and return a mix of the count's bits and 0 (a count of 3 read as 1 or 2).
+     - The top node samples both counters at every ring edge under the grant, and a read in ``HELD`` returns the sample when the last two samples agree, else the counters, which are steady a ring cycle after the single clear. A word that needs the hold and is taken after the grant has fallen waits.
+     - the hold run's core reset phase (every read returns the count or 0, and no such word is taken during a long reset once the grant has fallen), the crossings check of the top's sign-off
+   * - P2
+     - low
+     - The section said that nothing else changes in function, while the specification's throughput bound gains a term for dropped splats: 256 kept and 1,500 dropped need 1,757 cycles of input, over ``6*256 + 40``.
+     - The plan derives the bound ``ceil(16/E)*N + D + 40`` and says that it held in 2.2 too.
+     - the overflow run's phases (bins of 256 kept and 600 more splats)
+   * - P3
+     - low
+     - A word kept in ``WAIT`` after ``HELD`` starts the 1,024-cycle count when it is kept, while the specification counted from the request, which was raised long before.
+     - The specification counts from the word being kept.
+     - the hold run
+   * - P4
+     - low
+     - The cost of the port count was given as 10 flops and a comparator; it is 10 flops, an incrementer and two compares, less one.
+     - Corrected in the plan.
+     - the synthesized cell count of the top

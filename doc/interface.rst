@@ -212,7 +212,7 @@ a valid state with ``W = 0`` gave the empty pixel, and ``W = 0`` occurs only in
 release 1.0:
 
 ==================  ===================================  ===================================
-valid state         release 2.1 (and 1.1, 2.0)           release 2.2
+valid state         release 2.1 (and 1.1, 2.0)           release 2.2 and later
 ==================  ===================================  ===================================
 ``W = 1 .. 7``      ``A = 0`` with its colors ``ch``     0x00000000
 ``W = 8``           ``A = 1`` with its colors            the same
@@ -331,10 +331,10 @@ every access to node 0 takes the hold, and no other word does.
    the synchronized grant has fallen under the hold (a core reset), the next
    word that takes the hold is kept as in step 1 until the core grants again.
 4. The top node counts the words that entered under the hold and are still in
-   the ring. When the count reaches zero it withdraws the request, and
-   ``ring_in_ready`` stays low until the core has seen the withdrawal and
-   removed its grant. The core then takes bins again.
-5. If the grant has not come 1024 ring cycles after the request, the kept word
+   the ring. When the count reaches zero and no word is kept, it withdraws the
+   request, and ``ring_in_ready`` stays low until the core has seen the
+   withdrawal and removed its grant. The core then takes bins again.
+5. If the grant has not come 1024 ring cycles after the word was kept, it
    enters the ring with the refused bit set, the request is withdrawn, and
    ``ring_in_ready`` stays low until the grant is seen low. A refused word
    returns with refused set, done low and its data unchanged.
@@ -384,7 +384,7 @@ case                                            outcome
 ring write or node 0 access, core busy          waits at the top node for the hold, refused after 1024 ring cycles
 ring word in flight when the hold is withdrawn  never: the hold is withdrawn only when none remains
 core reset while the hold is granted            the core leaves reset held, and stays held until the request is withdrawn
-counter read under the hold, core reset         taken before the synchronized grant falls, returns the count or 0; taken after, waits as a write does
+counter read under the hold, core reset         returns the count or 0; once the synchronized grant has fallen (3 ring cycles after the reset takes effect, if it lasts that long), a word that needs the hold waits as a write does
 staging memory read and write in one cycle      the setup read goes first; a kept splat's write waits while setup reads that memory (``splat_tready`` may fall), a splat past the 256th never waits
 pixel memory read and write in one cycle        the drain write goes first; the output read waits a cycle
 next bin-end marker, both snapshot banks full   the marker waits in the tile until a drain frees a bank

@@ -760,76 +760,16 @@ Release 2.2: ECO 2, transparent pixels
 From release 2.2 a valid pixel state with a weight sum ``W`` of 1 to 7 leaves
 as the empty pixel, as an invalid state does (interface specification, section
 Resolve and pixel format). In the resolve unit the blank term
-``!valid || W == 0`` becomes ``!valid || W[11:3] == 0``. It is one term of the
-last stage before the drain port registers, in the tile alone and outside the
-pixel-state loop. We make it in the metal layers alone, on the 2.1 spares, so
-every base layer of 2.1 stays.
-
-- The 2.1 RTL, model, bench, vectors and scripts stay as they are, so make
-  rebuilds 2.1's databases. ``eco/eco2/`` holds two patches, one for the RTL and
-  one for the model, the bench's reference and the saturation vectors, and make
-  applies both to a copy in ``build/eco2/src``. The patched RTL is synthesized
-  in the copy only as the reference for the equivalence check.
-- ``flow/eco/retie_cone.py`` finds the term in 2.1's routed netlist by its
-  function. It takes the registers that the term reads by their RTL names
-  (``stage3_pixel_valid`` and ``stage3_weight``), simulates every net within
-  eight cells of them over all 8,192 values, and picks the net that computes
-  the 2.1 term. Its fan-in back to the registers is the cone, and a cone cell
-  whose output also leaves the cone is shared. The pins of the cone on the
-  weight bits that the new term no longer reads are then tied to each constant
-  in turn until the term computes the new function. A cell left with only tied
-  inputs is cut at the next cell instead and listed as freed, and a tie on a
-  shared cell stops the stage, since it would need spare gates.
-- ``flow/eco/metal_eco.tcl`` starts from the routed 2.1 tile. It releases
-  dont_touch on exactly the spare cells and tie nets of the edit list, moves the
-  pins, takes the wires of the touched nets away and routes them again on M2 to
-  M4 with the router's antenna repair off, since it would add diodes. It checks
-  the antennas, sets dont_touch again and stops if any cell was added, removed,
-  resized or moved. Fill stays.
-- ``flow/eco/compare_nets.py`` compares the DEFs before and after: every cell,
-  the nets routed again inside and outside the edit list, and the layers of the
-  touched nets, which must stay within M1 to M4.
-
-The cone in 2.1 has four cells, none shared:
-
-========================  ==============  ==========================================
-cell                      kind            inputs
-========================  ==============  ==========================================
-``_25227_``               ``AND4x1``      ``~W[7:4]``
-``_25226_``               ``AND4x1``      ``~W[11:8]``
-``_25228_``               ``AND5x1``      ``_25227_``, ``~W[3]``, ``~W[2]``, ``~W[0]``, ``~W[1]``
-``_25229_``               ``AO21x2``      ``_25226_ & _25228_``, ``~valid``
-========================  ==============  ==========================================
-
-The weight registers are scan flops with only ``QN``, so the cone reads the
-inverted bits. Tying the five-input AND's pins C, D and E high drops W[2:0]
-from the zero detect. The cell keeps two live inputs, so nothing is freed.
-
-==============================  ======================================================
-edit list                       content
-==============================  ======================================================
-pins tied                       ``_25228_/C``, ``/D``, ``/E`` to ``spare_tile_19_high``
-spare cells used                ``spare_tile_19_tiehi``, 19.5 um from the AND
-cells freed                     none
-nets touched                    ``_00363_``, ``_00364_``, ``_00365_`` (W[0], W[1], W[2]), ``spare_tile_19_high``
-==============================  ======================================================
-
-Cluster 19 is the nearest of the nine ``u_resolve`` clusters. Its tie-high
-still drives its own NAND and AOI inputs, so its other twelve cells stay
-spare. Every other cluster is as in 2.1: 10 in the evaluators, 8 more in
-``u_resolve``, 5 in ``u_pixel_rf`` and 4 in other units of the tile, and all
-37 of the top. The instance names above are those of 2.1's netlist as make
-rebuilds it; the stage finds them again by function in each rebuild.
-
-The top is not laid out again. Its netlist, parasitics and layout stay as in
-2.1, its DEF is written again from the 2.1 database, its GDS is merged again
-around the 2.2 tile, and its views, flat timing, skew and the hand-off check
-run again with the 2.2 tile's views. The sign-off configurations
-``ptr_tile_eco2`` and ``ptr_top_eco2`` include the same locked limits, read the
-patched copy and the ECO layouts, and freeze them against 2.1: at the tile the
-base layers, pins, pin order, outline and the straps' layers M5, V5 and M6,
-at the top everything. Cells added, removed, moved and resized are goals at 0,
-and rerouted nets are recorded without a bound.
+``!valid || W == 0`` became ``!valid || W[11:3] == 0``, one term of the last
+stage before the drain port registers, in the tile alone and outside the
+pixel-state loop. Release 2.2 made it in the metal layers of the 2.1 tile: three
+pins of the zero detect's five-input AND were tied to the tie-high of the
+nearest ``u_resolve`` spare cluster and four nets were routed again on M2 to
+M4, with no cell added, removed, resized or moved, and the top kept its 2.1
+layout. The stage's scripts (``flow/eco/``), patches (``eco/eco2/``) and
+configurations (``signoff/ptr_tile_eco2.toml``, ``signoff/ptr_top_eco2.toml``,
+``designs/ptr_*_eco2.json``) run at commit 9014cf0. From release 2.3 the rule
+stands in the RTL and both levels are laid out from it.
 
 Figures
 ~~~~~~~
@@ -853,3 +793,57 @@ The record check judged every figure of both ECO configurations against
 those written at signoff-07 (19 of 19 items at each level). The tile's hold
 moved by 0.6 ps on the same path, through the reference register
 of its input budget alone (eco2-tile-01).
+
+Release 2.3: port repairs
+-------------------------
+
+Release 2.3 repairs three rules at the ports of the top (interface
+specification, sections Splat stream, Resets and Write hold), and the tile's
+RTL is 2.2's. The specification's throughput bound now counts the dropped
+splats, ``ceil(16/E)*N + D + 40`` for N kept and D dropped, since the input
+takes each beat in a cycle of its own: a bin is input bound once D exceeds
+``(ceil(16/E) - 1)*N``. This bound held in 2.2 as well, and the requirement's
+6N + 40, in which N counts every splat of the bin, holds in both.
+
+- **Splats past the 256th.** In 2.2 a splat past the 256th of its bin passed
+  through the port register and the skid register like a kept one, so it
+  waited while the two kept splats ahead of it waited for their staging writes,
+  which lose every cycle to setup's reads of the same SRAM. ``ptr_splat_in`` now
+  counts the splats of the bin at the port (``port_count``, 9 bits). A splat
+  taken with the count at 256 is counted in the drop counter and discarded at
+  the port, and ``splat_tready`` is high for it whatever the skid holds. A
+  dropped last beat sets ``end_pending``, and the write stage closes the bin
+  (``bin_complete``, next slot) as soon as its beat register is empty. The next
+  header waits while ``end_pending`` is set, so the bin end always comes first.
+  The cost is 10 flops, a 9-bit incrementer and two 9-bit compares, less the
+  write stage's compare, and no stage is added.
+- **The core reset edge.** ``splat_tready`` and ``pixel_tvalid`` are now their
+  port registers ANDed with the synchronized core reset, so both fall in the
+  cycle in which the reset takes effect, when the logic behind them executes
+  its reset, and not a cycle later. The AND sits between the registers and the
+  pins, inside the output budgets of 400 and 500 ps. The ring ports keep their
+  registers alone: the top ring node enters reset three ring cycles after its
+  port register, so a word taken at that edge reaches a node that is not in
+  reset.
+- **Counters under the hold.** A core reset clears the grant and the counters
+  at one ``clk`` edge. In ``HELD`` the top ring node now takes a word that
+  needs the hold only while the synchronized grant is high. Such a word taken
+  after the grant has fallen is kept and waits as in ``WAIT``, with
+  ``ring_in_ready`` low, until the core grants again after its reset, or is
+  refused 1,024 ring cycles after it was kept. The grant synchronizer still
+  shows a high grant for up to two ring edges after the clear, and a reset of
+  the minimum 4 cycles can pass unseen, so a read taken under the grant can
+  still meet the clear. The node therefore samples both counters at every ring
+  edge under the grant (``status_sample`` and ``status_prior``, 64 flops on
+  ``ring_clk``). A read in ``HELD`` returns the sample when the last two agree,
+  and the counters themselves when they differ, since the single clear under
+  the hold then lies a ring cycle behind. A read returns the count or 0, and
+  the counters are read only under the synchronized grant, as the crossing
+  table states.
+
+Both levels are laid out again by the release flow, the tile from the folded
+2.2 RTL and the top from the repaired RTL, with the floorplans, constraints,
+spare cells and scripts of 2.1. The bench keeps its 12 runs, which is the most
+that the sign-off command takes, so each repair is tested by a phase added to
+the run of its kind and by monitors that check every run (tb/README.rst).
+

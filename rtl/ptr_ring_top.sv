@@ -93,11 +93,36 @@ module ptr_ring_top
   // needs the hold then waits, as from IDLE, until the synchronized grant is high again.
   assign take_to_wait = take & take_needs_hold & ((state == IDLE) | ((state == HELD) & ~grant));
 
+  // STATUS SAMPLES
+  // A core reset under the hold clears the counters, and the synchronized grant can stay high for two
+  // more ring edges, so a read could meet the clear. Two samples taken under the grant that agree are
+  // a clean value. When they differ the clear has just passed, and the counters are steady again.
+  logic [31:0]             status_live;
+  logic [31:0]             status_sample;
+  logic [31:0]             status_prior;
+  logic                    status_settled;
+  logic [31:0]             status;
+
+  assign status_live = {drop_count, bin_counter};
+
+  always_ff @(posedge ring_clk) begin
+    if (!node_rst_n) begin
+      status_sample <= '0;
+      status_prior <= '0;
+    end else if (grant) begin
+      status_sample <= status_live;
+      status_prior <= status_sample;
+    end
+  end
+
+  assign status_settled = (state == HELD) & (status_sample == status_prior);
+  assign status = status_settled ? status_sample : status_live;
+
   always_comb begin
     case (source[RING_REG_LSB +: ADDRESS_WIDTH])
       8'h00:   register_value = 16'(EVALUATORS);
-      8'h01:   register_value = drop_count;
-      8'h02:   register_value = bin_counter;
+      8'h01:   register_value = status[31:16];
+      8'h02:   register_value = status[15:0];
       default: register_value = '0;
     endcase
   end
