@@ -7,7 +7,7 @@ module ptr_top_tb;
 
   localparam real RING_PERIOD = 20.0;
   localparam real RING_PHASE = 3.37;        // keeps ring edges off the core clock grid
-  localparam int RESET_ENTRY_CYCLES = 3;    // edges after a reset input falls that may still see ready
+  localparam int RESET_ENTRY_CYCLES = 2;    // edges after rst_n falls that may still see a transfer
   localparam int HOLDOFF_CYCLES = 6;        // edges after rst_n rises with splat_tready still low
   localparam int ERROR_LIMIT = 40;
   localparam int VECTOR_IN_LINES = 131072;
@@ -17,6 +17,9 @@ module ptr_top_tb;
   localparam int BUS_DEPTH = 16;
   localparam int IDLE_CYCLES = 100;         // quiet stretch before the closing bin
   localparam int CLOSING_SPLATS = 8;
+  localparam int EDGE_RESETS = 40;          // core resets of the reset edge phase
+  localparam int GRANT_FALL_RING_CYCLES = 4; // ring edges after the core reset takes effect that may still take a word
+  localparam int HELD_RESET_RING_CYCLES = 30;
 
   // PORTS
   logic                   clk = 1'b0;
@@ -124,6 +127,25 @@ module ptr_top_tb;
   int       pixel_wait_run = 0;
   int       longest_pixel_wait = 0;
 
+  // Splats past the 256th of a bin, which never wait
+  int       late_splats = 0;             // offered and taken
+  int       late_waits = 0;              // of them, taken after splat_tready was low
+  int       late_wait_cycles = 0;
+  int       late_wait_run = 0;
+
+  // Core reset edge
+  logic [1:0] rst_edges = 2'b00;         // rst_n at the last two clk edges, the last in bit 0
+  longint   reset_effect_ring_cycle = 0; // ring edges before the core reset took effect
+  int       reset_effects = 0;
+  bit       reset_edge_judged = 1'b0;
+  bit       pixel_valid_before = 1'b0;   // pixel_tvalid at the previous sample
+  int       reset_edge_splats = 0;       // resets with a splat offered at the first edge in reset
+  int       reset_edge_pixels = 0;       // resets with the pixel stream busy just before it
+  int       reset_splat_takes = 0;
+  int       reset_pixel_takes = 0;
+  bit       offer_in_reset = 1'b0;       // the source keeps offering while rst_n is low
+  bit       source_saw_reset = 1'b0;
+
   // VECTORS
   bit                     vector_mode = 1'b0;
   string                  vector_name = "";
@@ -162,6 +184,23 @@ module ptr_top_tb;
   bin_reference      late_bins [$];            // taken between the release edge and its sample
   int          ring_returns = 0;
   longint      ready_after_reset = 0;    // first edge with ring_in_ready high after a ring reset
+  // The counters at the ring edge. A held core takes bins again a few clk cycles after the edge that
+  // returns the last word, before the ring side samples that edge.
+  int          drops_at_ring_edge = 0;
+  int          headers_at_ring_edge = 0;
+
+  // Counter reads under the hold through a core reset
+  bit          counter_phase = 1'b0;
+  bit          counter_reset_over = 1'b0;
+  int          counter_effects = 0;      // core resets that had taken effect when the phase began
+  ring_item    either_items [$];         // may return the held count or 0
+  int          held_drops = 0;           // the counters when the core reset cleared them
+  int          held_headers = 0;
+  int          counter_reads_before = 0;
+  int          counter_reads_after = 0;
+  int          counter_reads_in_reset = 0;
+  int          counter_returns_count = 0;
+  int          counter_returns_zero = 0;
 
   // CORE AGENT
   // Inputs change a quarter period after the edge and outputs are sampled a quarter period before the next.
@@ -174,6 +213,15 @@ module ptr_top_tb;
       #(clk_period * 0.5);
       sample_core();
     end
+  end
+
+  // The core is in reset from the cycle after the second clk edge at which rst_n is low
+  always @(posedge clk) begin
+    if (rst_edges != 2'b00 && rst_edges[0] === 1'b0 && rst_n === 1'b0) begin
+      reset_effect_ring_cycle = ring_cycle;
+      reset_effects++;
+    end
+    rst_edges = {rst_edges[0], rst_n === 1'b1};
   end
 
   function automatic logic [BUS_WIDTH-1:0] random_bus();
@@ -189,11 +237,20 @@ module ptr_top_tb;
       splat_offered = 1'b0;
       if (splat_index == splat_current.beats.size() && !splat_current.open) splat_current = null;
     end
-    if (!rst_n) begin
+    if (!rst_n && offer_in_reset) begin
+      source_saw_reset = 1'b1;
+    end else if (!rst_n) begin
       if (splat_current != null && splat_index > 0) splat_current = null;
       splat_offered = 1'b0;
+    end else if (source_saw_reset) begin
+      // The core lost the bin that had begun, so the source starts again at a header
+      source_saw_reset = 1'b0;
+      if (splat_current != null && splat_index > 0) begin
+        splat_current = null;
+        splat_offered = 1'b0;
+      end
     end
-    if (!splat_offered && rst_n) begin
+    if (!splat_offered && (rst_n || offer_in_reset)) begin
       if (splat_current == null && splat_queue.size() > 0) begin
         splat_current = splat_queue.pop_front();
         splat_index = 0;
@@ -277,6 +334,50 @@ module ptr_top_tb;
       pixel_wait_run = 0;
     end
 
+    // Transfers at an edge at which the core is in reset
+    if (rst_edges == 2'b00) begin
+      if (!reset_edge_judged) begin
+        if (splat_tvalid === 1'b1) reset_edge_splats++;
+        if (pixel_valid_before) reset_edge_pixels++;
+        reset_edge_judged = 1'b1;
+      end
+      if (splat_take) begin
+        reset_splat_takes++;
+        fail("splat beat transferred at a clk edge after two edges with rst_n low, with the core in reset");
+      end
+      if (pixel_take) begin
+        reset_pixel_takes++;
+        fail("pixel beat transferred at a clk edge after two edges with rst_n low, with the core in reset");
+      end
+    end else begin
+      reset_edge_judged = 1'b0;
+    end
+    pixel_valid_before = (pixel_tvalid === 1'b1);
+
+    // A splat past the 256th of its bin is taken in the first cycle it is offered. The tests are nested
+    // because Verilator read the splat count of a null bin when they were joined in one condition.
+    if (rst_n !== 1'b1) begin
+      if (late_wait_run > 0 && checks_on)
+        fail($sformatf("a splat past the 256th of its bin waited %0d cycles with splat_tready low, until the core reset",
+                       late_wait_run));
+      late_wait_run = 0;
+    end else if (input_bin != null) begin
+      if (input_bin.splats >= MAX_SPLATS && splat_tvalid === 1'b1) begin
+        if (splat_take) begin
+          late_splats++;
+          if (late_wait_run > 0) begin
+            late_waits++;
+            fail($sformatf("bin %0d (%0d,%0d): splat %0d, past the 256th, waited %0d cycles with splat_tready low",
+                           input_bin.number, input_bin.bin_x, input_bin.bin_y, input_bin.splats + 1, late_wait_run));
+          end
+          late_wait_run = 0;
+        end else begin
+          late_wait_run++;
+          late_wait_cycles++;
+        end
+      end
+    end
+
     if (splat_take && rst_n === 1'b1) splat_monitor(splat_tlast, splat_tdata);
     if (pixel_take && rst_n === 1'b1) pixel_monitor(pixel_tlast, pixel_tdata);
     splat_taken = splat_take;
@@ -291,6 +392,8 @@ module ptr_top_tb;
   endfunction
 
   function automatic void core_reset_flush();
+    held_drops = drops_since_reset;
+    held_headers = headers_since_reset;
     expected.delete();
     input_bin = null;
     out_beat = 0;
@@ -436,6 +539,8 @@ module ptr_top_tb;
     forever begin
       @(posedge ring_clk);
       ring_cycle = ring_cycle + 1;
+      drops_at_ring_edge = drops_since_reset;
+      headers_at_ring_edge = headers_since_reset;
       #(RING_PERIOD * 0.25);
       drive_ring();
       #(RING_PERIOD * 0.5);
@@ -467,8 +572,8 @@ module ptr_top_tb;
     if (!item.word[RING_WRITE_BIT]) begin
       case (address)
         REG_EVALUATORS: result[15:0] = 16'(EVALUATORS);
-        REG_DROPS: result[15:0] = 16'(drops_since_reset);
-        REG_BINS: result[15:0] = 16'(headers_since_reset);
+        REG_DROPS: result[15:0] = 16'(drops_at_ring_edge);
+        REG_BINS: result[15:0] = 16'(headers_at_ring_edge);
         default: result[15:0] = 16'h0000;
       endcase
     end
@@ -550,6 +655,7 @@ module ptr_top_tb;
       return;
     end
     if (trace) $display("TRACE %0.3f ns: ring word %08h taken", $realtime, item.word);
+    if (counter_phase && item.word[RING_NODE_LSB +: 5] == 5'(RING_NODE_TOP)) counter_take(item);
     if (hold_state == HOLD_FREE && takes_hold(item.word)) begin
       hold_state = HOLD_KEPT;
       kept_item = item;
@@ -576,7 +682,7 @@ module ptr_top_tb;
     end
     item = ring_pending.pop_front();
     wanted = expected_return(item);
-    if (word !== wanted)
+    if (!counter_either(item, word, wanted) && word !== wanted)
       fail($sformatf("ring word %08h returned as %08h, expected %08h", item.word, word, wanted));
     item.result = word;
     item.returned = 1'b1;
@@ -600,6 +706,46 @@ module ptr_top_tb;
         if (trace) $display("TRACE %0.3f ns: hold released", $realtime);
       end
     end
+  endfunction
+
+  // A node 0 word taken under the hold before the synchronized grant can have fallen may meet the core reset,
+  // and reads the count or 0. Once the grant has fallen, the next such word is kept at the top node and no
+  // other is taken until the core grants again, so only the kept one can be taken in the reset.
+  function automatic void counter_take(ring_item item);
+    longint edges_in_reset;
+    edges_in_reset = ring_cycle + 1 - reset_effect_ring_cycle;
+    if (rst_n !== 1'b1 && rst_edges == 2'b00 && edges_in_reset > GRANT_FALL_RING_CYCLES) begin
+      counter_reads_in_reset++;
+      fail($sformatf("node 0 word %08h taken at ring edge %0d after the core reset took effect, with rst_n still low",
+                     item.word, edges_in_reset));
+      either_items.push_back(item);
+      return;
+    end
+    if (counter_reset_over) begin
+      counter_reads_after++;
+      return;
+    end
+    counter_reads_before++;
+    either_items.push_back(item);
+  endfunction
+
+  // The count is the one held since the grant, which the core reset clears
+  function automatic bit counter_either(ring_item item, logic [RING_WIDTH-1:0] word, logic [RING_WIDTH-1:0] wanted);
+    logic [RING_WIDTH-1:0] counted;
+    logic [RING_WIDTH-1:0] cleared;
+    foreach (either_items[i]) begin
+      if (either_items[i] == item) begin
+        counted = wanted;
+        counted[15:0] = int'(item.word[RING_REG_LSB +: 8]) == REG_DROPS ? 16'(held_drops) : 16'(held_headers);
+        cleared = wanted;
+        cleared[15:0] = 16'h0000;
+        if (word === cleared && reset_effects > counter_effects) counter_returns_zero++;
+        else if (word === wanted || word === counted) counter_returns_count++;
+        else return 1'b0;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // The ring agent samples 15 ns after the edge that changes ring_in_ready or ring_out_valid, so the
@@ -936,6 +1082,57 @@ module ptr_top_tb;
   endtask
 
   // TEST: OVERFLOW
+  // Culled by one to 100 sixteenths past the limit of DX0, with the other fields at random
+  function automatic logic [SPLAT_WIDTH-1:0] culled_splat(int bin_x, int bin_y);
+    logic [SPLAT_WIDTH-1:0] word;
+    word = stimulus.splat(bin_x, bin_y, KIND_TINY);
+    word[SPLAT_CX_LSB +: 16] = 16'(256 * bin_x + 8 + 1024 + stimulus.rng.range(1, 100));
+    return word;
+  endfunction
+
+  // Centered within half a pixel of the bin center, with conic terms that cover all 256 pixels
+  function automatic logic [SPLAT_WIDTH-1:0] covering_splat(int bin_x, int bin_y);
+    logic [SPLAT_WIDTH-1:0] word;
+    word = stimulus.splat(bin_x, bin_y, KIND_FULL);
+    word[SPLAT_CX_LSB +: 16] = 16'(256 * bin_x + 128 + stimulus.rng.range(-8, 8));
+    word[SPLAT_CY_LSB +: 16] = 16'(256 * bin_y + 128 + stimulus.rng.range(-8, 8));
+    word[SPLAT_CONIC_A_LSB +: 12] = 12'(stimulus.rng.range(1, 12));
+    word[SPLAT_CONIC_B_LSB +: 12] = 12'(stimulus.rng.range(-1, 1));
+    word[SPLAT_CONIC_C_LSB +: 12] = 12'(stimulus.rng.range(1, 12));
+    return word;
+  endfunction
+
+  function automatic bin_stimulus overflow_bin(int covering, int culled, int more);
+    bin_stimulus bin = new();
+    int bin_x;
+    int bin_y;
+    int total;
+    logic [SPLAT_WIDTH-1:0] word;
+    bin_x = stimulus.rng.range(0, 100);
+    bin_y = stimulus.rng.range(0, 100);
+    total = covering + culled + more;
+    bin.beats.push_back({total == 0, stimulus.header(bin_x, bin_y)});
+    for (int i = 0; i < total; i++) begin
+      if (i < covering) word = covering_splat(bin_x, bin_y);
+      else if (i < covering + culled) word = culled_splat(bin_x, bin_y);
+      else word = stimulus.splat(bin_x, bin_y, KIND_MIXED);
+      bin.beats.push_back({i == total - 1, word});
+    end
+    return bin;
+  endfunction
+
+  // Bins offered from an idle block, without gaps and with pixel_tready high
+  task automatic overflow_from_idle(bin_stimulus first_bin, bin_stimulus second_bin, output int wait_cycles);
+    int cycles_before;
+    wait_traffic(30000, "overflow, before a case");
+    repeat (8) @(posedge clk);
+    cycles_before = late_wait_cycles;
+    splat_queue.push_back(first_bin);
+    if (second_bin != null) splat_queue.push_back(second_bin);
+    wait_traffic(30000, "overflow case");
+    wait_cycles = late_wait_cycles - cycles_before;
+  endtask
+
   task automatic test_overflow();
     bit ok;
     int first;
@@ -944,6 +1141,11 @@ module ptr_top_tb;
     int bin_total;
     int drops_expected;
     int bins_expected;
+    int wait_cycles;
+    int stalled_cases;
+    int case_count;
+    int splats_before;
+    string stalls;
     run_vectors("overflow", ok, first, last);
     if (!ok) return;
     drops_expected = drops_since_reset;
@@ -953,6 +1155,33 @@ module ptr_top_tb;
     $display("overflow: drop counter %0d (expected %0d), bin counter %0d (expected %0d)", drops, drops_expected, bin_total,
              bins_expected);
     if (drops_expected == 0) fail("overflow: the vectors drop no splat");
+
+    // Splats past the 256th behind 256 culled ones, alone and after a bin of 40 to 90 whole-bin splats
+    splat_gap_percent = 0;
+    ready_percent = 100;
+    splats_before = late_splats;
+    overflow_from_idle(overflow_bin(0, MAX_SPLATS, 600), null, wait_cycles);
+    drops_expected += 600;
+    $display("overflow past 256, culled bin: %0d splats past the 256th taken, splat_tready low in %0d cycles with one offered",
+             late_splats - splats_before, wait_cycles);
+    stalled_cases = 0;
+    case_count = 0;
+    stalls = "";
+    splats_before = late_splats;
+    for (int covering = 40; covering <= 90; covering++) begin
+      overflow_from_idle(overflow_bin(covering, 0, 0), overflow_bin(0, MAX_SPLATS, 300), wait_cycles);
+      drops_expected += 300;
+      case_count++;
+      if (wait_cycles > 0) begin
+        stalled_cases++;
+        stalls = {stalls, $sformatf(" %0d:%0d", covering, wait_cycles)};
+      end
+    end
+    $display("overflow past 256, covering bin of 40 to 90 splats before a culled bin: %0d cases, %0d splats past the 256th taken, %0d cases with splat_tready low%s",
+             case_count, late_splats - splats_before, stalled_cases, stalls == "" ? "" : {" (splats, cycles):", stalls});
+    ring_read(RING_NODE_TOP, REG_DROPS, drops);
+    $display("overflow past 256: drop counter %0d, expected %0d", drops, drops_expected);
+    if (drops != drops_expected) fail($sformatf("overflow: drop counter %0d, expected %0d", drops, drops_expected));
   endtask
 
   // TEST: BACKPRESSURE
@@ -1127,6 +1356,64 @@ module ptr_top_tb;
     queue_random_bins(8, 0, 10, KIND_MIXED);
     wait_traffic(20000, "after the refusal");
     ring_drain();
+
+    hold_counter_reset();
+  endtask
+
+  // Node 0 reads offered back to back under the hold while rst_n is low for 30 ring cycles. A read taken
+  // before the synchronized grant falls returns the count or 0. Then at most the kept read is taken until
+  // the core grants again, and the reads after the reset return 0, since the held core takes no bin.
+  task automatic hold_counter_reset();
+    ring_item item;
+    int bins_before;
+    int waited;
+    int address;
+    bit feeding;
+    bins_before = bins_taken;
+    splat_gap_percent = 0;
+    ready_percent = 100;
+    splat_queue.push_back(stimulus.random_bin(MAX_SPLATS + 7, KIND_TINY));
+    queue_random_bins(10, 2, 8, KIND_MIXED);
+    wait_bins_taken(bins_before + 3, 20000);
+    counter_phase = 1'b1;
+    counter_reset_over = 1'b0;
+    counter_effects = reset_effects;
+    item = ring_send(ring_word(1'b0, RING_NODE_TOP, REG_BINS, 0));
+    waited = 0;
+    while (hold_state != HOLD_GRANTED && waited < 400) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (hold_state != HOLD_GRANTED) fail("hold: the node 0 read was not granted");
+    if (drops_since_reset == 0 || headers_since_reset == 0) fail("hold: the counters are 0 before the reset");
+    feeding = 1'b1;
+    address = REG_DROPS;
+    fork
+      while (feeding) begin
+        if (ring_queue.size() < 2) begin
+          item = ring_send(ring_word(1'b0, RING_NODE_TOP, address, 0));
+          address = address == REG_DROPS ? REG_BINS : REG_DROPS;
+        end
+        @(posedge ring_clk);
+      end
+      begin
+        repeat (6) @(posedge ring_clk);
+        if (!core_held) fail("hold: the hold ended before the core reset");
+        core_reset(int'(HELD_RESET_RING_CYCLES * RING_PERIOD / clk_period));
+        counter_reset_over = 1'b1;
+        repeat (20) @(posedge ring_clk);
+        feeding = 1'b0;
+      end
+    join
+    ring_drain(4000);
+    counter_phase = 1'b0;
+    either_items.delete();
+    wait_traffic(30000, "after the counter reads");
+    $display("hold counter reads: %0d node 0 reads taken before the reset or as it took effect (%0d returned the count, %0d returned 0), %0d after it, %0d taken in reset",
+             counter_reads_before, counter_returns_count, counter_returns_zero, counter_reads_after, counter_reads_in_reset);
+    if (counter_reads_before < 4 || counter_reads_after < 4)
+      fail("hold: too few node 0 reads taken before or after the core reset");
+    if (bins_taken - bins_before != 11) fail($sformatf("%0d of 11 bins taken", bins_taken - bins_before));
   endtask
 
   // TEST: CORE RESET
@@ -1192,6 +1479,61 @@ module ptr_top_tb;
     if (splat_tready !== 1'b1) fail("core_reset: splat_tready stays low after the hold was released");
     wait_traffic(30000, "after the reset under hold");
     if (bins_taken - bins_before != 20) fail($sformatf("%0d of 20 bins taken", bins_taken - bins_before));
+
+    core_reset_edges();
+  endtask
+
+  function automatic bit input_reached(int splats);
+    if (input_bin == null) return 1'b0;
+    return input_bin.splats >= splats;
+  endfunction
+
+  // Resets in gap-free traffic with pixel_tready high, while the source keeps offering through each reset.
+  // They fall in turn in mid-output, in mid-input and after a random delay, and last 4 to 12 cycles.
+  task automatic core_reset_edges();
+    int effects_before;
+    int splats_before;
+    int pixels_before;
+    int target;
+    int waited;
+    effects_before = reset_effects;
+    splats_before = reset_edge_splats;
+    pixels_before = reset_edge_pixels;
+    splat_gap_percent = 0;
+    ready_percent = 100;
+    offer_in_reset = 1'b1;
+    for (int i = 0; i < EDGE_RESETS; i++) begin
+      while (splat_queue.size() < 3) splat_queue.push_back(stimulus.random_bin(stimulus.rng.range(2, 40), KIND_MIXED));
+      waited = 0;
+      case (i % 3)
+        0: begin
+          target = stimulus.rng.range(1, 26);
+          while (!(out_beat >= target && out_beat <= 27) && waited < 3000) begin
+            @(posedge clk);
+            waited++;
+          end
+        end
+        1: begin
+          target = stimulus.rng.range(0, 30);
+          while (!input_reached(target) && waited < 3000) begin
+            @(posedge clk);
+            waited++;
+          end
+        end
+        default: repeat (stimulus.rng.range(1, 200)) @(posedge clk);
+      endcase
+      core_reset(stimulus.rng.range(4, 12));
+      wait_ready_after_reset(60, "reset edge");
+    end
+    offer_in_reset = 1'b0;
+    wait_traffic(30000, "after the reset edge phase");
+    $display("core_reset edge: %0d resets took effect, %0d with a splat offered and %0d with the pixel stream busy, %0d splat and %0d pixel beats transferred in reset over the run",
+             reset_effects - effects_before, reset_edge_splats - splats_before, reset_edge_pixels - pixels_before,
+             reset_splat_takes, reset_pixel_takes);
+    if (reset_effects - effects_before != EDGE_RESETS)
+      fail($sformatf("core_reset edge: %0d of %0d resets took effect", reset_effects - effects_before, EDGE_RESETS));
+    if (reset_edge_splats - splats_before < EDGE_RESETS / 2 || reset_edge_pixels - pixels_before < EDGE_RESETS / 4)
+      fail("core_reset edge: too few resets met a splat offered or the pixel stream busy");
   endtask
 
   // TEST: RING RESET
