@@ -335,17 +335,18 @@ module ptr_top_tb;
     end
 
     // Transfers at an edge at which the core is in reset
+    // Judged from the end of the start-up reset, since the design's state before its first reset is unknown.
     if (rst_edges == 2'b00) begin
       if (!reset_edge_judged) begin
         if (splat_tvalid === 1'b1) reset_edge_splats++;
         if (pixel_valid_before) reset_edge_pixels++;
         reset_edge_judged = 1'b1;
       end
-      if (splat_take) begin
+      if (splat_take && checks_on) begin
         reset_splat_takes++;
         fail("splat beat transferred at a clk edge after two edges with rst_n low, with the core in reset");
       end
-      if (pixel_take) begin
+      if (pixel_take && checks_on) begin
         reset_pixel_takes++;
         fail("pixel beat transferred at a clk edge after two edges with rst_n low, with the core in reset");
       end
