@@ -20,6 +20,8 @@ module ptr_top_tb;
   localparam int EDGE_RESETS = 40;          // core resets of the reset edge phase
   localparam int GRANT_FALL_RING_CYCLES = 4; // ring edges after the core reset takes effect that may still take a word
   localparam int HELD_RESET_RING_CYCLES = 30;
+  localparam int STALL_CYCLES = 400;        // output stalled before a reset with full banks
+  localparam int DRAIN_RESETS = 8;
 
   // PORTS
   logic                   clk = 1'b0;
@@ -1482,6 +1484,7 @@ module ptr_top_tb;
     if (bins_taken - bins_before != 20) fail($sformatf("%0d of 20 bins taken", bins_taken - bins_before));
 
     core_reset_edges();
+    core_reset_banks();
   endtask
 
   function automatic bit input_reached(int splats);
@@ -1535,6 +1538,122 @@ module ptr_top_tb;
       fail($sformatf("core_reset edge: %0d of %0d resets took effect", reset_effects - effects_before, EDGE_RESETS));
     if (reset_edge_splats - splats_before < EDGE_RESETS / 2 || reset_edge_pixels - pixels_before < EDGE_RESETS / 4)
       fail("core_reset edge: too few resets met a splat offered or the pixel stream busy");
+  endtask
+
+  // Covers the 16 pixels of one tile and no other. With A = C = 700 the corner pixels of the tile lie at
+  // q = 4.5 * 700 = 3150 and the nearest pixels outside it at q = 6.5 * 700 = 4550.
+  function automatic logic [SPLAT_WIDTH-1:0] tile_splat(int bin_x, int bin_y, int tile);
+    logic [SPLAT_WIDTH-1:0] word;
+    word = stimulus.splat(bin_x, bin_y, KIND_SMALL);
+    word[SPLAT_CX_LSB +: 16] = 16'(256 * bin_x + 64 * (tile % 4) + 32);
+    word[SPLAT_CY_LSB +: 16] = 16'(256 * bin_y + 64 * (tile / 4) + 32);
+    word[SPLAT_CONIC_A_LSB +: 12] = 12'(700);
+    word[SPLAT_CONIC_B_LSB +: 12] = 12'(0);
+    word[SPLAT_CONIC_C_LSB +: 12] = 12'(700);
+    return word;
+  endfunction
+
+  function automatic bin_stimulus tile_bin(int tile, int count);
+    bin_stimulus bin = new();
+    int bin_x;
+    int bin_y;
+    bin_x = stimulus.rng.range(0, 100);
+    bin_y = stimulus.rng.range(0, 100);
+    bin.beats.push_back({1'b0, stimulus.header(bin_x, bin_y)});
+    for (int i = 0; i < count; i++) bin.beats.push_back({i == count - 1, tile_splat(bin_x, bin_y, tile)});
+    return bin;
+  endfunction
+
+  // Core reset with the bins to check queued while rst_n is low, in place of any not yet taken, so that the
+  // first is offered in the first cycle after the reset. That bin covers one tile alone, which takes
+  // ceil(16/E) cycles for each of its six splats while every other tile takes one. The other tiles then wait
+  // with a full bank for the drain to start, where drain state left over from the reset would act on it.
+  // An empty bin and short bins of whole-bin splats follow. These arrive faster than the 32-cycle drain, so
+  // both banks fill, and every lane carries pixels that a bank left over from the reset would spoil.
+  task automatic core_reset_with_checks();
+    fork
+      core_reset(stimulus.rng.range(4, 12));
+      begin
+        @(negedge rst_n);
+        @(posedge clk);
+        #(clk_period * 0.5);
+        splat_current = null;
+        splat_queue.delete();
+        splat_queue.push_back(tile_bin(stimulus.rng.range(0, TILES - 1), 6));
+        splat_queue.push_back(stimulus.random_bin(0, KIND_MIXED));
+        for (int i = 0; i < 4; i++) begin
+          if (i == 2) splat_queue.push_back(stimulus.random_bin(stimulus.rng.range(1, 3), KIND_MIXED));
+          else splat_queue.push_back(stimulus.full_bin(stimulus.rng.range(2, 4)));
+        end
+      end
+    join
+  endtask
+
+  // Resets with bins waiting in the snapshot banks, and in mid-drain. The pixel memories take at most four
+  // bins, and the top may start a drain later than the tile protocol allows. Stalls of 3 to 7 bins from an
+  // idle block therefore leave one bank full in one case and both in the next, whether two, three or four
+  // bins have drained. A stall of 12 bins also fills the queues and the staging memories.
+  task automatic core_reset_banks();
+    int pending [6] = '{3, 4, 5, 6, 7, 12};
+    int taken_before;
+    int out_before;
+    int checked;
+    int offset;
+    int waited;
+    string sizes;
+    string offsets;
+    splat_gap_percent = 0;
+    ready_percent = 100;
+    checked = 0;
+
+    // Output stalled
+    sizes = "";
+    foreach (pending[i]) begin
+      wait_traffic(20000, "before a reset with full banks");
+      repeat (8) @(posedge clk);
+      taken_before = bins_taken;
+      pixel_block = 1'b1;
+      queue_random_bins(pending[i], 0, 3, KIND_MIXED);
+      repeat (STALL_CYCLES) @(posedge clk);
+      if (pixel_tvalid !== 1'b1 || bins_taken - taken_before < (pending[i] < 5 ? pending[i] : 5))
+        fail($sformatf("core_reset banks: %0d of %0d bins taken with the output stalled, pixel_tvalid %b",
+                       bins_taken - taken_before, pending[i], pixel_tvalid));
+      core_reset_with_checks();
+      out_before = bins_out;
+      pixel_block = 1'b0;
+      sizes = {sizes, $sformatf(" %0d", pending[i])};
+      wait_ready_after_reset(60, "reset with full banks");
+      wait_traffic(20000, "after a reset with full banks");
+      checked += bins_out - out_before;
+    end
+
+    // Mid-drain. Bins of at most one whole-bin splat keep the drains back to back, so a drain is in progress
+    // in every cycle once the output runs. Each reset falls 1 to 32 cycles after a pixel_tlast, after an odd
+    // or an even number of bins have left.
+    offsets = "";
+    for (int i = 0; i < DRAIN_RESETS; i++) begin
+      wait_traffic(20000, "before a reset in mid-drain");
+      repeat (8) @(posedge clk);
+      out_before = bins_out;
+      queue_random_bins(12, 0, 1, KIND_FULL);
+      waited = 0;
+      while (bins_out < out_before + 3 + i % 2 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 2000) fail("core_reset drain: the output did not reach a steady drain");
+      offset = 4 * i + stimulus.rng.range(1, 4);
+      offsets = {offsets, $sformatf(" %0d", offset)};
+      repeat (offset) @(posedge clk);
+      if (expected.size() < 2) fail($sformatf("core_reset drain: only %0d bins behind the output at the reset", expected.size()));
+      core_reset_with_checks();
+      out_before = bins_out;
+      wait_ready_after_reset(60, "reset in mid-drain");
+      wait_traffic(20000, "after a reset in mid-drain");
+      checked += bins_out - out_before;
+    end
+    $display("core_reset banks: %0d resets with the output stalled after%s bins, %0d in mid-drain at%s cycles after a pixel_tlast, %0d bins checked after them",
+             $size(pending), sizes, DRAIN_RESETS, offsets, checked);
   endtask
 
   // TEST: RING RESET
