@@ -61,5 +61,10 @@ global_connect
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(TOP_SDC)
+
+# Flat timing takes the budgets of ring_clk from a mean that the tiles' ring registers pull about 12 ps
+# before the top's own (run top-hold-02), so endpoints on ring_clk are repaired with 15 ps more hold
+# uncertainty than the constraints give. The stage's SDC carries it into the repair after global routing.
+set_clock_uncertainty -hold 23 [get_clocks ring_clk]
 repair_timing_helper
 detailed_placement
