@@ -6,7 +6,7 @@ two instances of it, one for each eye. It has no I/O cells, one supply pair and
 two clocks. Its ports, formats and register map are in the interface
 specification. These notes give what the chip around the block must provide and
 what it receives in release 1.0, and what changed in releases 1.1, 2.0, 2.1
-(with its spare cells) and 2.2.
+(with its spare cells), 2.2 and 2.3.
 
 Every figure names the run that made it. The layout figures come from run
 signoff-03 (``make signoff`` in a clean clone of commit 772f51f, SIGNOFF PASS at
@@ -82,8 +82,8 @@ nominal 0.70 V is a supply current of 359 mA for each instance and 717 mA for
 the two. The 16 tiles count 12.48 mW each. The memories count their
 typical-only views' power plus the specification's 6 mW (256x128) and 7 mW
 (64x256), which makes the figure an estimate. Release 2.0 lowers it by clock
-gating, 2.1 a little further with fewer hold buffers, and 2.2 keeps 2.1's
-figure within 0.01 mW:
+gating and 2.1 a little further with fewer hold buffers. 2.2 keeps 2.1's
+figure within 0.01 mW, and 2.3 adds 0.39 mW with its new layouts:
 
 =======  ===========  ============  ==============  =================  ===========
 release  tile, mW     block, mW     one instance    two instances      run
@@ -93,6 +93,7 @@ release  tile, mW     block, mW     one instance    two instances      run
 2.0      6.60         153.67        220 mA          439 mA             release-03
 2.1      6.30         148.95        213 mA          426 mA             release-04
 2.2      6.30         148.96        213 mA          426 mA             release-05
+2.3      6.35         149.34        213 mA          427 mA             release-06
 =======  ===========  ============  ==============  =================  ===========
 
 The currents are at 0.70 V, and every block figure is an estimate for the
@@ -127,22 +128,23 @@ Port timing
 The budgets of every port are those of the interface specification, section
 Ports of ptr_top. ``make check-handoff`` times the views in a wrapper and judges
 each port group against its budget, taking the end of the insertion range that
-is worse for each check. The worst slack of each group:
+is worse for each check. The worst slack of each group in release 2.3
+(release-06):
 
 =====================  =========  ==========================  ============================
 ports                  direction  setup or latest output, SS  hold or earliest output, FF
 =====================  =========  ==========================  ============================
-``splat_*``            in         +251.8 ps                   +19.2 ps
-``splat_tready``       out        +399.0 ps                   +37.0 ps
-``pixel_tready``       in         +43.0 ps                    +28.0 ps
-``pixel_*``            out        +278.2 ps                   +28.4 ps
-``isp_bus_in``         in         +173.1 ps                   +16.2 ps
-``isp_bus_out``        out        +166.9 ps                   +53.8 ps
-``ring_in_*``          in         +11,189.5 ps                +23.8 ps
-``ring_*`` outputs     out        +11,795.9 ps                +34.2 ps
+``splat_*``            in         +47.2 ps                    +45.9 ps
+``splat_tready``       out        +255.9 ps                   +50.7 ps
+``pixel_tready``       in         +41.3 ps                    +56.9 ps
+``pixel_*``            out        +230.4 ps                   +25.4 ps
+``isp_bus_in``         in         +72.7 ps                    +35.3 ps
+``isp_bus_out``        out        +183.2 ps                   +51.5 ps
+``ring_in_*``          in         +11,079.5 ps                +34.7 ps
+``ring_*`` outputs     out        +11,695.6 ps                +36.8 ps
 =====================  =========  ==========================  ============================
 
-Hold at SS and setup at FF are met with more margin than these (signoff-03).
+Hold at SS and setup at FF are met with more margin than these (release-06).
 The reset and scan ports have no budget in the specification and are not
 judged. ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins, and the
 block's constraints give the path from each pin to its synchronizer one core
@@ -161,8 +163,8 @@ Resets and the ring hold
   under the write hold, which the block takes by itself at a bin boundary
   while the core is idle. A write that waits more than 1,024 ring cycles is
   refused, so software must check the refused bit of every returned write and
-  retry. Reads of the top's counters take the hold too, and reads of tile
-  registers do not. A write to node 31 reaches all 16 tiles, which is the normal
+  retry. Reads of the top's counters take the hold too, and no other read
+  does. A write to node 31 reaches all 16 tiles, which is the normal
   way to load the curve. The protocol is in the interface specification,
   section Write hold.
 
@@ -506,3 +508,29 @@ checks it with ``make check-handoff`` as it does the 2.1 folder. Both passed in
 the clean-clone rebuild of release-05. A spare of
 cluster 19 of every tile (its tie-high cell) is now in use. The other spare
 cells of both levels are as in 2.1 and stay available for later changes.
+
+Release 2.3
+-----------
+
+Release 2.3 repairs three rules at the ports (interface specification,
+sections Splat stream, Resets and Write hold):
+
+- A splat past the 256th of its bin is always taken at once, so the binning
+  partition never sees ``splat_tready`` low for a splat that is dropped.
+- ``splat_tready`` and ``pixel_tvalid`` fall in the cycle in which the core
+  reset takes effect, after the second ``clk`` edge at which ``rst_n`` is low.
+  No beat moves at an edge at which the core is in reset.
+- A counter read that meets a core reset under the hold returns the count or
+  0. Once the top node has seen the grant fall, a word that needs the hold
+  waits at the top node until the core grants again.
+
+The pins, outline, register map, clocks, resets, scan ports and port budgets
+are those of 2.2, and the pin table above was read again from the 2.3
+LEF. Both levels are laid out again by the release flow, so the GDS, Liberty,
+netlist, SPEF and scan chain records of both levels are new, and so is the
+hand-off SDC. The spare cells are placed as in 2.1 and none is used. The
+output pins ``splat_tready`` and ``pixel_tvalid`` now leave through a gate that
+also reads the synchronized reset, within their budgets (section Port timing).
+``make signoff`` collected the 2.3 folder into ``build/handoff/``, and ``make
+check-handoff`` passed on it in the clean-clone rebuild of release-06.
+

@@ -847,3 +847,24 @@ spare cells and scripts of 2.1. The bench keeps its 12 runs, which is the most
 that the sign-off command takes, so each repair is tested by a phase added to
 the run of its kind and by monitors that check every run (tb/README.rst).
 
+Figures
+~~~~~~~
+
+From the clean-clone rebuild of release-06 and its own checks:
+
+====================================  ================  ================
+figure                                2.2               2.3
+====================================  ================  ================
+tile power on the workload, TT        6.2976 mW         6.3469 mW
+block power on the workload, TT       148.96 mW         149.34 mW
+tile setup at SS / hold at FF         +35.9 / +7.6      +26.1 / +9.5
+top setup at SS / hold at FF          +50.6 / +7.8      +54.5 / +9.0
+flat setup at SS / hold at FF         +32.5 / +5.6      +17.0 / +9.0
+skew across tiles and top, SS / FF    80.9 / 53.3       71.6 / 38.5
+top synthesized cells                 19,624            20,082
+top placed cells, spares included     40,127            39,945
+====================================  ================  ================
+
+The flat hold of 2.3 needed the ring_clk hold repair of top-hold-02, since the
+counter samples deepened the top node's tree on ``ring_clk``.
+
