@@ -131,3 +131,11 @@ release-05 top eco2,ptr_top,make signoff in a clean clone: ECO 2 top (SIGNOFF PA
 flat-12,ptr_top,flat timing of 2.2 in the clean clone on the ECO sign-off netlists and parasitics (SS setup; FF hold),32.5,0.0,5.6,,,,,,9014cf0,release-05.rst
 release-05 release tile eco2,ptr_tile,signoff run ptr_tile_eco2 --release in the clean clone (SIGNOFF PASS; mutants 28 of 30 and 19 of 20),35.9,0.0,7.6,,0,5149.2,24.3,3.7,9014cf0,release-05.rst
 release-05 release top eco2,ptr_top,signoff run ptr_top_eco2 --release in the clean clone (SIGNOFF PASS; mutants 30 of 30 and 18 of 20),50.6,0.0,7.8,,0,,,2.8,9014cf0,release-05.rst
+top-2.3-1,ptr_top,first 2.3 top from the repaired RTL: sign-off clean but for the record; flat hold at FF missed on ring_clk inputs,58.6,0.0,6.1,2,0,5217.8,,5.2,267b012,top-hold-02.rst
+top-2.3-2,ptr_top,ring inputs with a 50 ps hold lead (flow figures; flat hold at FF -5.2 ps),52.1,0.0,9.0,,0,,,,3610ae7+,top-hold-02.rst
+top-2.3-3,ptr_top,hold on ring_clk endpoints repaired with 15 ps more uncertainty after the clock tree (flow figures; flat hold +9.0 ps),52.1,0.0,9.0,11,0,,,,3610ae7,top-hold-02.rst
+release-06 tile,ptr_tile,make signoff in a clean clone (SIGNOFF PASS),26.1,0.0,9.5,0,0,5152.7,24.4,3.3,15f6562,release-06.rst
+release-06 top,ptr_top,make signoff in a clean clone (SIGNOFF PASS),54.5,0.0,9.0,11,0,5184.3,,7.1,15f6562,release-06.rst
+flat-13,ptr_top,flat timing of 2.3 in the clean clone on the sign-off netlists and parasitics (SS setup; FF hold),17.0,0.0,9.0,,,,,,15f6562,release-06.rst
+release-06 release tile,ptr_tile,signoff run --release in the clean clone (SIGNOFF PASS; mutants 28 of 30 and 19 of 20),26.1,0.0,9.5,0,0,5152.7,24.4,3.3,15f6562,release-06.rst
+release-06 release top,ptr_top,signoff run --release in the clean clone (SIGNOFF PASS; mutants 30 of 30 and 19 of 20),54.5,0.0,9.0,11,0,5184.3,,7.1,15f6562,release-06.rst

@@ -11,41 +11,51 @@ stream interfaces, four SRAMs and the splat setup.
 
 ![placed top](doc/images/ptr_top_layout.png)
 
-**Status: release 2.2, at commit 9014cf0, is the signed-off release.**
-Release 2.2 (ECO 2) changes one rule of the resolve unit: a valid pixel with a
-weight sum of 1 to 7 now leaves as the empty pixel, 0x00000000, as an invalid
-one does. The change is made in the metal layers of the 2.1 tile alone. No
-cell was added, removed, resized or moved at either level, and the top keeps
-its 2.1 layout with the new tile merged in. A clean-clone
-`make signoff THREADS=8` of commit 9014cf0 rebuilt release 2.1 and then
-ECO 2, and gave SIGNOFF PASS for the two 2.1 and the two ECO 2 configurations
-with lock, goals and record judged. Every own check and the hand-off check
-passed on both releases, and `signoff run --release` passed on both ECO 2
-configurations (release-05). One item stays open from 2.1: the top's global
-route ends 1 track over before detailed routing, which the detailed router
-clears (tb/pending, top-grt-04). Paths and power that touch the SRAMs rest on
-their typical-only black-box views and are estimates. The tile's layout is in
-doc/images/ptr_tile_layout.png and the nets that ECO 2 touched are in
-doc/images/ptr_tile_eco2_nets.png.
+**Status: release 2.3, at commit 15f6562, is the signed-off release.**
+Release 2.3 repairs three rules at the top's ports, and both levels are laid
+out again from the RTL by the release flow. A clean-clone `make signoff
+THREADS=8` of commit 15f6562 gave SIGNOFF PASS at both levels with lock, goals
+and record judged, and every own check and the hand-off check passed
+(release-06). One item stays open: the top's global route ends 11 tracks over
+before detailed routing, which the detailed router clears (tb/pending).
+Paths and power that touch the SRAMs rest on their typical-only black-box
+views and are estimates. The tile's layout is in
+doc/images/ptr_tile_layout.png.
+
+## Release 2.3
+
+- **Splats past the 256th.** A splat past the 256th of its bin is counted and
+  discarded at the port register, so `splat_tready` stays high for it while
+  kept splats wait for their staging writes. In 2.2 it waited behind them, for
+  up to 250 cycles.
+- **The core reset edge.** `splat_tready` and `pixel_tvalid` are their
+  registers ANDed with the synchronized core reset, so no beat moves at an
+  edge at which the core is in reset.
+- **Counters under the hold.** A word that needs the hold waits once the
+  synchronized grant has fallen under the hold, and the top ring node reads
+  the counters through two samples under the grant, so a counter read that
+  meets a core reset returns the count or 0.
+- **Tests.** The overflow, core_reset and hold runs gain a phase each, and two
+  monitors check every run. The three runs fail on the 2.2 RTL on every seed
+  tried and pass on 2.3 (ports-01). The design review of the repairs is in
+  doc/design_review.rst (P1 to P4).
+- **Layout.** The tile is laid out from the 2.2 RTL, into which ECO 2 is now
+  folded, and the top from the repaired RTL, both with the 2.1 flow,
+  floorplans, spare cells and constraints. The top's flow repairs hold on
+  ring_clk with 15 ps more uncertainty after its clock tree, which flat timing
+  needed once the counter samples deepened the top node's ring tree
+  (top-hold-02). Nothing changes at the pins.
 
 ## Release 2.2
 
-- **The change.** `eco/eco2/` holds the RTL patch and the patch of the model,
-  the bench's reference and the saturation vectors, which make applies to a
-  copy, so the 2.1 sources and databases stay as they are. The saturation run
-  gains pixels at W = 1, 7 and 8 beside an invalid one: it fails on the 2.1 RTL
-  (28 errors) and passes on the patched RTL, as do the other 11 runs
-  (eco2-bench-01). The sign-off command runs the same bench on the ECO netlist.
-- **The ECO stage.** `make eco2-tile` finds the blank term in 2.1's routed
-  netlist by its function, ties three inputs of its zero detect to the tie
-  cell of the nearest resolve cluster and routes the four touched nets again
-  on M2 to M4. No cell was added, removed, resized or moved, and no net outside
-  the edit list was touched (eco2-tile-01). The top keeps its 2.1 layout, with
-  its GDS and views made again around the new tile (`make eco2-top`).
-- **Hand-off.** `make eco2-handoff` collects the 2.2 views into
-  build/handoff-eco2/. The tile's GDS, LEF, Liberty and netlist change for all
-  16 instances, and the top's GDS and views are merged again. Nothing changes
-  at the pins (doc/integration.rst, section Release 2.2).
+Release 2.2 (ECO 2) changed one rule of the resolve unit: a valid pixel with a
+weight sum of 1 to 7 leaves as the empty pixel, 0x00000000. It was made in the
+metal layers of the 2.1 tile alone (doc/images/ptr_tile_eco2_nets.png). The
+ECO's patches (`eco/eco2/`), stage scripts (`flow/eco/`), configurations
+(`signoff/ptr_tile_eco2.toml`, `signoff/ptr_top_eco2.toml`,
+`designs/ptr_*_eco2.json`) and its tool hook (`tools/eco_route.tcl`) run at
+commit 9014cf0, and the mainline no longer builds them. Since 2.3 the rule
+stands in the RTL.
 
 ## Release 2.1
 
@@ -90,40 +100,40 @@ power-02). `make gates-tile gates-top` holds every gate's test enable to
 
 ## Targets and results
 
-The 2.0 column is from the clean-clone rebuild of commit 2f801a4 and the
-sign-off runs of power-02 and release-03 on the same layouts. The 2.1 column is
-from the clean-clone rebuild of commit 4f2b05a and the release runs on its
-layouts (release-04), with the cell counts of base-01. The 2.2 column is from
-the clean-clone rebuild of commit 9014cf0 and the release runs on its ECO
-layouts (release-05). runs/ has the records.
+The 2.1 column is from the clean-clone rebuild of commit 4f2b05a and the
+release runs on its layouts (release-04), with the cell counts of base-01. The
+2.2 column is from the clean-clone rebuild of commit 9014cf0 and the release
+runs on its ECO layouts (release-05). The 2.3 column is from the clean-clone
+rebuild of commit 15f6562 and the release runs on its layouts (release-06).
+runs/ has the records, and release-03 those of 2.0.
 
-| target | specification | 2.0 | 2.1 | 2.2 | run |
+| target | specification | 2.1 | 2.2 | 2.3 | run |
 |---|---|---|---|---|---|
-| power on the workload at TT, tile | at most 9.5 mW | 6.60 mW | 6.30 mW | 6.30 mW | sign-off |
-| power on the workload at TT, block | at most 205 mW | 153.67 mW | 148.95 mW | 148.96 mW | sign-off |
-| core clock at SS, 0.63 V, 100 C, tile | 1.0 GHz | setup +28.3 ps, hold +7.8 ps at FF | setup +35.8 ps, hold +8.1 ps at FF | setup +35.9 ps, hold +7.6 ps at FF | sign-off |
-| core clock at SS, top | 1.0 GHz | setup +19.4 ps, hold +25.3 ps at FF | setup +50.6 ps, hold +7.8 ps at FF | setup +50.6 ps, hold +7.8 ps at FF | sign-off |
-| flat timing across the hierarchy | met at SS and FF | setup +18.8 ps at SS, hold +7.8 ps at FF, both modes | setup +31.6 ps at SS, hold +5.6 ps at FF, both modes | setup +32.5 ps at SS, hold +5.6 ps at FF, both modes | `make flat-timing` |
-| clock skew across tiles and top | 100 ps | 77.2 ps at SS, 48.2 ps at FF | 80.9 ps at SS, 53.3 ps at FF | 80.9 ps at SS, 53.3 ps at FF | `make skew` |
-| port budgets (splat 400 ps, bus entry 550 ps, outputs 500 ps, ring 8 ns) | met | all met, closest bus entry hold +17.4 ps at FF | all met, closest bus entry hold +37.8 ps at FF | all met, closest bus entry hold +37.8 ps at FF | `make check-handoff` |
+| power on the workload at TT, tile | at most 9.5 mW | 6.30 mW | 6.30 mW | 6.35 mW | sign-off |
+| power on the workload at TT, block | at most 205 mW | 148.95 mW | 148.96 mW | 149.34 mW | sign-off |
+| core clock at SS, 0.63 V, 100 C, tile | 1.0 GHz | setup +35.8 ps, hold +8.1 ps at FF | setup +35.9 ps, hold +7.6 ps at FF | setup +26.1 ps, hold +9.5 ps at FF | sign-off |
+| core clock at SS, top | 1.0 GHz | setup +50.6 ps, hold +7.8 ps at FF | setup +50.6 ps, hold +7.8 ps at FF | setup +54.5 ps, hold +9.0 ps at FF | sign-off |
+| flat timing across the hierarchy | met at SS and FF | setup +31.6 ps at SS, hold +5.6 ps at FF, both modes | setup +32.5 ps at SS, hold +5.6 ps at FF, both modes | setup +17.0 ps at SS, hold +9.0 ps at FF, both modes | `make flat-timing` |
+| clock skew across tiles and top | 100 ps | 80.9 ps at SS, 53.3 ps at FF | 80.9 ps at SS, 53.3 ps at FF | 71.6 ps at SS, 38.5 ps at FF | `make skew` |
+| port budgets (splat 400 ps, bus entry 550 ps, outputs 500 ps, ring 8 ns) | met | all met, closest bus entry hold +37.8 ps at FF | all met, closest bus entry hold +37.8 ps at FF | all met, closest pixel output earliest +25.4 ps and bus entry hold +35.3 ps at FF | `make check-handoff` |
 | bin time, E = 3 | 6N + 40 cycles | overhead 32 cycles | 32 cycles | 32 cycles | bench `+test=workload` |
 | bus latency, pin to pin | at most 5, equal on every bit | 4, spread 0 | 4, spread 0 | 4, spread 0 | bench `+test=workload` |
-| tile cells | about 29,000 | 29,918 synthesized | 29,976 synthesized with the spare flops | 2.1 layout; 29,823 synthesized from the patched RTL for the proof | sign-off |
-| cells placed, 16 tiles and the top | about 480,000 | 622,045 (16 x 35,832 and 48,733) | 578,927 (16 x 33,675 and 40,127, spares included) | unchanged | `make targets-top`, `make count-tile count-top` |
-| tile hold buffers | fewer than 2.0 | 3,547 | 1,025 | unchanged | `make count-tile` |
-| spare cells | about 1% of each level | none | 366 a tile, 483 at the top | 1 tie cell of a tile used, the others as in 2.1 | `make spares-tile spares-top` |
+| tile cells | about 29,000 | 29,976 synthesized with the spare flops | 2.1 layout; 29,823 synthesized from the patched RTL for the proof | 29,823 synthesized | sign-off |
+| cells placed, 16 tiles and the top | about 480,000 | 578,927 (16 x 33,675 and 40,127, spares included) | unchanged | 576,265 (16 x 33,520 and 39,945, spares included) | `make targets-top`, `make count-tile count-top` |
+| tile hold buffers | fewer than 2.0's 3,547 | 1,025 | unchanged | 940 | `make count-tile` |
+| spare cells | about 1% of each level | 366 a tile, 483 at the top | 1 tie cell of a tile used, the others as in 2.1 | 366 a tile, 483 at the top, none used | `make spares-tile spares-top` |
 | tile outline | 8,540 to 8,720 um2, square | 92.88 um square, 8,626.7 um2 | unchanged | unchanged | sign-off goals |
 | top outline | at most 205,000 um2 | 481.92 x 421.44 um, 203,100 um2 | unchanged | unchanged | sign-off goals |
-| register file share of tile cell area | under 50% | 23.6% | 24.3% | 24.3% | `make targets-tile` |
-| SLVT share of cells | at most 32% | tile 8.4%, top 2.9%, all 7.9% | tile 3.7%, top 2.8%, all 3.6% | unchanged | `make targets-tile targets-top` |
+| register file share of tile cell area | under 50% | 24.3% | 24.3% | 24.4% | `make targets-tile` |
+| SLVT share of cells | at most 32% | tile 3.7%, top 2.8%, all 3.6% | unchanged | tile 3.3%, top 7.1%, all 3.6% | `make targets-tile targets-top` |
 | channels between tiles | at most 10 um | 9.84 um | 9.84 um | 9.84 um | `make targets-top` |
-| static IR drop, tile | 1.0% | 0.32% | 0.33% | 0.33% | sign-off |
-| static IR drop, top | 2.0% | 0.95% VDD, 1.58% VSS | 1.02% VDD, 1.58% VSS | 1.02% VDD, 1.58% VSS | sign-off |
-| scan chains | 5 a tile, at most 2,000 flops | every chain shifted, longest 1,536 | every chain shifted, longest 1,642 | every chain shifted, as in 2.1 | `make scan-shift-tile scan-shift-top` |
-| clock gates on the scan enable, registers in chains | every gate | 31 a tile, 18 at the top | 32 a tile, 19 at the top, spare gates included | as in 2.1 | `make gates-tile gates-top` |
-| coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.4% | tile 100% and 100%, top 100% and 99.4% | tile 100% and 100%, top 100% and 99.4% | sign-off |
-| mutants, all and control | 26 of 30, 14 of 20 | top 30 and 18; tile 28 and 19 by the top bench alone at the release | top 30 and 18; tile 28 and 19 by the top bench alone at the release | top 30 and 18; tile 28 and 19 by the top bench alone at the release | sign-off `--release` |
-| top global route overflow | none before detailed routing | 8 tracks, detailed route clean | 1 track, detailed route clean | top not routed again | top-grt-04 (open) |
+| static IR drop, tile | 1.0% | 0.33% | 0.33% | 0.42% | sign-off |
+| static IR drop, top | 2.0% | 1.02% VDD, 1.58% VSS | 1.02% VDD, 1.58% VSS | 0.94% VDD, 1.58% VSS | sign-off |
+| scan chains | 5 a tile, at most 2,000 flops | every chain shifted, longest 1,642 | every chain shifted, as in 2.1 | every chain shifted, longest 1,646 | `make scan-shift-tile scan-shift-top` |
+| clock gates on the scan enable, registers in chains | every gate | 32 a tile, 19 at the top, spare gates included | as in 2.1 | 32 a tile, 19 at the top, spare gates included | `make gates-tile gates-top` |
+| coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.4% | tile 100% and 100%, top 100% and 99.4% | tile 100% and 100%, top 100% and 100% | sign-off |
+| mutants, all and control | 26 of 30, 14 of 20 | top 30 and 18; tile 28 and 19 by the top bench alone at the release | top 30 and 18; tile 28 and 19 by the top bench alone at the release | top 30 and 19; tile 28 and 19 by the top bench alone at the release | sign-off `--release` |
+| top global route overflow | none before detailed routing | 1 track, detailed route clean | top not routed again | 11 tracks, detailed route clean | top-grt-04, top-hold-02 (open) |
 
 The port row reads the block's Liberty views in a wrapper, against the budgets
 from the mean clock arrival at the port registers. The placed count holds the
@@ -132,23 +142,23 @@ standard cells without taps and fillers.
 ## Releases
 
 Release 1.0 is commit 772f51f, release 1.1 is commit d180a68, release 2.0
-is commit 4bbf61c, release 2.1 is commit 4f2b05a and release 2.2 is commit
-9014cf0. Each is rebuilt from a checkout of its commit with
-`make signoff THREADS=8`, beside the locked limits of its time. 1.1's run
-builds 1.0 and then its ECO, in 1 h 24 min 44 s (signoff-04). 2.0's took
-38 min 42 s (release-03) and 2.1's 1 h 45 min 12 s (release-04). 2.2's builds
-2.1 and then ECO 2, in 3 h 35 min 37 s (release-05). Later commits on the
-mainline add records and documents only.
+is commit 4bbf61c, release 2.1 is commit 4f2b05a, release 2.2 is commit
+9014cf0 and release 2.3 is commit 15f6562. Each is rebuilt from a checkout
+of its commit with `make signoff THREADS=8`, beside the locked limits of its
+time. 1.1's run builds 1.0 and then its ECO, in 1 h 24 min 44 s (signoff-04).
+2.0's took 38 min 42 s (release-03) and 2.1's 1 h 45 min 12 s (release-04).
+2.2's builds 2.1 and then ECO 2, in 3 h 35 min 37 s (release-05), and the
+scripts of both ECOs run only at their commits. 2.3's took 45 min 1 s (release-06).
+Later commits on the mainline add records and documents only.
 
 `make signoff` builds both levels to GDS with their views, runs the sign-off
 command at the tile and then at the top, the own checks and the hand-off
 check, and collects the top's GDS, LEF, Liberty at SS and FF, netlist, SPEF
 and SDC for each mode, the tile's abstract, the floorplans and the run records
-into build/handoff/. It then makes ECO 2 on the routed tile and does the same
-for both ECO configurations, with the 2.2 views in build/handoff-eco2/. Start
-it alone on the machine: a top sign-off needs about 13 GB in one process.
-doc/integration.rst lists every file and what changed for the integrator.
-`make record` writes new sign-off figures after a change that moves them.
+into build/handoff/. Start it alone on the machine: a top sign-off needs about
+13 GB in one process. doc/integration.rst lists every file and what changed
+for the integrator. `make record` writes new sign-off figures after a change
+that moves them.
 
 ## Layout of the repository
 
@@ -180,15 +190,12 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs the model's tests and the vector check, the testbench and its mutants
-on the RTL at both levels, the tile's flow through placement with the placed
-design checks, the floorplan and scan target check, the clock gate check and
-the spare-cell check, the equivalence proof of the placed tile netlist, and the
-early sign-off of both levels. For ECO 2 it checks the patched model and the
-ECO top configuration, runs the saturation case on the patched RTL, where it
-must pass, and on the 2.1 RTL, where it must fail, and runs the bench, coverage
-and mutants of both ECO configurations. CI on the landing of 9014cf0 took
-1,185 s.
+It runs the model's tests and the vector check, the testbench, its coverage and
+its mutants on the RTL at both levels, the tile's flow through placement with
+the placed design checks, the floorplan and scan target check, the clock gate
+check and the spare-cell check, the equivalence proof of the placed tile
+netlist, and the early sign-off of both levels. A dry run of `.ci/run` in a
+fresh clone of commit 3610ae7 with an empty HOME passed in 15 min 43 s.
 
 Other targets: the stages of each level (`synth-`, `floorplan-`, `place-`,
 `cts-`, `route-`, `final-tile` and `-top`, `views-tile`, `views-top`), `eq-tile`,
@@ -198,25 +205,29 @@ Other targets: the stages of each level (`synth-`, `floorplan-`, `place-`,
 it failing on a bad input), the counts of placed cells by kind and of hold
 buffers by endpoint and path class (`count-tile`, `count-top`, with
 `fault-count`), the power measurements (`gate-activity`, `clock-branches`, `power-by-unit`), `handoff`,
-`check-handoff`, `record`, `bench` and `clean`. ECO 2 has `eco2-source`,
-`eco2-tile`, `eco2-top`, `eco2-views-tile`, `eco2-views-top`, `eco2-report`,
-`eco2-image`, `eco2-checks`, `eco2-handoff`, `signoff-eco2` and
-`record-eco2`. `make signoff` judges the figures against runs/signoff.csv.
+`check-handoff`, `record`, `bench` and `clean`. `make signoff` judges the
+figures against runs/signoff.csv.
 
 ## Open items
 
-- `top_global_route` in tb/pending: the top's global route ends with overflow
-  before detailed routing at the crossing of the upper broadcast channel with
-  the channel between tile columns 0 and 1 (1 track in the 2.1 build, 1 to 26
-  over the trials). The broadcast channels carry about 2.5 wires a bit, and
-  four attempts at the crossing missed (runs/top-grt-04.rst). The detailed
-  router ends with no violation.
+- `top_global_route` in tb/pending: the top's global route of 2.3 ends 11
+  tracks over the adjusted capacity on 11 gcell edges, one each, near a pixel
+  SRAM's corner and at a crossing of a broadcast channel with the channel
+  between tile columns 0 and 1, before detailed routing. 2.1 ended 1 track over
+  at such a crossing, where four attempts missed (runs/top-grt-04.rst). The
+  first 2.3 top ended 2 over, and 11 after the extra hold repair on ring_clk
+  (top-hold-02). The detailed router ends with no violation.
+- A probe of the bench found that the top drains only two bins into the pixel
+  memories while the output is stalled, although the interface
+  specification's addressing leaves room for four. No check fails on it, and
+  the specification does not yet state the rule.
 - The SRAM views are typical-only black boxes, so the top's paths into them,
   their power and the IR drop near them are estimates, and their layouts are
   not in the GDS. No test patterns exist for the scan chains.
 - The surviving mutants are listed in tb/README.rst with the reason that no run
-  catches each. In 2.1 the resolve unit's blanking term for W = 0 is dead
-  (no valid state has W = 0 since 1.1). ECO 2 turns it into the live term for
-  W below 8.
+  catches each.
+- The bound `ceil(16/E)*N + D + 40` for a bin with D dropped splats is stated
+  in the interface specification and derived in the plan, but no run measures
+  it.
 
 Open sign-off items stand in tb/pending with their figures.
