@@ -8,8 +8,11 @@ array of ``ptr_tile`` partitions. Tile ``t = 4*row + col`` owns the 4x4 pixels
 of the bin at x ``4*col .. 4*col+3`` and y ``4*row .. 4*row+3``. Row 0 is the
 north row and column 0 the west column.
 
-This document states what is seen at the ports and registers of release 2.3.
-Release 2.2 differs at three rules of the ports: a splat past the 256th of its
+This document states what is seen at the ports and registers of release 2.4.
+Release 2.3 differs in one rule: a node 0 read that opens a hold, or follows
+it at once, takes the counters at the ring edge at which it enters, and enters
+without waiting for their samples (section Write hold). Release 2.2 differs
+further at three rules of the ports: a splat past the 256th of its
 bin can wait behind kept splats with ``splat_tready`` low, ``splat_tready`` and
 ``pixel_tvalid`` fall a cycle after the core reset takes effect, and a node 0
 access under the hold is not held back by a core reset. Releases 1.1, 2.0 and
@@ -271,7 +274,7 @@ where ``ring_in_valid`` and ``ring_in_ready`` are both high. Every taken word
 returns exactly once on ``ring_out_valid`` and ``ring_out_data``, in the order
 taken, unless a ring reset clears it first. A word returns 35 ring cycles after
 it enters the ring, which is the cycle in which it is taken, or for a word that
-waits for the hold, the cycle in which the grant lets it in. A word may be
+the top node keeps (Write hold), the cycle in which the node lets it in. A word may be
 withdrawn or changed until it is taken. The master must send a word with bits
 30 and 24 low.
 
@@ -326,22 +329,31 @@ every access to node 0 takes the hold, and no other word does.
    been taken is taken to its last beat, and then ``splat_tready`` stays low.
    Once every bin taken has left on the pixel stream, the core is idle and
    grants the hold.
-3. On the grant the kept word enters the ring and ``ring_in_ready`` rises.
-   While the hold is granted, every word taken enters the ring at once. Once
-   the synchronized grant has fallen under the hold (a core reset), the next
-   word that takes the hold is kept as in step 1 until the core grants again.
+3. On the grant the kept word enters the ring and ``ring_in_ready`` rises,
+   at once for a write and once the counter samples are ready for a node 0
+   read (below). While the hold is granted, every word taken enters the ring
+   at once, except a node 0 read taken before its samples are ready, which is
+   kept as in step 1 until they are. Once the synchronized grant has fallen
+   under the hold (a core reset), the next word that takes the hold is kept
+   as in step 1 until the core grants again.
 4. The top node counts the words that entered under the hold and are still in
    the ring. When the count reaches zero and no word is kept, it withdraws the
    request, and ``ring_in_ready`` stays low until the core has seen the
    withdrawal and removed its grant. The core then takes bins again.
-5. If the grant has not come 1024 ring cycles after the word was kept, it
+5. If the kept word has not entered 1024 ring cycles after it was kept, it
    enters the ring with the refused bit set, the request is withdrawn, and
    ``ring_in_ready`` stays low until the grant is seen low. A refused word
    returns with refused set, done low and its data unchanged.
 
-Counters read under the hold are static, because the core is idle. A core
-reset under the hold clears them, so a read that meets the reset returns the
-count or 0.
+Counters read under the hold are static, because the core is idle, but a core
+reset under the hold clears them at a ``clk`` edge that the ring side cannot
+see in time. The top node therefore samples both counters at every ring edge
+at which the synchronized grant is high. The samples are ready when the last
+two were taken at consecutive edges of the current grant and agree, so a kept
+node 0 read enters at the third ring edge of the synchronized grant at the
+earliest. A node 0 read returns the value that the counters held at the two
+ring edges before the one at which it enters the ring. It never takes the
+counters at an edge that their clear can meet, and it returns the count or 0.
 
 Resets
 ------
@@ -350,7 +362,8 @@ Core reset alone (``rst_n`` low):
 
 - clears the staging memories' pointers, the setup and broadcast pipelines, the
   tile queues, the evaluators, every pixel state, both snapshot banks, the
-  pixel staging pointers, the output stage and the top's counters
+  pixel staging pointers, the output stage and the top's counters, which read 0
+  from the third ``clk`` edge counted from the first at which ``rst_n`` is low
 - keeps every configuration register and every ring word in flight
 - drives ``splat_tready`` and ``pixel_tvalid`` low from the cycle in which the
   reset takes effect, which follows the second ``clk`` edge at which ``rst_n``
@@ -384,7 +397,7 @@ case                                            outcome
 ring write or node 0 access, core busy          waits at the top node for the hold, refused after 1024 ring cycles
 ring word in flight when the hold is withdrawn  never: the hold is withdrawn only when none remains
 core reset while the hold is granted            the core leaves reset held, and stays held until the request is withdrawn
-counter read under the hold, core reset         returns the count or 0; once the synchronized grant has fallen (3 ring cycles after the reset takes effect, if it lasts that long), a word that needs the hold waits as a write does
+counter read under the hold, core reset         returns the count or 0, as held at the two ring edges before it entered; once the synchronized grant has fallen (3 ring cycles after the reset takes effect, if it lasts that long), a word that needs the hold waits as a write does
 staging memory read and write in one cycle      the setup read goes first; a kept splat's write waits while setup reads that memory (``splat_tready`` may fall), a splat past the 256th never waits
 pixel memory read and write in one cycle        the drain write goes first; the output read waits a cycle
 next bin-end marker, both snapshot banks full   the marker waits in the tile until a drain frees a bank

@@ -23,7 +23,7 @@ module ptr_ring_top
   input  logic                   hold_grant,          // core domain
 
   // STATUS, CORE DOMAIN
-  // Sampled only while the hold is granted, when the core is idle and they are static.
+  // Sampled only while the hold is granted, when the core is idle and they change only at a core reset.
   input  logic [15:0]            drop_count,
   input  logic [15:0]            bin_counter
 );
@@ -80,6 +80,8 @@ module ptr_ring_top
   logic [RING_WIDTH-1:0]   kept;                      // word waiting for the grant
   logic                    take;
   logic                    take_needs_hold;
+  logic                    take_reads_node;
+  logic                    kept_reads_node;
   logic                    take_to_wait;
   logic [RING_WIDTH-1:0]   source;
   logic [RING_WIDTH-1:0]   acted;
@@ -87,21 +89,21 @@ module ptr_ring_top
 
   assign take = ring_in_valid & ring_in_ready;
   assign take_needs_hold = ring_in_data[RING_WRITE_BIT] | (ring_in_data[RING_NODE_LSB +: NODE_WIDTH] == NODE_WIDTH'(RING_NODE_TOP));
+  assign take_reads_node = ~ring_in_data[RING_WRITE_BIT] & (ring_in_data[RING_NODE_LSB +: NODE_WIDTH] == NODE_WIDTH'(RING_NODE_TOP));
+  assign kept_reads_node = ~kept[RING_WRITE_BIT] & (kept[RING_NODE_LSB +: NODE_WIDTH] == NODE_WIDTH'(RING_NODE_TOP));
   assign source = (state == WAIT) ? kept : ring_in_data;
 
-  // A core reset clears the grant while the node is held, and the core's counters with it. A word that
-  // needs the hold then waits, as from IDLE, until the synchronized grant is high again.
-  assign take_to_wait = take & take_needs_hold & ((state == IDLE) | ((state == HELD) & ~grant));
-
   // STATUS SAMPLES
-  // A core reset under the hold clears the counters, and the synchronized grant can stay high for two
-  // more ring edges, so a read could meet the clear. Two samples taken under the grant that agree are
-  // a clean value. When they differ the clear has just passed, and the counters are steady again.
+  // A core reset under the hold clears the counters at a clk edge that the ring cannot see in time, since
+  // the synchronized grant stays high for up to two ring edges after it, and a 4-cycle reset may not show
+  // at all. The counters therefore reach a node 0 read only through two samples, taken at consecutive
+  // ring edges of the current grant, that agree: both have settled for a ring cycle, and no clear lies
+  // between them.
   logic [31:0]             status_live;
   logic [31:0]             status_sample;
   logic [31:0]             status_prior;
-  logic                    status_settled;
-  logic [31:0]             status;
+  logic [1:0]              grant_samples;             // samples taken under the current grant, up to 2
+  logic                    status_ready;
 
   assign status_live = {drop_count, bin_counter};
 
@@ -109,20 +111,29 @@ module ptr_ring_top
     if (!node_rst_n) begin
       status_sample <= '0;
       status_prior <= '0;
+      grant_samples <= '0;
     end else if (grant) begin
       status_sample <= status_live;
       status_prior <= status_sample;
+      if (grant_samples != 2'd2) begin
+        grant_samples <= grant_samples + 2'd1;
+      end
+    end else begin
+      grant_samples <= '0;
     end
   end
 
-  assign status_settled = (state == HELD) & (status_sample == status_prior);
-  assign status = status_settled ? status_sample : status_live;
+  assign status_ready = grant & (grant_samples == 2'd2) & (status_sample == status_prior);
+
+  // A word that needs the hold waits, as from IDLE, once a core reset has cleared the grant under the hold.
+  // A node 0 read also waits while the samples are not ready.
+  assign take_to_wait = take & take_needs_hold & ((state == IDLE) | ((state == HELD) & (~grant | (take_reads_node & ~status_ready))));
 
   always_comb begin
     case (source[RING_REG_LSB +: ADDRESS_WIDTH])
       8'h00:   register_value = 16'(EVALUATORS);
-      8'h01:   register_value = status[31:16];
-      8'h02:   register_value = status[15:0];
+      8'h01:   register_value = status_sample[31:16];
+      8'h02:   register_value = status_sample[15:0];
       default: register_value = '0;
     endcase
   end
@@ -159,7 +170,7 @@ module ptr_ring_top
         end
       end
       WAIT: begin
-        if (grant) begin
+        if (grant & (~kept_reads_node | status_ready)) begin
           state_next = HELD;
           enter = 1'b1;
         end else if (timer == 10'(TIMEOUT - 1)) begin
