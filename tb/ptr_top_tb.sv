@@ -22,6 +22,14 @@ module ptr_top_tb;
   localparam int HELD_RESET_RING_CYCLES = 30;
   localparam int STALL_CYCLES = 400;        // output stalled before a reset with full banks
   localparam int DRAIN_RESETS = 8;
+  localparam int RING_LATENCY = 35;         // ring cycles from entry to return
+  localparam int RING_HISTORY = 64;         // ring edge times kept for the counter read monitor
+  localparam real COUNTER_LOG_NS = 4000.0;  // counter history kept for the same monitor
+  localparam int RING_STRETCH_PS = 100;     // most that one ring cycle is lengthened by a phase shift
+  localparam int SWEEP_HOLDS = 40;
+  localparam int SWEEP_SLOTS = 5;           // ring cycles after the anchor edge that the clear is swept over
+  localparam int SWEEP_STEPS = 200;         // clear positions within a ring cycle, 0.1 ns apart
+  localparam real SWEEP_ANCHOR_NS = 4.0;    // anchor edge at least this long after the last pixel beat
 
   // PORTS
   logic                   clk = 1'b0;
@@ -75,13 +83,22 @@ module ptr_top_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // A phase shift is taken in steps of at most RING_STRETCH_PS, one for each ring cycle, so that no period
+  // strays from 20 ns by more than 0.5%.
+  int      ring_shift_ps = 0;               // delay still to add to the ring clock
+  realtime ring_next_edge = RING_PHASE;
+
   initial begin
+    int stretch_ps;
     #(RING_PHASE);
     forever begin
+      stretch_ps = ring_shift_ps < RING_STRETCH_PS ? ring_shift_ps : RING_STRETCH_PS;
+      ring_next_edge = $realtime + RING_PERIOD + stretch_ps / 1000.0;
       ring_clk = 1'b1;
       #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
-      #(RING_PERIOD / 2.0);
+      ring_shift_ps -= stretch_ps;
+      #(RING_PERIOD / 2.0 + stretch_ps / 1000.0);
     end
   end
 
@@ -204,6 +221,23 @@ module ptr_top_tb;
   int          counter_returns_count = 0;
   int          counter_returns_zero = 0;
 
+  // Counter read monitor
+  typedef struct {
+    realtime at;
+    int      drops;
+    int      headers;
+    bit      clear;
+  } counter_event_t;
+
+  counter_event_t counter_log [$];          // the counters as the bench models them, with each clear
+  realtime     ring_edge_times [RING_HISTORY];
+  int          clk_low_edges = 0;           // clk edges in a row with rst_n low
+  int          monitor_reads = 0;
+  int          monitor_clear_reads = 0;     // entered less than a ring cycle after a clear
+  int          monitor_clear_after = 0;     // entered less than a ring cycle before a clear
+  int          monitor_failures = 0;
+  realtime     monitor_nearest = RING_PERIOD; // closest clear to an entry edge
+
   // CORE AGENT
   // Inputs change a quarter period after the edge and outputs are sampled a quarter period before the next.
   initial begin
@@ -224,6 +258,16 @@ module ptr_top_tb;
       reset_effects++;
     end
     rst_edges = {rst_edges[0], rst_n === 1'b1};
+  end
+
+  // The counters read 0 from the third clk edge with rst_n low
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      clk_low_edges++;
+      if (clk_low_edges == 3) log_counters(1'b1);
+    end else begin
+      clk_low_edges = 0;
+    end
   end
 
   function automatic logic [BUS_WIDTH-1:0] random_bus();
@@ -417,6 +461,7 @@ module ptr_top_tb;
       bins_taken++;
       if (core_held) late_bins.push_back(input_bin);
       headers_since_reset = (headers_since_reset + 1) % 65536;
+      log_counters(1'b0);
       if (trace) $display("TRACE %0.3f ns: header of bin %0d (%0d,%0d) window %0d", $realtime, input_bin.number,
                           input_bin.bin_x, input_bin.bin_y, input_bin.settings.window[0]);
     end else begin
@@ -425,6 +470,7 @@ module ptr_top_tb;
     if (last === 1'b1) begin
       input_bin.finish();
       drops_since_reset = clamp(drops_since_reset + input_bin.dropped, 0, 65535);
+      if (input_bin.dropped > 0) log_counters(1'b0);
       if (input_bin.vector_bin >= 0 && !core_held) cross_check(input_bin);
       expected.push_back(input_bin);
       input_bin = null;
@@ -542,6 +588,7 @@ module ptr_top_tb;
     forever begin
       @(posedge ring_clk);
       ring_cycle = ring_cycle + 1;
+      ring_edge_times[ring_cycle % RING_HISTORY] = $realtime;
       drops_at_ring_edge = drops_since_reset;
       headers_at_ring_edge = headers_since_reset;
       #(RING_PERIOD * 0.25);
@@ -610,7 +657,10 @@ module ptr_top_tb;
     end
 
     if (core_held) judge_held_ready($realtime - 0.75 * RING_PERIOD, 1'b0);
-    if (ring_out_valid === 1'b1 && ring_checks_on) ring_return(ring_out_data);
+    if (ring_out_valid === 1'b1 && ring_checks_on) begin
+      counter_read_monitor(ring_out_data);
+      ring_return(ring_out_data);
+    end
 
     if (ring_rst_n === 1'b1 && ring_in_ready === 1'b1 && ready_after_reset == 0) ready_after_reset = ring_cycle + 1;
 
@@ -749,6 +799,89 @@ module ptr_top_tb;
       end
     end
     return 1'b0;
+  endfunction
+
+  // COUNTER READ MONITOR
+  function automatic void log_counters(bit clear);
+    counter_event_t entry;
+    entry.at = $realtime;
+    entry.drops = clear ? 0 : drops_since_reset;
+    entry.headers = clear ? 0 : headers_since_reset;
+    entry.clear = clear;
+    counter_log.push_back(entry);
+    while (counter_log.size() > 1 && counter_log[1].at < $realtime - COUNTER_LOG_NS) void'(counter_log.pop_front());
+  endfunction
+
+  // The register as the model holds it just before the given time, or -1 before the log begins
+  function automatic int logged_count(realtime at, int address);
+    for (int i = counter_log.size() - 1; i >= 0; i--) begin
+      if (counter_log[i].at < at) return address == REG_DROPS ? counter_log[i].drops : counter_log[i].headers;
+    end
+    return -1;
+  endfunction
+
+  // A counter read seen in ring cycle r entered at edge r - 35. Node 0 reads enter only under the hold, where
+  // the core is idle, so the log gives the counters exactly at every edge, a clear included. The two edges
+  // whose value the read returns are counted back from r - 34, the edge at which ring_in_ready rises after a
+  // kept read enters, so they are r - 36 and r - 35.
+  function automatic void counter_read_monitor(logic [RING_WIDTH-1:0] word);
+    longint entry;
+    int address;
+    int value;
+    int counted;
+    int held;
+    int earlier;
+    realtime entry_time;
+    realtime previous_time;
+    realtime next_time;
+    realtime distance;
+    realtime gap;
+    if (word[RING_WRITE_BIT] || word[RING_REFUSED_BIT] || !word[RING_DONE_BIT]) return;
+    if (word[RING_NODE_LSB +: 5] != 5'(RING_NODE_TOP)) return;
+    address = int'(word[RING_REG_LSB +: 8]);
+    if (address != REG_DROPS && address != REG_BINS) return;
+    entry = ring_cycle - RING_LATENCY;
+    if (entry < 3) return;
+    entry_time = ring_edge_times[entry % RING_HISTORY];
+    previous_time = ring_edge_times[(entry - 1) % RING_HISTORY];
+    next_time = ring_edge_times[(entry + 1) % RING_HISTORY];
+    value = int'(word[15:0]);
+    monitor_reads++;
+
+    // Clears within a ring cycle of the entry edge
+    for (int i = 1; i < counter_log.size(); i++) begin
+      if (counter_log[i].clear && counter_log[i].at > previous_time && counter_log[i].at < next_time) begin
+        distance = counter_log[i].at - entry_time;
+        gap = distance < 0.0 ? -distance : distance;
+        if (gap < monitor_nearest) monitor_nearest = gap;
+        if (distance > 0.0) begin
+          monitor_clear_after++;
+        end else begin
+          monitor_clear_reads++;
+          counted = address == REG_DROPS ? counter_log[i - 1].drops : counter_log[i - 1].headers;
+          if (value == 0 && counted != 0) begin
+            monitor_failures++;
+            fail($sformatf("node 0 read of register 0x%02h entered at ring edge %0d and returned 0, the value that a clear gave the counters %0.3f ns before that edge (%0d before the clear)",
+                           address, entry, -distance, counted));
+            return;
+          end
+        end
+      end
+    end
+
+    // Value at the entry edge and the edge before
+    held = logged_count(entry_time, address);
+    earlier = logged_count(previous_time, address);
+    if (held < 0 || earlier < 0) return;
+    if (held != earlier) begin
+      monitor_failures++;
+      fail($sformatf("node 0 read of register 0x%02h entered at ring edge %0d although the counters changed from %0d to %0d between that edge and the one before",
+                     address, entry, earlier, held));
+    end else if (value != held) begin
+      monitor_failures++;
+      fail($sformatf("node 0 read of register 0x%02h entered at ring edge %0d and returned %0d, while the counters held %0d at that edge and the one before",
+                     address, entry, value, held));
+    end
   endfunction
 
   // The ring agent samples 15 ns after the edge that changes ring_in_ready or ring_out_valid, so the
@@ -1361,6 +1494,7 @@ module ptr_top_tb;
     ring_drain();
 
     hold_counter_reset();
+    hold_sweep();
   endtask
 
   // Node 0 reads offered back to back under the hold while rst_n is low for 30 ring cycles. A read taken
@@ -1417,6 +1551,138 @@ module ptr_top_tb;
     if (counter_reads_before < 4 || counter_reads_after < 4)
       fail("hold: too few node 0 reads taken before or after the core reset");
     if (bins_taken - bins_before != 11) fail($sformatf("%0d of 11 bins taken", bins_taken - bins_before));
+  endtask
+
+  // Holds opened at a bin boundary by two counter reads back to back, each met by a core reset. The clear
+  // falls at a clk edge, so the ring clock is shifted between holds to move it against the ring edges. Hold i
+  // places it in ring cycle i % SWEEP_SLOTS after the anchor edge, the first ring edge at least 4 ns after the
+  // bin's last pixel beat, at 0.03 ns plus a multiple of 0.1 ns into the cycle. Offsets of that form keep ring
+  // edges at least 20 ps from every clk edge and every bench event on clk.
+  task automatic hold_sweep();
+    ring_item first;
+    ring_item second;
+    int reads_before;
+    int clears_before;
+    int after_before;
+    int failures_before;
+    int drops_previous;
+    int headers_previous;
+    int length;
+    int target;
+    int waited;
+    longint period_ps;
+    longint ring_ps;
+    longint now_ps;
+    longint offset_ps;
+    longint anchor_ps;
+    longint clear_ps;
+    realtime now;
+    splat_gap_percent = 0;
+    ready_percent = 100;
+    period_ps = longint'(clk_period * 1000.0);
+    ring_ps = longint'(RING_PERIOD * 1000.0);
+    reads_before = monitor_reads;
+    clears_before = monitor_clear_reads;
+    after_before = monitor_clear_after;
+    failures_before = monitor_failures;
+    monitor_nearest = RING_PERIOD;
+    drops_previous = drops_since_reset;
+    headers_previous = headers_since_reset;
+    counter_phase = 1'b1;
+    counter_reset_over = 1'b0;
+    sweep_prepare(0, drops_previous, target);
+
+    for (int i = 0; i < SWEEP_HOLDS; i++) begin
+      // Reads offered while the last bin is in flight
+      offset_ps = sweep_offset_ps(i);
+      wait_bins_taken(target, 5000);
+      if (drops_since_reset == 0 || headers_since_reset == 0 || drops_since_reset == drops_previous
+          || headers_since_reset == headers_previous)
+        fail($sformatf("hold sweep: counters %0d and %0d at hold %0d, %0d and %0d at the one before", drops_since_reset,
+                       headers_since_reset, i, drops_previous, headers_previous));
+      drops_previous = drops_since_reset;
+      headers_previous = headers_since_reset;
+      counter_effects = reset_effects;
+      first = ring_send(ring_word(1'b0, RING_NODE_TOP, i % 2 == 0 ? REG_DROPS : REG_BINS, 0));
+      second = ring_send(ring_word(1'b0, RING_NODE_TOP, i % 2 == 0 ? REG_BINS : REG_DROPS, 0));
+
+      // Last pixel beat of the bin
+      waited = 0;
+      while (bins_out < target && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (hold_state != HOLD_KEPT || kept_item != first)
+        fail($sformatf("hold sweep: the first read of hold %0d was not kept when the bin's last pixel beat left", i));
+      if (ring_shift_ps != 0) fail($sformatf("hold sweep: ring phase shift unfinished at hold %0d", i));
+
+      // Core reset with its clear at the swept place. Verilator truncates $realtime in an integer cast, so it
+      // is copied to a real first.
+      now = $realtime;
+      now_ps = longint'(now * 1000.0);
+      anchor_ps = longint'(ring_next_edge * 1000.0);
+      while (anchor_ps < now_ps + longint'(SWEEP_ANCHOR_NS * 1000.0)) anchor_ps += ring_ps;
+      clear_ps = anchor_ps + (i % SWEEP_SLOTS) * ring_ps + offset_ps;
+      clear_ps = ((clear_ps - period_ps / 2 + period_ps - 1) / period_ps) * period_ps + period_ps / 2;
+      case (i % 4)
+        0: length = 4;
+        1: length = stimulus.rng.range(5, 8);
+        2: length = stimulus.rng.range(10, 40);
+        default: length = stimulus.rng.range(60, 120);
+      endcase
+      #((clear_ps - 3 * period_ps + period_ps / 10 - now_ps) / 1000.0);
+      rst_n = 1'b0;
+      repeat (length) core_slot();
+      rst_n = 1'b1;
+
+      // Next bins wait at the input while the reads are in flight
+      if (i + 1 < SWEEP_HOLDS) sweep_prepare(i + 1, drops_previous, target);
+      ring_wait(first, 2000);
+      ring_wait(second, 2000);
+      ring_drain(2000);
+      either_items.delete();
+    end
+    counter_phase = 1'b0;
+    wait_traffic(30000, "after the hold sweep");
+    $display("hold sweep: %0d holds, %0d counter reads, %0d entered less than a ring cycle after a clear and %0d less than a ring cycle before one (nearest %0.3f ns), %0d failed",
+             SWEEP_HOLDS, monitor_reads - reads_before, monitor_clear_reads - clears_before,
+             monitor_clear_after - after_before, monitor_nearest, monitor_failures - failures_before);
+  endtask
+
+  // Place of the clear in its ring cycle at sweep hold i. Every cycle of the sweep gets one place just after
+  // its first edge and one just before the next, and the others lie between, so that over the sweep the
+  // places are at most 0.7 ns apart.
+  function automatic longint sweep_offset_ps(int i);
+    int slot;
+    int pass;
+    int step;
+    slot = i % SWEEP_SLOTS;
+    pass = i / SWEEP_SLOTS;
+    if (pass == 0) step = slot;
+    else if (pass == SWEEP_HOLDS / SWEEP_SLOTS - 1) step = SWEEP_STEPS - 1 - slot;
+    else step = SWEEP_SLOTS + ((pass - 1) * SWEEP_SLOTS + slot) * (SWEEP_STEPS - 1 - 2 * SWEEP_SLOTS)
+                              / (SWEEP_HOLDS - 2 * SWEEP_SLOTS - 1);
+    return 30 + 100 * step;
+  endfunction
+
+  // Ring phase and bins of sweep hold i: an overflow bin whose drop count differs from the previous hold's,
+  // then one or two bins, so the bin count alternates. The last bin opens the hold.
+  task automatic sweep_prepare(int i, int drops_previous, output int target);
+    longint period_ps;
+    longint edge_ps;
+    longint offset_ps;
+    int drops;
+    period_ps = longint'(clk_period * 1000.0);
+    offset_ps = sweep_offset_ps(i);
+    edge_ps = longint'(ring_next_edge * 1000.0) + ring_shift_ps;
+    ring_shift_ps += int'((3 * period_ps - offset_ps % period_ps - (edge_ps - period_ps / 2) % period_ps) % period_ps);
+
+    drops = stimulus.rng.range(1, 8);
+    if (drops == drops_previous) drops = drops % 8 + 1;
+    target = bins_taken + 2 + i % 2;
+    splat_queue.push_back(stimulus.random_bin(MAX_SPLATS + drops, KIND_CULLED));
+    if (i % 2 == 1) queue_random_bins(1, 0, 3, KIND_MIXED);
+    splat_queue.push_back(stimulus.random_bin(stimulus.rng.range(3, 5), KIND_SMALL));
   endtask
 
   // TEST: CORE RESET
