@@ -235,7 +235,8 @@ module ptr_top_tb;
   int          monitor_reads = 0;
   int          monitor_clear_reads = 0;     // entered less than a ring cycle after a clear
   int          monitor_clear_after = 0;     // entered less than a ring cycle before a clear
-  int          monitor_failures = 0;
+  int          monitor_zero_failures = 0;   // returned 0 from a clear in the cycle before entry
+  int          monitor_value_failures = 0;  // not the value held at the two edges before entry
   realtime     monitor_nearest = RING_PERIOD; // closest clear to an entry edge
 
   // CORE AGENT
@@ -820,10 +821,10 @@ module ptr_top_tb;
     return -1;
   endfunction
 
-  // A counter read seen in ring cycle r entered at edge r - 35. Node 0 reads enter only under the hold, where
-  // the core is idle, so the log gives the counters exactly at every edge, a clear included. The two edges
-  // whose value the read returns are counted back from r - 34, the edge at which ring_in_ready rises after a
-  // kept read enters, so they are r - 36 and r - 35.
+  // A word that enters at ring edge E is taken from ring_out by a receiver at edge E + 35, so ring_out_valid
+  // changes at edge E + 34. A read must return the count held just before edges E - 1 and E - 2, and a clear
+  // between E - 1 and E must not make it return 0. Node 0 reads enter only under the hold, where the core is
+  // idle, so the log gives the counters exactly at every edge, a clear included.
   function automatic void counter_read_monitor(logic [RING_WIDTH-1:0] word);
     longint entry;
     int address;
@@ -833,6 +834,7 @@ module ptr_top_tb;
     int earlier;
     realtime entry_time;
     realtime previous_time;
+    realtime second_time;
     realtime next_time;
     realtime distance;
     realtime gap;
@@ -840,10 +842,11 @@ module ptr_top_tb;
     if (word[RING_NODE_LSB +: 5] != 5'(RING_NODE_TOP)) return;
     address = int'(word[RING_REG_LSB +: 8]);
     if (address != REG_DROPS && address != REG_BINS) return;
-    entry = ring_cycle - RING_LATENCY;
+    entry = ring_cycle + 1 - RING_LATENCY;
     if (entry < 3) return;
     entry_time = ring_edge_times[entry % RING_HISTORY];
     previous_time = ring_edge_times[(entry - 1) % RING_HISTORY];
+    second_time = ring_edge_times[(entry - 2) % RING_HISTORY];
     next_time = ring_edge_times[(entry + 1) % RING_HISTORY];
     value = int'(word[15:0]);
     monitor_reads++;
@@ -860,27 +863,27 @@ module ptr_top_tb;
           monitor_clear_reads++;
           counted = address == REG_DROPS ? counter_log[i - 1].drops : counter_log[i - 1].headers;
           if (value == 0 && counted != 0) begin
-            monitor_failures++;
+            monitor_zero_failures++;
             fail($sformatf("node 0 read of register 0x%02h entered at ring edge %0d and returned 0, the value that a clear gave the counters %0.3f ns before that edge (%0d before the clear)",
                            address, entry, -distance, counted));
-            return;
+            break;
           end
         end
       end
     end
 
-    // Value at the entry edge and the edge before
-    held = logged_count(entry_time, address);
-    earlier = logged_count(previous_time, address);
+    // Value at the two edges before entry
+    held = logged_count(previous_time, address);
+    earlier = logged_count(second_time, address);
     if (held < 0 || earlier < 0) return;
     if (held != earlier) begin
-      monitor_failures++;
-      fail($sformatf("node 0 read of register 0x%02h entered at ring edge %0d although the counters changed from %0d to %0d between that edge and the one before",
-                     address, entry, earlier, held));
+      monitor_value_failures++;
+      fail($sformatf("node 0 read of register 0x%02h entered at ring edge %0d although the counters changed from %0d to %0d between edges %0d and %0d",
+                     address, entry, earlier, held, entry - 2, entry - 1));
     end else if (value != held) begin
-      monitor_failures++;
-      fail($sformatf("node 0 read of register 0x%02h entered at ring edge %0d and returned %0d, while the counters held %0d at that edge and the one before",
-                     address, entry, value, held));
+      monitor_value_failures++;
+      fail($sformatf("node 0 read of register 0x%02h entered at ring edge %0d and returned %0d, while the counters held %0d at edges %0d and %0d",
+                     address, entry, value, held, entry - 2, entry - 1));
     end
   endfunction
 
@@ -1564,7 +1567,8 @@ module ptr_top_tb;
     int reads_before;
     int clears_before;
     int after_before;
-    int failures_before;
+    int zero_failures_before;
+    int value_failures_before;
     int drops_previous;
     int headers_previous;
     int length;
@@ -1584,7 +1588,8 @@ module ptr_top_tb;
     reads_before = monitor_reads;
     clears_before = monitor_clear_reads;
     after_before = monitor_clear_after;
-    failures_before = monitor_failures;
+    zero_failures_before = monitor_zero_failures;
+    value_failures_before = monitor_value_failures;
     monitor_nearest = RING_PERIOD;
     drops_previous = drops_since_reset;
     headers_previous = headers_since_reset;
@@ -1644,9 +1649,10 @@ module ptr_top_tb;
     end
     counter_phase = 1'b0;
     wait_traffic(30000, "after the hold sweep");
-    $display("hold sweep: %0d holds, %0d counter reads, %0d entered less than a ring cycle after a clear and %0d less than a ring cycle before one (nearest %0.3f ns), %0d failed",
+    $display("hold sweep: %0d holds, %0d counter reads, %0d entered less than a ring cycle after a clear and %0d less than a ring cycle before one, nearest clear %0.3f ns from an entry edge, %0d returned 0 from a clear before entry, %0d did not return the value of the two edges before entry",
              SWEEP_HOLDS, monitor_reads - reads_before, monitor_clear_reads - clears_before,
-             monitor_clear_after - after_before, monitor_nearest, monitor_failures - failures_before);
+             monitor_clear_after - after_before, monitor_nearest, monitor_zero_failures - zero_failures_before,
+             monitor_value_failures - value_failures_before);
   endtask
 
   // Place of the clear in its ring cycle at sweep hold i. Every cycle of the sweep gets one place just after
