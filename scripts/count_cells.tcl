@@ -11,12 +11,13 @@ proc plain {name} {
 # Masters decide fill, taps, blocks, ties and clock gates. Everything else is named by the step that
 # made it: synthesis names its cells _N_ and its registers after the RTL with a $ suffix, and each
 # repair step of the layout tool uses its own prefix. The memory clock buffers come from the top's own
-# clock tree hook. A name outside these patterns is unknown.
+# clock tree hook, and the broadcast chains from its broadcast hook. A name outside these patterns is unknown.
 set name_kinds {
   {^hold[0-9]+$} hold
   {^(clkbuf_|clkload[0-9]+$)} clock_tree
   {^(input|output)[0-9]+$} port_buffer
   {^(rebuffer|load_slew|max_length|max_cap|split|wire)[0-9]+$} repair_buffer
+  {^trunk_(head_)?[0-9]+(_[0-9]+)?$} broadcast_trunk
   {^remap[0-9]+$} rebuilt_logic
   {^_[0-9]+_$} logic
   {\$} logic

@@ -12,6 +12,7 @@ PLACED_KINDS = [
     ("clock_tree", "clock tree"),
     ("hold", "hold buffers"),
     ("repair_buffer", "repair buffers"),
+    ("broadcast_trunk", "broadcast chains"),
     ("rebuilt_logic", "rebuilt logic"),
     ("spare", "spare cells"),
     ("port_buffer", "port buffers"),

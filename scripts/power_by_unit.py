@@ -11,6 +11,7 @@ LIBRARY_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
 PHYSICAL_CELL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 PORT_BUFFER = re.compile(r"^(input|output)\d+$")
 REPAIR_BUFFER = re.compile(r"^(hold|rebuffer|load_slew|max_length)\d+$")
+BROADCAST_CHAIN = re.compile(r"^trunk_(head_)?\d+(_\d+)?$")
 TILE_NOTE = re.compile(r"^each (\S+) counts with the")
 LEVEL_REPORT = re.compile(r"(?:^|/)([^/\s]+)/report\.json")
 
@@ -116,6 +117,8 @@ def classify(name, cell, groups, blocks):
         return "port buffers", "logic"
     if REPAIR_BUFFER.match(name):
         return "repair and hold buffers", "logic"
+    if BROADCAST_CHAIN.match(name):
+        return "broadcast chains", "logic"
     return "other cells of the level", "logic"
 
 

@@ -89,6 +89,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export TOP_MEMORIES = $(MEMORIES)
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+# Broadcast chains, one a bit and tile row (flow/ptr_top/broadcast_trunks.tcl). A chain buffer drives about
+# 140 um of wire and a tile pin, and the head of a far row's chain about 100 um up the spine's east side.
+export BROADCAST_TRUNKS_TCL = $(TOP_FLOW)/broadcast_trunks.tcl
+export TRUNK_BUFFER = BUFx6f_ASAP7_75t_L
+export TRUNK_HEAD_BUFFER = BUFx8_ASAP7_75t_L
+export TRUNK_OFFSET = 4.0
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # FINAL

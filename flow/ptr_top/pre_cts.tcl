@@ -1,3 +1,5 @@
+source $::env(BROADCAST_TRUNKS_TCL)
+
 # MEMORY CLOCKS
 # The tree builder would put the memories on the macro tree with the tiles, ahead of the spine registers
 # that read and write them. Their clock pins leave the clock net for the build and join the register

@@ -118,7 +118,7 @@ cts-top: $(TOP)/4_cts.def
 
 $(TOP)/cts/inputs.sha: $(TOP)/3_place.def FORCE
 	$(call input_hash,$(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEWS) flow/ptr_top/config.mk flow/ptr_top/set_rc.tcl \
-		flow/ptr_top/pre_cts.tcl flow/ptr_top/post_cts.tcl flow/ptr_top/report_timing.tcl \
+		flow/ptr_top/pre_cts.tcl flow/ptr_top/broadcast_trunks.tcl flow/ptr_top/post_cts.tcl flow/ptr_top/report_timing.tcl \
 		flow/ptr_top/write_def.tcl,$(TOP_FLOW))
 
 $(TOP)/4_cts.def: $(TOP)/cts/inputs.sha
