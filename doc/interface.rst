@@ -9,9 +9,10 @@ of the bin at x ``4*col .. 4*col+3`` and y ``4*row .. 4*row+3``. Row 0 is the
 north row and column 0 the west column.
 
 This document states what is seen at the ports and registers of release 2.4.
-Release 2.3 differs in one rule: a node 0 read that opens a hold, or follows
-it at once, takes the counters at the ring edge at which it enters, and enters
-without waiting for their samples (section Write hold). Release 2.2 differs
+Release 2.3 differs in one rule: a node 0 read that enters from the wait, or
+that is taken under the hold before two samples of that hold exist, takes the
+counters at the ring edge at which it enters, without waiting for their
+samples (section Write hold). Release 2.2 differs
 further at three rules of the ports: a splat past the 256th of its
 bin can wait behind kept splats with ``splat_tready`` low, ``splat_tready`` and
 ``pixel_tvalid`` fall a cycle after the core reset takes effect, and a node 0
@@ -324,36 +325,47 @@ change them only while the core is held idle. Every write (to any node) and
 every access to node 0 takes the hold, and no other word does.
 
 1. When such a word is taken and no hold is granted, the top node keeps the word
-   and asks the core to hold, and ``ring_in_ready`` stays low.
+   and asks the core to hold. ``ring_in_ready`` is low from the edge at which
+   the word is kept until the edge at which it enters the ring.
 2. The core stops taking bins at the next bin boundary: a bin whose header has
    been taken is taken to its last beat, and then ``splat_tready`` stays low.
    Once every bin taken has left on the pixel stream, the core is idle and
    grants the hold.
-3. On the grant the kept word enters the ring and ``ring_in_ready`` rises,
-   at once for a write and once the counter samples are ready for a node 0
-   read (below). While the hold is granted, every word taken enters the ring
-   at once, except a node 0 read taken before its samples are ready, which is
+3. On the grant the kept word enters the ring and ``ring_in_ready`` rises at
+   that edge. A write enters at the first ring edge of the synchronized grant,
+   and a node 0 read once the counter samples are ready (below). While the
+   hold is granted, every word taken enters the ring at the edge at which it is
+   taken, except a node 0 read taken while the samples are not ready, which is
    kept as in step 1 until they are. Once the synchronized grant has fallen
-   under the hold (a core reset), the next word that takes the hold is kept
-   as in step 1 until the core grants again.
+   under the hold (a core reset), the next word that takes the hold is kept as
+   in step 1 until the core grants again.
 4. The top node counts the words that entered under the hold and are still in
    the ring. When the count reaches zero and no word is kept, it withdraws the
    request, and ``ring_in_ready`` stays low until the core has seen the
-   withdrawal and removed its grant. The core then takes bins again.
+   withdrawal and removed its grant. It rises at the third ring edge after the
+   withdrawal at the earliest, and only at an edge at which the synchronized
+   grant is low. The core then takes bins again.
 5. If the kept word has not entered 1024 ring cycles after it was kept, it
    enters the ring with the refused bit set, the request is withdrawn, and
-   ``ring_in_ready`` stays low until the grant is seen low. A refused word
-   returns with refused set, done low and its data unchanged.
+   ``ring_in_ready`` stays low as in step 4. A refused word returns with
+   refused set, done low and its data unchanged.
+
+The top node sees the core's grant through a two-flop synchronizer on
+``ring_clk``. The synchronized grant shows a change of the grant two or three
+ring edges after it, and a low grant shorter than a ring cycle may not show at
+all. A grant of the top node is a run of consecutive ring edges at which the
+synchronized grant is high.
 
 Counters read under the hold are static, because the core is idle, but a core
 reset under the hold clears them at a ``clk`` edge that the ring side cannot
 see in time. The top node therefore samples both counters at every ring edge
-at which the synchronized grant is high. The samples are ready when the last
-two were taken at consecutive edges of the current grant and agree, so a kept
-node 0 read enters at the third ring edge of the synchronized grant at the
-earliest. A node 0 read returns the value that the counters held at the two
-ring edges before the one at which it enters the ring. It never takes the
-counters at an edge that their clear can meet, and it returns the count or 0.
+of a grant. The samples are ready at an edge when the samples of the two edges
+before it belong to the current grant and agree. A node 0 read enters the ring
+only at an edge at which the samples are ready, and returns the newer sample,
+which is the count or 0. A kept node 0 read therefore enters at the third ring
+edge of the grant, or later if a clear falls under the grant, and then at the
+third ring edge after the clear at the latest. No read takes the counters at
+an edge that their clear can meet.
 
 Resets
 ------
@@ -397,7 +409,7 @@ case                                            outcome
 ring write or node 0 access, core busy          waits at the top node for the hold, refused after 1024 ring cycles
 ring word in flight when the hold is withdrawn  never: the hold is withdrawn only when none remains
 core reset while the hold is granted            the core leaves reset held, and stays held until the request is withdrawn
-counter read under the hold, core reset         returns the count or 0, as held at the two ring edges before it entered; once the synchronized grant has fallen (3 ring cycles after the reset takes effect, if it lasts that long), a word that needs the hold waits as a write does
+counter read under the hold, core reset         returns the count or 0, as sampled at the ring edge before it entered; once the synchronized grant has fallen (within 3 ring cycles after the counters' clear, if the reset lasts that long), a word that needs the hold waits as a write does, and a node 0 read then also waits for two agreeing samples
 staging memory read and write in one cycle      the setup read goes first; a kept splat's write waits while setup reads that memory (``splat_tready`` may fall), a splat past the 256th never waits
 pixel memory read and write in one cycle        the drain write goes first; the output read waits a cycle
 next bin-end marker, both snapshot banks full   the marker waits in the tile until a drain frees a bank

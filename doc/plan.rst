@@ -127,7 +127,7 @@ hold request, ring to core    synchronizer  two flops (``ptr_sync``)
 hold grant, core to ring      synchronizer  two flops (``ptr_sync``)
 ``rst_n``, ``ring_rst_n``     reset         ``ptr_reset_sync`` at the top, then registered
 curve and depth window        static        written only while the core is held idle
-top counters to the ring      qualified     read only while the synchronized grant is high
+top counters to the ring      qualified     read from two samples of the current grant that agree
 ============================  ============  ===============================================
 
 Each reset is synchronized in the top and reaches every tile through one more
@@ -830,16 +830,9 @@ takes each beat in a cycle of its own: a bin is input bound once D exceeds
   needs the hold only while the synchronized grant is high. Such a word taken
   after the grant has fallen is kept and waits as in ``WAIT``, with
   ``ring_in_ready`` low, until the core grants again after its reset, or is
-  refused 1,024 ring cycles after it was kept. The grant synchronizer still
-  shows a high grant for up to two ring edges after the clear, and a reset of
-  the minimum 4 cycles can pass unseen, so a read taken under the grant can
-  still meet the clear. The node therefore samples both counters at every ring
-  edge under the grant (``status_sample`` and ``status_prior``, 64 flops on
-  ``ring_clk``). A read in ``HELD`` returns the sample when the last two agree,
-  and the counters themselves when they differ, since the single clear under
-  the hold then lies a ring cycle behind. A read returns the count or 0, and
-  the counters are read only under the synchronized grant, as the crossing
-  table states.
+  refused 1,024 ring cycles after it was kept. Reads in the middle of a hold
+  came from two agreeing samples of the counters; the read path at the start
+  of a hold is release 2.4's.
 
 Both levels are laid out again by the release flow, the tile from the folded
 2.2 RTL and the top from the repaired RTL, with the floorplans, constraints,
@@ -867,4 +860,50 @@ top placed cells, spares included     40,127            39,945
 
 The flat hold of 2.3 needed the ring_clk hold repair of top-hold-02, since the
 counter samples deepened the top node's tree on ``ring_clk``.
+
+Release 2.4: counter reads at the start of a hold
+-------------------------------------------------
+
+Release 2.4 changes one rule of the top ring node (interface specification,
+section Write hold), and the tile is 2.3's. A core reset under the hold clears
+the counters at a ``clk`` edge that the ring side cannot see in time: the grant
+synchronizer can show the grant high at up to three ring edges after the
+clear, and a reset of the minimum 4 cycles may not show at all. In 2.3 a node
+0 read that entered from ``WAIT``, such as the read that opens a hold, and one
+taken in ``HELD`` before two samples of the current hold existed, loaded
+``ring_tx_data`` from the counters themselves, at a ring edge that the clear
+can meet.
+
+- The node samples both counters at every ring edge under the synchronized
+  grant (``status_sample`` and ``status_prior``) and counts the samples of the
+  current grant (``grant_samples``, up to 2, cleared while the grant is low).
+  The samples are ready when two exist and agree. A low grant that no ring
+  edge sees does not end the count, and the samples then tell the clear.
+- A node 0 read enters the ring only when the samples are ready. A kept read
+  stays in ``WAIT`` while the grant is high and the samples are not, and a node
+  0 read taken in ``HELD`` before they are goes to ``WAIT`` as a word does when
+  the grant has fallen. Writes enter as before. A kept word that has not
+  entered 1,024 ring cycles after it was kept is refused, as before.
+- The read data come from ``status_sample`` alone, so no ring register loads
+  from the counters, and the counters reach the ring only through the sample
+  flops.
+
+Two agreeing samples are clean for these reasons:
+
+- Each sample has a ring cycle (20 ns) to settle before it is compared or read.
+- Under the grant the counters change only at a clear. After a reset the core
+  grants again at once while the request stands, so it takes no header and
+  drops no splat.
+- A sample that met the clear settles to the count, to 0 or to a mix of their
+  bits. The sample before it was taken a ring cycle earlier, so the two agree
+  only at the count, or at 0 once both follow the clear.
+
+The cost is two flops and a 2-bit compare, less the 32-bit multiplexer that
+chose between the samples and the counters. A kept node 0 read enters at the
+third ring edge of the synchronized grant instead of the first, 40 ns later,
+and a read that follows a clear under the hold waits up to two more ring
+cycles. The hold run of the bench gains a phase that sweeps a core reset across
+the grant of holds that open with two counter reads, with a monitor that fails
+a read which returns a counter value taken less than a ring cycle before it
+entered (tb/README.rst).
 
