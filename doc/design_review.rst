@@ -313,3 +313,54 @@ One fault and three low cases were fixed in the plan and the RTL.
      - The cost of the port count was given as 10 flops and a comparator; it is 10 flops, an incrementer and two compares, less one.
      - Corrected in the plan.
      - the synthesized cell count of the top
+
+Release 2.4: counter reads at the start of a hold
+-------------------------------------------------
+
+The release 2.4 section of the plan was reviewed with the requirements, the
+plan and the interface specification's ring sections, after the repair was
+written. The reviewer worked resets of every length at every phase against
+the grant, the sample edges and the reads, metastable samples, repeated
+resets, ring resets, the refusal timeout and back-to-back holds, and found the
+data rule sound: two agreeing samples of one grant give the count or 0. The
+faults were in what the documents stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - medium
+     - The specification spoke of "the current grant" without saying that a low grant that no ring edge sees does not end it, gave only the earliest entry of a kept read, and tied no kept word's entry to a cycle that a master can see. A read kept after a write opened the hold returns 36 cycles after it was taken, which the text did not predict.
+     - The specification defines a grant of the top node as a run of ring edges with the synchronized grant high, gives the entry (third edge of the grant, at the latest the third edge after a clear) and states that ``ring_in_ready`` falls at the edge at which a word is kept and rises at the edge at which it enters.
+     - the hold run's counter sweep and its monitor (counters-01)
+   * - C2
+     - low
+     - After a core reset that the synchronizer sees, the core grants again while the request stands. Read from step 4 alone, ``ring_in_ready`` could rise as soon as the node withdraws, while the re-grant is still on its way, and a write taken then could enter under a grant that the core is about to drop. The RTL waits two settle edges and a low synchronized grant before it leaves the release, so the case does not occur, but the specification did not say so.
+     - Steps 4 and 5 state that ``ring_in_ready`` rises at the third ring edge after the withdrawal at the earliest, and only at an edge with the synchronized grant low.
+     - the hold and ring_reset runs (every word returns once, in order, and ``splat_tready`` stays low while the hold is granted)
+   * - C3
+     - low
+     - The row of requests that meet for a counter read under a core reset said that the read then waits as a write does, while a node 0 read also waits two more edges for its samples.
+     - The row names both waits.
+     - the hold run
+   * - C4
+     - low
+     - The specification said that a read returns what the counters held at the two edges before entry. A sample taken at an edge that the clear met can settle to the count, so the value held there is not defined, though the read is still right.
+     - The specification says that the read returns the newer of two agreeing samples, which is the count or 0.
+     - the hold run's monitor, which judges the returned value against the bench's count
+   * - C5
+     - low
+     - The plan gave the synchronizer's lag as up to two ring edges after the clear. If its first flop goes metastable at the first edge and resolves high, the grant shows high at three.
+     - The plan and the specification count up to three edges from the clear.
+     - none beyond the text; the samples at the later edges are 0 in every case worked
+   * - C6
+     - low
+     - The plan called the read that enters from ``WAIT`` the read that opens every hold, while writes open holds too, and the specification's account of 2.3 differed from the plan's.
+     - Both documents describe 2.3 in the same words.
+     - none beyond the text

@@ -139,3 +139,8 @@ release-06 top,ptr_top,make signoff in a clean clone (SIGNOFF PASS),54.5,0.0,9.0
 flat-13,ptr_top,flat timing of 2.3 in the clean clone on the sign-off netlists and parasitics (SS setup; FF hold),17.0,0.0,9.0,,,,,,15f6562,release-06.rst
 release-06 release tile,ptr_tile,signoff run --release in the clean clone (SIGNOFF PASS; mutants 28 of 30 and 19 of 20),26.1,0.0,9.5,0,0,5152.7,24.4,3.3,15f6562,release-06.rst
 release-06 release top,ptr_top,signoff run --release in the clean clone (SIGNOFF PASS; mutants 30 of 30 and 19 of 20),54.5,0.0,9.0,11,0,5184.3,,7.1,15f6562,release-06.rst
+top-grt-05 base,ptr_top,global route of the 2.4 RTL with the 2.3 flow,50.7,0.0,10.0,21,,,,,e231b31,top-grt-05.rst
+top-grt-05 base final,ptr_top,GDS of the 2.4 RTL with the 2.3 flow (flat +11.7 SS / +7.5 FF),56.9,0.0,9.2,21,0,,,,e231b31,top-grt-05.rst
+top-grt-05 chains 1,ptr_top,global route with broadcast chains and heads beside their sources,25.1,0.0,10.1,9,,,,,e231b31+,top-grt-05.rst
+top-grt-05 chains 2,ptr_top,GDS with broadcast chains and heads halfway up the spine (flat +11.7 SS / +9.5 FF),33.5,0.0,9.5,6,0,5383.9,,,2a59e10,top-grt-05.rst
+record-07 top,ptr_top,signoff run --only bench size placement routing power slack constrained exceptions --record on the 2.4 top,40.9,0.0,9.3,6,,5383.9,,,2a59e10,counters-01.rst

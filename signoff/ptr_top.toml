@@ -113,7 +113,7 @@ reason = "the core's hold grant enters the ring node through a two-flop synchron
 [[crossing]]
 scheme = "qualified"
 from = ["u_splat_in.drop_count", "u_splat_in.bin_counter"]
-reason = "status counters, read by the ring node only while the synchronized grant holds the core idle"
+reason = "status counters, read by the ring node only through two agreeing samples taken under the synchronized grant, which holds the core idle"
 
 # SCAN
 [[inserted]]
