@@ -6,7 +6,7 @@ two instances of it, one for each eye. It has no I/O cells, one supply pair and
 two clocks. Its ports, formats and register map are in the interface
 specification. These notes give what the chip around the block must provide and
 what it receives in release 1.0, and what changed in releases 1.1, 2.0, 2.1
-(with its spare cells), 2.2 and 2.3.
+(with its spare cells), 2.2, 2.3 and 2.4.
 
 Every figure names the run that made it. The layout figures come from run
 signoff-03 (``make signoff`` in a clean clone of commit 772f51f, SIGNOFF PASS at
@@ -533,4 +533,27 @@ output pins ``splat_tready`` and ``pixel_tvalid`` now leave through a gate that
 also reads the synchronized reset, within their budgets (section Port timing).
 ``make signoff`` collected the 2.3 folder into ``build/handoff/``, and ``make
 check-handoff`` passed on it in the clean-clone rebuild of release-06.
+
+Release 2.4
+-----------
+
+Release 2.4 changes one rule of the register ring (interface specification,
+section Write hold). A node 0 read takes the drop and bin counters only from
+two samples, taken under the top node's synchronized grant at consecutive ring
+edges, that agree. For the ring master this means:
+
+- A node 0 read that waits for the hold enters the ring two ring cycles later
+  than in 2.3, at the third ring edge of the synchronized grant, and returns
+  35 ring cycles after that edge. Writes enter as before.
+- A node 0 read taken while the hold is granted, but before the samples are
+  ready or after a core reset under the hold, is kept with ``ring_in_ready``
+  low for up to three ring cycles.
+- A read that meets a core reset still returns the count or 0, now from
+  registers that have settled for a ring cycle.
+
+The pins, outline, register map, clocks, resets, scan ports and port budgets
+are those of 2.3. The tile is 2.3's. The top is laid out again, with one
+buffer chain for each broadcast bit and tile row in place of the repair's
+trees, so the top's GDS, Liberty, netlist, SPEF, scan chain records and
+hand-off SDC are new. The spare cells are placed as in 2.1 and none is used.
 

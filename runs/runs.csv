@@ -142,5 +142,9 @@ release-06 release top,ptr_top,signoff run --release in the clean clone (SIGNOFF
 top-grt-05 base,ptr_top,global route of the 2.4 RTL with the 2.3 flow,50.7,0.0,10.0,21,,,,,e231b31,top-grt-05.rst
 top-grt-05 base final,ptr_top,GDS of the 2.4 RTL with the 2.3 flow (flat +11.7 SS / +7.5 FF),56.9,0.0,9.2,21,0,,,,e231b31,top-grt-05.rst
 top-grt-05 chains 1,ptr_top,global route with broadcast chains and heads beside their sources,25.1,0.0,10.1,9,,,,,e231b31+,top-grt-05.rst
-top-grt-05 chains 2,ptr_top,GDS with broadcast chains and heads halfway up the spine (flat +11.7 SS / +9.5 FF),33.5,0.0,9.5,6,0,5383.9,,,2a59e10,top-grt-05.rst
-record-07 top,ptr_top,signoff run --only bench size placement routing power slack constrained exceptions --record on the 2.4 top,40.9,0.0,9.3,6,,5383.9,,,2a59e10,counters-01.rst
+top-grt-05 chains 2,ptr_top,GDS with broadcast chains and heads halfway up the spine; five kept buffers left undriven (flat +11.7 SS / +9.5 FF),33.5,0.0,9.5,6,0,5383.9,,,2a59e10,top-grt-05.rst
+record-07 top,ptr_top,signoff run --only bench size placement routing power slack constrained exceptions --record on the chains 2 top,40.9,0.0,9.3,6,,5383.9,,,2a59e10,counters-01.rst
+release-07a tile,ptr_tile,make signoff in a clean clone (SIGNOFF PASS),26.1,0.0,9.5,0,0,5152.7,24.4,3.3,68f7b2e,top-grt-05.rst
+release-07a top,ptr_top,make signoff in a clean clone stopped after structure equiv and rtl failed on five undriven buffer inputs,,,,6,,,,,68f7b2e,top-grt-05.rst
+top-grt-05 chains 3,ptr_top,GDS with every buffer in front of a kept buffer kept (flat +11.7 SS / +9.5 FF; structure equiv rtl pass),27.8,0.0,7.3,4,0,5367.1,,,68f7b2e+,top-grt-05.rst
+record-08 top,ptr_top,signoff run --only bench size placement routing power slack constrained exceptions --record on the chains 3 top,42.9,0.0,9.3,4,,5367.1,,,68f7b2e+,top-grt-05.rst

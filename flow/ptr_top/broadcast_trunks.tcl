@@ -89,15 +89,21 @@ dict for {source pins} $source_pins {
     error "broadcast trunks: source $source feeds [llength $pins] pins in rows $rows"
   }
 }
-# A buffer that also drives logic stays, for that logic alone.
+# A buffer that also drives logic stays for that logic, and so do the tree buffers in front of it.
 set kept 0
 dict for {name buffer} $tree_buffers {
   foreach iterm [[::output_net $buffer] getITerms] {
     if {![$iterm isInputSignal]} continue
     set load [$iterm getInst]
     if {![dict exists $tree_buffers [$load getName]] && [[$load getMaster] getName] ne "ptr_tile"} {
-      dict unset tree_buffers $name
-      incr kept
+      set upstream $buffer
+      while {[dict exists $tree_buffers [$upstream getName]]} {
+        dict unset tree_buffers [$upstream getName]
+        incr kept
+        set driver [::net_driver [::input_net $upstream]]
+        if {$driver eq ""} break
+        set upstream [$driver getInst]
+      }
       break
     }
   }

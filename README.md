@@ -12,39 +12,49 @@ stream interfaces, four SRAMs and the splat setup.
 ![placed top](doc/images/ptr_top_layout.png)
 
 **Status: release 2.3, at commit 15f6562, is the signed-off release.**
-Release 2.3 repairs three rules at the top's ports, and both levels are laid
-out again from the RTL by the release flow. A clean-clone `make signoff
-THREADS=8` of commit 15f6562 gave SIGNOFF PASS at both levels with lock, goals
-and record judged, and every own check and the hand-off check passed
-(release-06). One item stays open: the top's global route ends 11 tracks over
-before detailed routing, which the detailed router clears (tb/pending).
-Paths and power that touch the SRAMs rest on their typical-only black-box
-views and are estimates. The tile's layout is in
+Release 2.4 repairs the top ring node's counter reads at the start of a write
+hold, and the top is laid out again with one buffer chain for each broadcast
+bit and tile row. Its layouts pass the top's structure, equivalence, RTL and
+flat timing checks in the working build, and its clean-clone sign-off has not
+run yet. One item stays open: the top's global route ends 4 tracks over before
+detailed routing, none at a broadcast crossing, which the detailed router
+clears (tb/pending). Paths and power that touch the SRAMs rest on their
+typical-only black-box views and are estimates. The tile's layout is in
 doc/images/ptr_tile_layout.png.
+
+## Release 2.4
+
+- **Counter reads under the hold.** A node 0 read now takes the drop and bin
+  counters only from two samples, taken at consecutive ring edges of the
+  current synchronized grant, that agree. A read that opens a hold, or follows
+  a core reset under it, waits at the top node until they do, two ring cycles
+  more at the start of a hold. In 2.3 such a read loaded the counters
+  themselves at a ring edge that a core reset's clear can meet. The interface
+  specification states the rule (section Write hold), and the design review of
+  the change is in doc/design_review.rst (C1 to C6).
+- **Test.** The hold run gains a phase of 40 holds that open with two counter
+  reads while a core reset's clear sweeps across their ring edges in 0.1 ns
+  steps, and a monitor in every run checks each counter read against its
+  entry edge. The hold run fails on the 2.3 RTL and passes on 2.4 for seeds 1
+  to 20 (counters-01).
+- **Broadcast chains.** Before the clock tree, the top's flow gives each
+  broadcast bit one buffer chain for each tile row, one buffer beside each
+  tile's pin, in place of the repair's trees, which had split each bit into
+  about 2.5 nets in the channels (flow/ptr_top/broadcast_trunks.tcl). The
+  global route no longer overflows at the crossings of the broadcast channels
+  and ends 4 tracks over at tile corners and in the spine, against 11 in 2.3
+  and 21 for the 2.4 RTL without the chains (top-grt-05). The tile is 2.3's, and nothing changes
+  at the pins.
 
 ## Release 2.3
 
-- **Splats past the 256th.** A splat past the 256th of its bin is counted and
-  discarded at the port register, so `splat_tready` stays high for it while
-  kept splats wait for their staging writes. In 2.2 it waited behind them, for
-  up to 250 cycles.
-- **The core reset edge.** `splat_tready` and `pixel_tvalid` are their
-  registers ANDed with the synchronized core reset, so no beat moves at an
-  edge at which the core is in reset.
-- **Counters under the hold.** A word that needs the hold waits once the
-  synchronized grant has fallen under the hold, and the top ring node reads
-  the counters through two samples under the grant, so a counter read that
-  meets a core reset returns the count or 0.
-- **Tests.** The overflow, core_reset and hold runs gain a phase each, and two
-  monitors check every run. The three runs fail on the 2.2 RTL on every seed
-  tried and pass on 2.3 (ports-01). The design review of the repairs is in
-  doc/design_review.rst (P1 to P4).
-- **Layout.** The tile is laid out from the 2.2 RTL, into which ECO 2 is now
-  folded, and the top from the repaired RTL, both with the 2.1 flow,
-  floorplans, spare cells and constraints. The top's flow repairs hold on
-  ring_clk with 15 ps more uncertainty after its clock tree, which flat timing
-  needed once the counter samples deepened the top node's ring tree
-  (top-hold-02). Nothing changes at the pins.
+Release 2.3 repaired three rules at the top's ports: a splat past the 256th of
+its bin is discarded at the port register, `splat_tready` and `pixel_tvalid`
+are their registers ANDed with the synchronized core reset, and a word that
+needs the hold waits once the synchronized grant has fallen under the hold.
+Its tests are phases of the overflow, core_reset and hold runs (ports-01), its
+review is P1 to P4 in doc/design_review.rst, and its top repairs hold on
+ring_clk with 15 ps more uncertainty after its clock tree (top-hold-02).
 
 ## Release 2.2
 
