@@ -83,7 +83,8 @@ the two. The 16 tiles count 12.48 mW each. The memories count their
 typical-only views' power plus the specification's 6 mW (256x128) and 7 mW
 (64x256), which makes the figure an estimate. Release 2.0 lowers it by clock
 gating and 2.1 a little further with fewer hold buffers. 2.2 keeps 2.1's
-figure within 0.01 mW, and 2.3 adds 0.39 mW with its new layouts:
+figure within 0.01 mW, 2.3 adds 0.39 mW with its new layouts, and 2.4 adds
+0.19 mW with its new top:
 
 =======  ===========  ============  ==============  =================  ===========
 release  tile, mW     block, mW     one instance    two instances      run
@@ -94,6 +95,7 @@ release  tile, mW     block, mW     one instance    two instances      run
 2.1      6.30         148.95        213 mA          426 mA             release-04
 2.2      6.30         148.96        213 mA          426 mA             release-05
 2.3      6.35         149.34        213 mA          427 mA             release-06
+2.4      6.33         149.53        214 mA          427 mA             release-07
 =======  ===========  ============  ==============  =================  ===========
 
 The currents are at 0.70 V, and every block figure is an estimate for the
@@ -128,23 +130,23 @@ Port timing
 The budgets of every port are those of the interface specification, section
 Ports of ptr_top. ``make check-handoff`` times the views in a wrapper and judges
 each port group against its budget, taking the end of the insertion range that
-is worse for each check. The worst slack of each group in release 2.3
-(release-06):
+is worse for each check. The worst slack of each group in release 2.4
+(release-07):
 
 =====================  =========  ==========================  ============================
 ports                  direction  setup or latest output, SS  hold or earliest output, FF
 =====================  =========  ==========================  ============================
-``splat_*``            in         +47.2 ps                    +45.9 ps
-``splat_tready``       out        +255.9 ps                   +50.7 ps
-``pixel_tready``       in         +41.3 ps                    +56.9 ps
-``pixel_*``            out        +230.4 ps                   +25.4 ps
-``isp_bus_in``         in         +72.7 ps                    +35.3 ps
-``isp_bus_out``        out        +183.2 ps                   +51.5 ps
-``ring_in_*``          in         +11,079.5 ps                +34.7 ps
-``ring_*`` outputs     out        +11,695.6 ps                +36.8 ps
+``splat_*``            in         +49.0 ps                    +47.5 ps
+``splat_tready``       out        +255.8 ps                   +53.5 ps
+``pixel_tready``       in         +53.7 ps                    +35.4 ps
+``pixel_*``            out        +44.0 ps                    +61.0 ps
+``isp_bus_in``         in         +62.3 ps                    +34.5 ps
+``isp_bus_out``        out        +125.3 ps                   +45.0 ps
+``ring_in_*``          in         +10,862.3 ps                +45.2 ps
+``ring_*`` outputs     out        +11,764.9 ps                +27.7 ps
 =====================  =========  ==========================  ============================
 
-Hold at SS and setup at FF are met with more margin than these (release-06).
+Hold at SS and setup at FF are met with more margin than these (release-07).
 The reset and scan ports have no budget in the specification and are not
 judged. ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins, and the
 block's constraints give the path from each pin to its synchronizer one core

@@ -907,3 +907,34 @@ the grant of holds that open with two counter reads, with a monitor that fails
 a read which returns a counter value taken less than a ring cycle before it
 entered (tb/README.rst).
 
+The top's flow also gives each broadcast bit one buffer chain for each tile
+row before the clock tree (``flow/ptr_top/broadcast_trunks.tcl``). A tile's
+``bcast_*`` pins sit at the north end of its west edge, so each row is fed from
+the channel or margin north of it, and each chain has one BUFx6f beside each
+tile's pin. The repair's trees had split every bit into about 2.5 nets in the
+channels, and the crossings of the broadcast channels with the column
+channels overflowed (top-grt-05).
+
+Figures
+~~~~~~~
+
+From the clean-clone rebuild of release-07 and its own checks:
+
+====================================  ================  ================
+figure                                2.3               2.4
+====================================  ================  ================
+tile power on the workload, TT        6.3469 mW         6.3275 mW
+block power on the workload, TT       149.34 mW         149.53 mW
+top setup at SS / hold at FF          +54.5 / +9.0      +42.9 / +9.3
+flat setup at SS / hold at FF         +17.0 / +9.0      +17.0 / +9.3
+skew across tiles and top, SS / FF    71.6 / 38.5       55.2 / 48.5
+top synthesized cells                 20,082            20,213
+top placed cells, spares included     39,945            40,514
+top excepted endpoints                208               144
+top global route, tracks over         11                4
+====================================  ================  ================
+
+The tile's layout is 2.3's. Its power moved because the workload run reads
+the top's register 0x00 at its start, and that node 0 read now waits two ring
+cycles for the counter samples, which shifts the run's activity window.
+

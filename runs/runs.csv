@@ -148,3 +148,8 @@ release-07a tile,ptr_tile,make signoff in a clean clone (SIGNOFF PASS),26.1,0.0,
 release-07a top,ptr_top,make signoff in a clean clone stopped after structure equiv and rtl failed on five undriven buffer inputs,,,,6,,,,,68f7b2e,top-grt-05.rst
 top-grt-05 chains 3,ptr_top,GDS with every buffer in front of a kept buffer kept (flat +11.7 SS / +9.5 FF; structure equiv rtl pass),27.8,0.0,7.3,4,0,5367.1,,,68f7b2e+,top-grt-05.rst
 record-08 top,ptr_top,signoff run --only bench size placement routing power slack constrained exceptions --record on the chains 3 top,42.9,0.0,9.3,4,,5367.1,,,68f7b2e+,top-grt-05.rst
+release-07 tile,ptr_tile,make signoff in a clean clone (SIGNOFF PASS),26.1,0.0,9.5,0,0,5152.7,24.4,3.3,a0a7616,release-07.rst
+release-07 top,ptr_top,make signoff in a clean clone (SIGNOFF PASS),42.9,0.0,9.3,4,0,5367.1,,2.2,a0a7616,release-07.rst
+flat-14,ptr_top,flat timing of 2.4 in the clean clone on the sign-off netlists and parasitics (SS setup; FF hold),17.0,0.0,9.3,,,,,,a0a7616,release-07.rst
+release-07 release tile,ptr_tile,signoff run --release in the clean clone (SIGNOFF PASS; mutants 28 of 30 and 19 of 20),26.1,0.0,9.5,0,0,5152.7,24.4,3.3,a0a7616,release-07.rst
+release-07 release top,ptr_top,signoff run --release in the clean clone (SIGNOFF PASS; mutants 30 of 30 and 19 of 20),42.9,0.0,9.3,4,0,5367.1,,2.2,a0a7616,release-07.rst

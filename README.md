@@ -11,16 +11,16 @@ stream interfaces, four SRAMs and the splat setup.
 
 ![placed top](doc/images/ptr_top_layout.png)
 
-**Status: release 2.3, at commit 15f6562, is the signed-off release.**
+**Status: release 2.4, at commit a0a7616, is the signed-off release.**
 Release 2.4 repairs the top ring node's counter reads at the start of a write
 hold, and the top is laid out again with one buffer chain for each broadcast
-bit and tile row. Its layouts pass the top's structure, equivalence, RTL and
-flat timing checks in the working build, and its clean-clone sign-off has not
-run yet. One item stays open: the top's global route ends 4 tracks over before
-detailed routing, none at a broadcast crossing, which the detailed router
-clears (tb/pending). Paths and power that touch the SRAMs rest on their
-typical-only black-box views and are estimates. The tile's layout is in
-doc/images/ptr_tile_layout.png.
+bit and tile row. A clean-clone `make signoff THREADS=8` of commit a0a7616 gave
+SIGNOFF PASS at both levels with lock, goals and record judged, and every own
+check and the hand-off check passed (release-07). One item stays open: the
+top's global route ends 4 tracks over before detailed routing, none at a
+broadcast crossing, which the detailed router clears (tb/pending). Paths and
+power that touch the SRAMs rest on their typical-only black-box views and are
+estimates. The tile's layout is in doc/images/ptr_tile_layout.png.
 
 ## Release 2.4
 
@@ -112,38 +112,38 @@ power-02). `make gates-tile gates-top` holds every gate's test enable to
 
 The 2.1 column is from the clean-clone rebuild of commit 4f2b05a and the
 release runs on its layouts (release-04), with the cell counts of base-01. The
-2.2 column is from the clean-clone rebuild of commit 9014cf0 and the release
-runs on its ECO layouts (release-05). The 2.3 column is from the clean-clone
-rebuild of commit 15f6562 and the release runs on its layouts (release-06).
-runs/ has the records, and release-03 those of 2.0.
+2.3 column is from the clean-clone rebuild of commit 15f6562 and the release
+runs on its layouts (release-06). The 2.4 column is from the clean-clone
+rebuild of commit a0a7616 and the release runs on its layouts (release-07).
+runs/ has the records, release-05 those of 2.2 and release-03 those of 2.0.
 
-| target | specification | 2.1 | 2.2 | 2.3 | run |
+| target | specification | 2.1 | 2.3 | 2.4 | run |
 |---|---|---|---|---|---|
-| power on the workload at TT, tile | at most 9.5 mW | 6.30 mW | 6.30 mW | 6.35 mW | sign-off |
-| power on the workload at TT, block | at most 205 mW | 148.95 mW | 148.96 mW | 149.34 mW | sign-off |
-| core clock at SS, 0.63 V, 100 C, tile | 1.0 GHz | setup +35.8 ps, hold +8.1 ps at FF | setup +35.9 ps, hold +7.6 ps at FF | setup +26.1 ps, hold +9.5 ps at FF | sign-off |
-| core clock at SS, top | 1.0 GHz | setup +50.6 ps, hold +7.8 ps at FF | setup +50.6 ps, hold +7.8 ps at FF | setup +54.5 ps, hold +9.0 ps at FF | sign-off |
-| flat timing across the hierarchy | met at SS and FF | setup +31.6 ps at SS, hold +5.6 ps at FF, both modes | setup +32.5 ps at SS, hold +5.6 ps at FF, both modes | setup +17.0 ps at SS, hold +9.0 ps at FF, both modes | `make flat-timing` |
-| clock skew across tiles and top | 100 ps | 80.9 ps at SS, 53.3 ps at FF | 80.9 ps at SS, 53.3 ps at FF | 71.6 ps at SS, 38.5 ps at FF | `make skew` |
-| port budgets (splat 400 ps, bus entry 550 ps, outputs 500 ps, ring 8 ns) | met | all met, closest bus entry hold +37.8 ps at FF | all met, closest bus entry hold +37.8 ps at FF | all met, closest pixel output earliest +25.4 ps and bus entry hold +35.3 ps at FF | `make check-handoff` |
+| power on the workload at TT, tile | at most 9.5 mW | 6.30 mW | 6.35 mW | 6.33 mW | sign-off |
+| power on the workload at TT, block | at most 205 mW | 148.95 mW | 149.34 mW | 149.53 mW | sign-off |
+| core clock at SS, 0.63 V, 100 C, tile | 1.0 GHz | setup +35.8 ps, hold +8.1 ps at FF | setup +26.1 ps, hold +9.5 ps at FF | setup +26.1 ps, hold +9.5 ps at FF | sign-off |
+| core clock at SS, top | 1.0 GHz | setup +50.6 ps, hold +7.8 ps at FF | setup +54.5 ps, hold +9.0 ps at FF | setup +42.9 ps, hold +9.3 ps at FF | sign-off |
+| flat timing across the hierarchy | met at SS and FF | setup +31.6 ps at SS, hold +5.6 ps at FF, both modes | setup +17.0 ps at SS, hold +9.0 ps at FF, both modes | setup +17.0 ps at SS, hold +9.3 ps at FF, both modes | `make flat-timing` |
+| clock skew across tiles and top | 100 ps | 80.9 ps at SS, 53.3 ps at FF | 71.6 ps at SS, 38.5 ps at FF | 55.2 ps at SS, 48.5 ps at FF | `make skew` |
+| port budgets (splat 400 ps, bus entry 550 ps, outputs 500 ps, ring 8 ns) | met | all met, closest bus entry hold +37.8 ps at FF | all met, closest pixel output earliest +25.4 ps and bus entry hold +35.3 ps at FF | all met, closest ring output earliest +27.7 ps and bus entry hold +34.5 ps at FF | `make check-handoff` |
 | bin time, E = 3 | 6N + 40 cycles | overhead 32 cycles | 32 cycles | 32 cycles | bench `+test=workload` |
 | bus latency, pin to pin | at most 5, equal on every bit | 4, spread 0 | 4, spread 0 | 4, spread 0 | bench `+test=workload` |
-| tile cells | about 29,000 | 29,976 synthesized with the spare flops | 2.1 layout; 29,823 synthesized from the patched RTL for the proof | 29,823 synthesized | sign-off |
-| cells placed, 16 tiles and the top | about 480,000 | 578,927 (16 x 33,675 and 40,127, spares included) | unchanged | 576,265 (16 x 33,520 and 39,945, spares included) | `make targets-top`, `make count-tile count-top` |
-| tile hold buffers | fewer than 2.0's 3,547 | 1,025 | unchanged | 940 | `make count-tile` |
-| spare cells | about 1% of each level | 366 a tile, 483 at the top | 1 tie cell of a tile used, the others as in 2.1 | 366 a tile, 483 at the top, none used | `make spares-tile spares-top` |
+| tile cells | about 29,000 | 29,976 synthesized with the spare flops | 29,823 synthesized | 29,823 synthesized | sign-off |
+| cells placed, 16 tiles and the top | about 480,000 | 578,927 (16 x 33,675 and 40,127, spares included) | 576,265 (16 x 33,520 and 39,945, spares included) | 576,834 (16 x 33,520 and 40,514, spares included) | `make targets-top`, `make count-tile count-top` |
+| tile hold buffers | fewer than 2.0's 3,547 | 1,025 | 940 | 940 | `make count-tile` |
+| spare cells | about 1% of each level | 366 a tile, 483 at the top | 366 a tile, 483 at the top, none used | 366 a tile, 483 at the top, none used | `make spares-tile spares-top` |
 | tile outline | 8,540 to 8,720 um2, square | 92.88 um square, 8,626.7 um2 | unchanged | unchanged | sign-off goals |
 | top outline | at most 205,000 um2 | 481.92 x 421.44 um, 203,100 um2 | unchanged | unchanged | sign-off goals |
-| register file share of tile cell area | under 50% | 24.3% | 24.3% | 24.4% | `make targets-tile` |
-| SLVT share of cells | at most 32% | tile 3.7%, top 2.8%, all 3.6% | unchanged | tile 3.3%, top 7.1%, all 3.6% | `make targets-tile targets-top` |
+| register file share of tile cell area | under 50% | 24.3% | 24.4% | 24.4% | `make targets-tile` |
+| SLVT share of cells | at most 32% | tile 3.7%, top 2.8%, all 3.6% | tile 3.3%, top 7.1%, all 3.6% | tile 3.3%, top 2.2%, all 3.3% | `make targets-tile targets-top` |
 | channels between tiles | at most 10 um | 9.84 um | 9.84 um | 9.84 um | `make targets-top` |
-| static IR drop, tile | 1.0% | 0.33% | 0.33% | 0.42% | sign-off |
-| static IR drop, top | 2.0% | 1.02% VDD, 1.58% VSS | 1.02% VDD, 1.58% VSS | 0.94% VDD, 1.58% VSS | sign-off |
-| scan chains | 5 a tile, at most 2,000 flops | every chain shifted, longest 1,642 | every chain shifted, as in 2.1 | every chain shifted, longest 1,646 | `make scan-shift-tile scan-shift-top` |
-| clock gates on the scan enable, registers in chains | every gate | 32 a tile, 19 at the top, spare gates included | as in 2.1 | 32 a tile, 19 at the top, spare gates included | `make gates-tile gates-top` |
-| coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.4% | tile 100% and 100%, top 100% and 99.4% | tile 100% and 100%, top 100% and 100% | sign-off |
-| mutants, all and control | 26 of 30, 14 of 20 | top 30 and 18; tile 28 and 19 by the top bench alone at the release | top 30 and 18; tile 28 and 19 by the top bench alone at the release | top 30 and 19; tile 28 and 19 by the top bench alone at the release | sign-off `--release` |
-| top global route overflow | none before detailed routing | 1 track, detailed route clean | top not routed again | 11 tracks, detailed route clean | top-grt-04, top-hold-02 (open) |
+| static IR drop, tile | 1.0% | 0.33% | 0.42% | 0.42% | sign-off |
+| static IR drop, top | 2.0% | 1.02% VDD, 1.58% VSS | 0.94% VDD, 1.58% VSS | 1.16% VDD, 1.58% VSS | sign-off |
+| scan chains | 5 a tile, at most 2,000 flops | every chain shifted, longest 1,642 | every chain shifted, longest 1,646 | every chain shifted, longest 1,646 | `make scan-shift-tile scan-shift-top` |
+| clock gates on the scan enable, registers in chains | every gate | 32 a tile, 19 at the top, spare gates included | 32 a tile, 19 at the top, spare gates included | 32 a tile, 19 at the top, spare gates included | `make gates-tile gates-top` |
+| coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.4% | tile 100% and 100%, top 100% and 100% | tile 100% and 100%, top 100% and 100% | sign-off |
+| mutants, all and control | 26 of 30, 14 of 20 | top 30 and 18; tile 28 and 19 by the top bench alone at the release | top 30 and 19; tile 28 and 19 by the top bench alone at the release | top 30 and 19; tile 28 and 19 by the top bench alone at the release | sign-off `--release` |
+| top global route overflow | none before detailed routing | 1 track, detailed route clean | 11 tracks, detailed route clean | 4 tracks, none at a broadcast crossing, detailed route clean | top-grt-05 (open) |
 
 The port row reads the block's Liberty views in a wrapper, against the budgets
 from the mean clock arrival at the port registers. The placed count holds the
@@ -153,13 +153,15 @@ standard cells without taps and fillers.
 
 Release 1.0 is commit 772f51f, release 1.1 is commit d180a68, release 2.0
 is commit 4bbf61c, release 2.1 is commit 4f2b05a, release 2.2 is commit
-9014cf0 and release 2.3 is commit 15f6562. Each is rebuilt from a checkout
+9014cf0, release 2.3 is commit 15f6562 and release 2.4 is commit a0a7616.
+Each is rebuilt from a checkout
 of its commit with `make signoff THREADS=8`, beside the locked limits of its
 time. 1.1's run builds 1.0 and then its ECO, in 1 h 24 min 44 s (signoff-04).
 2.0's took 38 min 42 s (release-03) and 2.1's 1 h 45 min 12 s (release-04).
 2.2's builds 2.1 and then ECO 2, in 3 h 35 min 37 s (release-05), and the
-scripts of both ECOs run only at their commits. 2.3's took 45 min 1 s (release-06).
-Later commits on the mainline add records and documents only.
+scripts of both ECOs run only at their commits. 2.3's took 45 min 1 s (release-06)
+and 2.4's 49 min 30 s (release-07). Later commits on the mainline add records
+and documents only.
 
 `make signoff` builds both levels to GDS with their views, runs the sign-off
 command at the tile and then at the top, the own checks and the hand-off
@@ -220,13 +222,14 @@ figures against runs/signoff.csv.
 
 ## Open items
 
-- `top_global_route` in tb/pending: the top's global route of 2.3 ends 11
-  tracks over the adjusted capacity on 11 gcell edges, one each, near a pixel
-  SRAM's corner and at a crossing of a broadcast channel with the channel
-  between tile columns 0 and 1, before detailed routing. 2.1 ended 1 track over
-  at such a crossing, where four attempts missed (runs/top-grt-04.rst). The
-  first 2.3 top ended 2 over, and 11 after the extra hold repair on ring_clk
-  (top-hold-02). The detailed router ends with no violation.
+- `top_global_route` in tb/pending: the top's global route of 2.4 ends 4
+  tracks over the adjusted capacity on 4 gcell edges, one each, before
+  detailed routing: at a pixel SRAM's corner, at the north-west corners of two
+  tiles of row 3 and by the lower broadcast copy. Since each broadcast bit has
+  one buffer chain a tile row, no crossing of a broadcast channel overflows
+  (top-grt-05), where 2.1 ended 1 track over and 2.3 11. The copy registers'
+  feed from the broadcast unit's middle region is still split by repair, and
+  no run tried a chain for it. The detailed router ends with no violation.
 - A probe of the bench found that the top drains only two bins into the pixel
   memories while the output is stalled, although the interface
   specification's addressing leaves room for four. No check fails on it, and
