@@ -100,3 +100,11 @@ Release bars
 The survivors are the top's 107 and the tile's 8, 18 and 104, as in release
 2.3.
 tb/README.rst gives the reason that no run catches each.
+
+Continuous integration
+----------------------
+
+``.ci/run`` ran in a fresh clone of commit a0a7616 with an empty HOME and
+ended with exit status 0 after 15 min 48 s. The later commits change records
+and documents only.
+

@@ -153,3 +153,4 @@ release-07 top,ptr_top,make signoff in a clean clone (SIGNOFF PASS),42.9,0.0,9.3
 flat-14,ptr_top,flat timing of 2.4 in the clean clone on the sign-off netlists and parasitics (SS setup; FF hold),17.0,0.0,9.3,,,,,,a0a7616,release-07.rst
 release-07 release tile,ptr_tile,signoff run --release in the clean clone (SIGNOFF PASS; mutants 28 of 30 and 19 of 20),26.1,0.0,9.5,0,0,5152.7,24.4,3.3,a0a7616,release-07.rst
 release-07 release top,ptr_top,signoff run --release in the clean clone (SIGNOFF PASS; mutants 30 of 30 and 19 of 20),42.9,0.0,9.3,4,0,5367.1,,2.2,a0a7616,release-07.rst
+ci-dry-07,ptr_tile,.ci/run in a fresh clone with an empty HOME (exit 0 in 15 min 48 s),,,,,,,,,a0a7616,release-07.rst

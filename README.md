@@ -207,7 +207,7 @@ its mutants on the RTL at both levels, the tile's flow through placement with
 the placed design checks, the floorplan and scan target check, the clock gate
 check and the spare-cell check, the equivalence proof of the placed tile
 netlist, and the early sign-off of both levels. A dry run of `.ci/run` in a
-fresh clone of commit 3610ae7 with an empty HOME passed in 15 min 43 s.
+fresh clone of commit a0a7616 with an empty HOME passed in 15 min 48 s.
 
 Other targets: the stages of each level (`synth-`, `floorplan-`, `place-`,
 `cts-`, `route-`, `final-tile` and `-top`, `views-tile`, `views-top`), `eq-tile`,
