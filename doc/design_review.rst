@@ -337,7 +337,7 @@ faults were in what the documents stated.
    * - C1
      - medium
      - The specification spoke of "the current grant" without saying that a low grant that no ring edge sees does not end it, gave only the earliest entry of a kept read, and tied no kept word's entry to a cycle that a master can see. A read kept after a write opened the hold returns 36 cycles after it was taken, which the text did not predict.
-     - The specification defines a grant of the top node as a run of ring edges with the synchronized grant high, gives the entry (third edge of the grant, at the latest the third edge after a clear) and states that ``ring_in_ready`` falls at the edge at which a word is kept and rises at the edge at which it enters.
+     - The specification defines a grant of the top node as a run of ring edges with the synchronized grant high, gives the entry of a kept read (third edge of the grant, later after a clear) and states that ``ring_in_ready`` falls at the edge at which a word is kept and rises at the edge at which it enters.
      - the hold run's counter sweep and its monitor (counters-01)
    * - C2
      - low

@@ -549,7 +549,8 @@ edges, that agree. For the ring master this means:
   35 ring cycles after that edge. Writes enter as before.
 - A node 0 read taken while the hold is granted, but before the samples are
   ready or after a core reset under the hold, is kept with ``ring_in_ready``
-  low for up to three ring cycles.
+  low until the samples are ready. After a core reset that the synchronized
+  grant shows, that is the third ring edge of the core's next grant.
 - A read that meets a core reset still returns the count or 0, now from
   registers that have settled for a ring cycle.
 

@@ -363,9 +363,11 @@ of a grant. The samples are ready at an edge when the samples of the two edges
 before it belong to the current grant and agree. A node 0 read enters the ring
 only at an edge at which the samples are ready, and returns the newer sample,
 which is the count or 0. A kept node 0 read therefore enters at the third ring
-edge of the grant, or later if a clear falls under the grant, and then at the
-third ring edge after the clear at the latest. No read takes the counters at
-an edge that their clear can meet.
+edge of the grant, or later if a clear falls under the grant. While the
+synchronized grant stays high, it then enters at the third ring edge after the
+clear at the latest. Once the synchronized grant has fallen, it enters at the
+third ring edge of the core's next grant. No read takes the counters at an edge
+that their clear can meet.
 
 Resets
 ------

@@ -901,11 +901,12 @@ Two agreeing samples are clean for these reasons:
 The cost is two flops and a 2-bit compare, less the 32-bit multiplexer that
 chose between the samples and the counters. A kept node 0 read enters at the
 third ring edge of the synchronized grant instead of the first, 40 ns later,
-and a read that follows a clear under the hold waits up to two more ring
-cycles. The hold run of the bench gains a phase that sweeps a core reset across
-the grant of holds that open with two counter reads, with a monitor that fails
-a read which returns a counter value taken less than a ring cycle before it
-entered (tb/README.rst).
+and a read that follows a clear under the hold waits up to two more ring cycles
+while the synchronized grant stays high, or for the third ring edge of the
+core's next grant once it has fallen. The hold run of the bench gains a phase
+that sweeps a core reset across the grant of holds that open with two counter
+reads, with a monitor that fails a read which returns a counter value taken
+less than a ring cycle before it entered (tb/README.rst).
 
 The top's flow also gives each broadcast bit one buffer chain for each tile
 row before the clock tree (``flow/ptr_top/broadcast_trunks.tcl``). A tile's
